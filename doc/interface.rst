@@ -1,0 +1,540 @@
+Interface
+=========
+
+The ``xcm`` block keeps the exchange contexts of both Fibre Channel ports of the adapter and times out their
+exchanges. This document gives everything that can be seen at its ports and registers. Bit positions are numbered
+from the least significant bit, and a field written ``[a:b]`` is taken from the bus named in its table.
+
+Ports
+-----
+
+All links use valid and ready. A transfer takes place on a rising edge of ``clk`` (``apb_pclk`` for APB) at which
+both are high. Once ``valid`` is high it stays high, with its data unchanged, until the transfer. Every ``ready``
+and ``valid`` output of the block comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``hdr_rx0_valid``, ``hdr_rx0_ready``, ``hdr_rx0_data[191:0]``
+     - in, out, in
+     - ``clk``
+     - frame headers received on port 0 (stream 0)
+   * - ``hdr_tx0_valid``, ``hdr_tx0_ready``, ``hdr_tx0_data[191:0]``
+     - in, out, in
+     - ``clk``
+     - frame headers sent on port 0 (stream 1)
+   * - ``hdr_rx1_valid``, ``hdr_rx1_ready``, ``hdr_rx1_data[191:0]``
+     - in, out, in
+     - ``clk``
+     - frame headers received on port 1 (stream 2)
+   * - ``hdr_tx1_valid``, ``hdr_tx1_ready``, ``hdr_tx1_data[191:0]``
+     - in, out, in
+     - ``clk``
+     - frame headers sent on port 1 (stream 3)
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[127:0]``
+     - in, out, in
+     - ``clk``
+     - host commands
+   * - ``res_valid``, ``res_ready``, ``res_data[63:0]``
+     - out, in, out
+     - ``clk``
+     - one result for every header and every command
+   * - ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``
+     - out, in, out
+     - ``clk``
+     - timer expiries
+   * - ``apb_pclk``, ``apb_presetn``
+     - in
+     -
+     - APB clock and active-low reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - ``apb_pclk``
+     - APB3 requests
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``apb_pclk``
+     - APB3 completions
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - core clock (12.55 ns) and active-low core reset
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - in
+     -
+     - scan shift enable, test mode, chain inputs; held low in normal operation
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - chain outputs
+
+Frame headers
+-------------
+
+A header is the 24-byte Fibre Channel frame header, word 0 in the most significant bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[191:184]``
+     - R_CTL
+   * - ``[183:160]``
+     - D_ID
+   * - ``[159:152]``
+     - CS_CTL
+   * - ``[151:128]``
+     - S_ID
+   * - ``[127:120]``
+     - TYPE
+   * - ``[119:96]``
+     - F_CTL (F_CTL bit n is header bit 96 + n)
+   * - ``[95:88]``
+     - SEQ_ID
+   * - ``[87:80]``
+     - DF_CTL
+   * - ``[79:64]``
+     - SEQ_CNT
+   * - ``[63:48]``
+     - OX_ID
+   * - ``[47:32]``
+     - RX_ID
+   * - ``[31:0]``
+     - Parameter, the relative offset
+
+Only these F_CTL bits are used: bit 23 (exchange context, set when the sender is the exchange's responder), bit 19
+(end of sequence) and bit 16 (sequence initiative transferred with the last frame of the sequence). R_CTL, CS_CTL,
+TYPE and DF_CTL are not checked.
+
+The adapter is the exchange's originator when a received frame has exchange context 1 or a sent frame has exchange
+context 0. The ID field is then OX_ID, otherwise RX_ID. A field above 510 gives ``ERR_ID``, and its low nine bits are
+the local exchange ID reported in the result. Exchange ID 511 is reserved.
+
+Header checks
+~~~~~~~~~~~~~
+
+The checks are made in the order of the table, and the first that fails gives the status. A header that fails a
+check changes nothing in its context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Order
+     - Status
+     - Fails when
+   * - 1
+     - ``ERR_ID``
+     - the ID field is above 510
+   * - 2
+     - ``ERR_ECC``
+     - the context holds an uncorrectable error
+   * - 3
+     - ``ERR_STATE``
+     - the context is not open
+   * - 4
+     - ``ERR_PORT``
+     - the stream's port (0 for streams 0 and 1) differs from the context's port
+   * - 5
+     - ``ERR_ROLE``
+     - whether the adapter is the originator, as the frame gives it, differs from the context's role
+   * - 6
+     - ``ERR_REMOTE``
+     - S_ID of a received frame, or D_ID of a sent one, differs from the context's remote port ID
+   * - 7
+     - ``ERR_SEQ_ID``
+     - a sequence is open and SEQ_ID differs from its sequence ID
+   * - 8
+     - ``ERR_INITIATIVE``
+     - no sequence is open and the sender does not hold the sequence initiative (the adapter holds it for sent frames)
+   * - 9
+     - ``ERR_SEQ_CNT``
+     - SEQ_CNT differs from the expected sequence count
+   * - 10
+     - ``ERR_OFFSET``
+     - the relative offset differs from the expected relative offset
+
+A header that passes updates its context. The expected sequence count becomes SEQ_CNT + 1, modulo 2^16. A frame
+with end of sequence closes the sequence and sets the expected offset to 0, and with the initiative bit as well it
+hands the sequence initiative to the other side. Any other frame opens or continues the sequence under its SEQ_ID
+and adds the context's payload size to the expected offset, modulo 2^32.
+
+Host commands
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Bits
+     - Field
+     - Use
+   * - ``[127:120]``
+     - tag
+     - returned in the result
+   * - ``[119:117]``
+     - opcode
+     - 1 open, 2 rearm, 3 close, 4 abort; other values give ``ERR_OPCODE``
+   * - ``[116:101]``
+     - exchange ID
+     - at most 510, else ``ERR_ID``
+   * - ``[100]``
+     - port, or timer
+     - open: the adapter port (0 or 1); rearm: the timer number
+   * - ``[99]``
+     - role
+     - open: 1 when the adapter is the originator
+   * - ``[98]``
+     - initiative
+     - open: 1 when the adapter holds the sequence initiative
+   * - ``[97:74]``
+     - remote port ID
+     - open
+   * - ``[73:62]``
+     - payload size
+     - open: bytes added to the expected offset by each frame
+   * - ``[61]``, ``[60:58]``
+     - arm 0, class 0
+     - open: arm timer 0, and its timeout class
+   * - ``[57]``, ``[56:54]``
+     - arm 1, class 1
+     - open: arm timer 1, and its timeout class
+   * - ``[53:0]``
+     - reserved
+     - ignored
+
+Commands take their turn with the headers and return their results in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Command
+     - Needs
+     - Effect
+   * - open
+     - a free context
+     - writes an open context with no sequence open, expected count 0 and offset 0, and the command's fields;
+       inserts each timer whose arm bit is set
+   * - rearm
+     - an open context
+     - deletes the named timer if it is armed, and inserts it again with the class stored at open
+   * - close
+     - an open context
+     - frees the context and deletes both timers
+   * - abort
+     - an open context, or one with an uncorrectable error
+     - frees the context with fresh check bits and deletes both timers
+
+A command checks, in this order: the opcode (``ERR_OPCODE``), the ID (``ERR_ID``), an uncorrectable context
+(``ERR_ECC``, except for abort) and the state (``ERR_STATE``). A command that fails changes nothing. A deadline is
+the timebase when the command's result is written, plus the class register named, modulo 2^20.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Use
+   * - ``[63]``
+     - source
+     - 0 header, 1 command
+   * - ``[62:61]``
+     - stream
+     - header: stream number; command: 0
+   * - ``[60:57]``
+     - status
+     - see below
+   * - ``[56:55]``
+     - ECC
+     - 0 no error, 1 a single-bit error was corrected, 2 an uncorrectable error was found
+   * - ``[54:46]``
+     - exchange ID
+     - the local exchange ID (low nine bits of the ID field)
+   * - ``[45:30]``
+     - SEQ_CNT
+     - header: the frame's SEQ_CNT
+   * - ``[29:22]``
+     - SEQ_ID
+     - header: the frame's SEQ_ID
+   * - ``[45:38]``
+     - tag
+     - command
+   * - ``[37:35]``
+     - opcode
+     - command
+   * - ``[34]``
+     - event on link
+     - command: an expiry of a timer that this command deletes was on the event link
+   * - ``[33]``
+     - timer
+     - command, with bit 34: that event's timer number
+   * - ``[32:13]``
+     - deadline
+     - command, with bit 34: that event's deadline
+   * - other
+     - reserved
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Code
+   * - ``OK``
+     - 0
+   * - ``ERR_ID``
+     - 1
+   * - ``ERR_ECC``
+     - 2
+   * - ``ERR_STATE``
+     - 3
+   * - ``ERR_PORT``
+     - 4
+   * - ``ERR_ROLE``
+     - 5
+   * - ``ERR_REMOTE``
+     - 6
+   * - ``ERR_SEQ_ID``
+     - 7
+   * - ``ERR_INITIATIVE``
+     - 8
+   * - ``ERR_SEQ_CNT``
+     - 9
+   * - ``ERR_OFFSET``
+     - 10
+   * - ``ERR_OPCODE``
+     - 11
+
+An abort of a context with an uncorrectable error returns ``OK`` with ECC field 2. A header with ``ERR_ID`` or a
+command with ``ERR_OPCODE`` or ``ERR_ID`` reads no context, and its ECC field is 0.
+
+Events
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:30]``
+     - reserved, 0
+   * - ``[29:21]``
+     - exchange ID
+   * - ``[20]``
+     - timer number
+   * - ``[19:0]``
+     - deadline
+
+A timer ID is the exchange ID followed by the timer number (``evt_data[29:20]``).
+
+Timers
+------
+
+The timebase is a 20-bit count that advances by one every ``TICK_DIV`` + 1 cycles of ``clk``. Deadlines are
+compared in serial arithmetic: deadline a is earlier than b when (a - b) modulo 2^20 is 2^19 or more. A timer is due
+when the timebase is not earlier than its deadline. Every armed timer waits in the heap, and the earliest leaves
+first. Timers with equal deadlines leave in order of timer ID, lowest first.
+
+A due timer leaves as an event when the event link is free. With no heap operation running, its event is accepted
+within 3 cycles of the edge at which the timebase reaches its deadline, while ``evt_ready`` is high. An expiry is
+taken only between heap operations, so it can wait for a running insert or delete. While the earliest timer is at
+least 2^17 ticks overdue (for example while ``evt_ready`` stays low), the timebase stops, and it goes on once that
+timer has left or been deleted. Deadlines in the heap therefore never lie more than 2^19 ticks apart. A class
+register holds at most 2^18 - 1 ticks.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - two headers of one stream
+     - results in acceptance order
+   * - headers of different streams, and commands
+     - results in grant order; the arbiter grants in turn, in the order stream 0, 1, 2, 3, command, starting after
+       the last one granted
+   * - two operations on one exchange, back to back
+     - the second sees the first's update, at full rate
+   * - an expiry and a command that deletes that timer
+     - the event is accepted before the command's result, or is never sent. Where the event was on the link when
+       the result was written, the result says so in bits 34 to 13, and names the event by its deadline so that the
+       host can discard exactly that event, whether it arrived before or after the result
+   * - a delete and an insert of one timer
+     - carried out in command order
+   * - an APB write to a class register and a command that uses it
+     - the command uses the value held when its result is written
+   * - an APB write to ``TICK_DIV``
+     - takes effect at the next tick
+   * - an injection mask armed and a write in the same cycle
+     - the mask applies to the first write after the arm register is written
+
+Registers
+---------
+
+The registers are reached over APB3 at byte addresses and are 32 bits wide. They live in the ``clk`` domain. An
+access takes a few cycles of ``apb_pclk`` (``apb_pready`` is low meanwhile). An address that is not listed completes
+with ``apb_pslverr`` high, reads as 0 and changes nothing. A write to a read-only register is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x58434D01
+     - block identity and version
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] initialization done; [26:16] armed timers
+   * - 0x008
+     - ``TICK_DIV``
+     - RW
+     - 0
+     - [19:0] timebase divider
+   * - 0x00C
+     - ``TIMEBASE``
+     - RO
+     - 0
+     - [19:0] timebase
+   * - 0x020 + 4k
+     - ``CLASS0`` to ``CLASS7``
+     - RW
+     - 0
+     - [17:0] timeout of class k in ticks
+   * - 0x040
+     - ``ERR_COUNT``
+     - RO, write clears
+     - 0
+     - [7:0] corrected context errors, [15:8] uncorrectable context errors, [23:16] heap and position parity
+       errors, [31:24] deletes whose position did not name their timer; each saturates at 255. Any write clears
+       these counts and both logs.
+   * - 0x044
+     - ``CTX_ERR_LOG``
+     - RO
+     - 0
+     - last context error: [8:0] exchange ID, [9] codeword 1 (else codeword 0), [10] uncorrectable, [31] valid
+   * - 0x048
+     - ``HEAP_ERR_LOG``
+     - RO
+     - 0
+     - last heap error: [9:0] heap slot, or exchange ID when bit 10 is set, [10] position table, [11] timer ID
+       mismatch (else parity), [12] the timer was found by a search, [31] valid
+   * - 0x060 + 4k
+     - ``INJ_CTX0`` to ``INJ_CTX3``
+     - RW
+     - 0
+     - bits inverted in context word k of the next context write (words 0 and 1 are codeword 0, 2 and 3 codeword 1)
+   * - 0x070
+     - ``INJ_HEAP``
+     - RW
+     - 0
+     - bits inverted in the next write to a heap level in memory (levels 7 to 9)
+   * - 0x074
+     - ``INJ_POS``
+     - RW
+     - 0
+     - bits inverted in the next position table write
+   * - 0x078
+     - ``INJ_ARM``
+     - RW
+     - 0
+     - [0] context, [1] heap, [2] position: a bit written 1 arms its masks for one write, and clears when used
+
+Stored words
+------------
+
+These words are not visible at the ports, but the injection masks act on them.
+
+A context is two codewords of a (64,57) SEC-DED code, each stored as data in bits [56:0] and check bits in
+[63:57]. Data bit i takes the i-th position of 1 to 63 that is not a power of two. Check bit k (k = 0 to 5) is
+the XOR of the data bits whose position has bit k set, and check bit 6 is the XOR of all 63 other bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - Bits
+     - Field
+   * - 0
+     - ``[31:0]``
+     - expected relative offset
+   * - 0
+     - ``[47:32]``
+     - expected sequence count
+   * - 0
+     - ``[55:48]``
+     - sequence ID
+   * - 0
+     - ``[56]``
+     - sequence open
+   * - 1
+     - ``[1:0]``
+     - state: 0 free, 1 open, 2 reserved
+   * - 1
+     - ``[2]``
+     - port
+   * - 1
+     - ``[3]``
+     - role, 1 originator
+   * - 1
+     - ``[4]``
+     - the adapter holds the sequence initiative
+   * - 1
+     - ``[28:5]``
+     - remote port ID
+   * - 1
+     - ``[40:29]``
+     - payload size
+   * - 1
+     - ``[43:41]``, ``[46:44]``
+     - class of timer 0, of timer 1
+   * - 1
+     - ``[56:47]``
+     - 0
+
+A heap word in memory holds the timer ID in [29:20] and the deadline in [19:0]. Bit 31 is the even parity of bits
+[29:15] and bit 30 that of [14:0]. A position word holds timer 0 in [15:0] and timer 1 in [31:16]. Each half holds
+the slot in [9:0], the armed bit in [10] and zeros in [14:11], and its bit 15 makes the half's parity even.
+
+Reset and initialization
+------------------------
+
+``rst_n`` is asserted asynchronously and released through a two-register synchronizer. It must stay low for at
+least 16 cycles of ``clk`` and 8 of ``apb_pclk``. After release the block writes every context as free (context
+511 as reserved) and every position word as unarmed, which takes 512 cycles. Until then every ``ready`` output is
+low and ``res_valid`` and ``evt_valid`` are low, and ``STATUS[0]`` reads 0. The registers take their reset values.
+
+``apb_presetn`` must stay low for at least 8 cycles of ``apb_pclk``. It resets only the APB side of the bridge. A
+request that had reached the core is carried out there, and its APB transfer is lost.
+
+While the core is in reset, an APB access completes in its first access cycle with ``apb_pslverr`` high and has
+no effect, and an access in flight is dropped.
+
+Scan
+----
+
+With ``test_mode`` high the raw reset pins take the place of the synchronized resets, so that shifting never
+resets a register. With ``scan_en`` high every register shifts, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 6 hold the ``clk`` registers and chain 7 the ``apb_pclk`` registers.
