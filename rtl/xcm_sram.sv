@@ -1,5 +1,6 @@
 module xcm_sram #(
     parameter int DEPTH = 512,
+    parameter bit PORT0_READ = 1'b1,
     parameter int ADDRESS_WIDTH = $clog2(DEPTH)
 ) (
     input  logic                     clk,
@@ -58,17 +59,28 @@ module xcm_sram #(
 
     // read data arrives after the falling edge, so it is captured at once
     always_ff @(posedge clk) begin
-        port0_read_pending <= port0_read & ~port0_write;
         port1_read_pending <= port1_read;
     end
 
     always_ff @(posedge clk) begin
-        if (port0_read_pending) begin
-            port0_read_data <= macro_dout0;
-        end
         if (port1_read_pending) begin
             port1_read_data <= macro_dout1;
         end
+    end
+
+    if (PORT0_READ) begin : g_port0_capture
+        always_ff @(posedge clk) begin
+            port0_read_pending <= port0_read & ~port0_write;
+        end
+
+        always_ff @(posedge clk) begin
+            if (port0_read_pending) begin
+                port0_read_data <= macro_dout0;
+            end
+        end
+    end else begin : g_port0_write_only
+        assign port0_read_pending = 1'b0;
+        assign port0_read_data = '0;
     end
 
 endmodule
