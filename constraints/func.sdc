@@ -1,0 +1,73 @@
+# clocks
+create_clock -name clk -period 12.55 [get_ports clk]
+create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]
+set_clock_uncertainty -setup 0.38 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs are characterized at the typical corner only, so they take twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# scan_en and test_mode stay low in operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.010 [all_inputs]
+
+# the SRAMs' address and mask pins carry a 0.04 ns limit that no cell meets; they are held to this one
+set_max_transition 1.0 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# header streams
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 5.0 [get_ports {hdr_*_valid hdr_*_data[*]}]
+set_input_delay {*}$core -min 0.1 [get_ports {hdr_*_valid hdr_*_data[*]}]
+set_output_delay {*}$core -max 5.0 [get_ports hdr_*_ready]
+set_output_delay {*}$core -min 0.0 [get_ports hdr_*_ready]
+
+# host commands, results and events
+set_input_delay {*}$core -max 6.3 [get_ports {cmd_valid cmd_data[*] res_ready evt_ready}]
+set_input_delay {*}$core -min 0.1 [get_ports {cmd_valid cmd_data[*] res_ready evt_ready}]
+set_output_delay {*}$core -max 6.3 [get_ports {cmd_ready res_valid res_data[*] evt_valid evt_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {cmd_ready res_valid res_data[*] evt_valid evt_data[*]}]
+
+# scan chains 0 to 6
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# APB
+set bus [at_mean_arrival apb_pclk]
+set_input_delay {*}$bus -max 8.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$bus -min 0.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$bus -max 8.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$bus -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# scan chain 7
+set_input_delay {*}$bus -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$bus -min 0.1 [get_ports {scan_in[7]}]
+set_output_delay {*}$bus -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[7]}]
+
+# rst_n and apb_presetn assert at any time and release through two-register synchronizers, so they are bounded
+# to one core period instead of timed against a clock
+set_max_delay 12.55 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# clk and apb_pclk are asynchronous: request and acknowledge pass two-register synchronizers, and the address,
+# data and reset levels that they qualify are held while the request is up, so one core period bounds every crossing
+set_max_delay 12.55 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay 12.55 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -1,0 +1,50 @@
+Runs
+====
+
+One line for each run that decided something, newest last. Slack is at the slow corner with ideal clocks and
+estimated wires until the clock tree is built, and hold at the fast corner. Overflow is the global router's total
+over met1 to met4. Area is the placed standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `fenced regions <first_placement.rst>`_
+     - global route
+     - -28.34
+     - -4380
+     - 0.133
+     - 462,891
+     - not routed
+     - 411,258
+   * - `seeded regions <first_placement.rst>`_
+     - global route
+     - -0.09
+     - -0.09
+     - 0.112
+     - 150,548
+     - not routed
+     - 394,715
+   * - `outline at the planned cell area <first_placement.rst>`_
+     - global route
+     - -0.90
+     - -2.20
+     - 0.165
+     - 137,786
+     - not routed
+     - 403,067
+   * - `first arrangement, current RTL <first_placement.rst>`_
+     - global route
+     - -1.02
+     - -3.11
+     - 0.118
+     - 130,214
+     - not routed
+     - 377,622

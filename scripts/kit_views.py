@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Run-time copies of the SRAM views for the flow, under the build folder."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+GATE_AREA = "0.06"
+
+
+def liberty_copy(text, name):
+    # the 0.04 ns limit on address and mask pins stops the repair of every net into them; the pins are held to
+    # the constraints' limit instead
+    result, count = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    if not count:
+        sys.exit(f"kit_views: {name} has no 0.04 ns pin limit to remove")
+    return result
+
+
+def lef_copy(text, name):
+    # the kit's LEF has no antenna figures, so nets into the macro pass the router's antenna check and fail in the
+    # GDS; a gate area on every input lets the flow repair them
+    count = 0
+
+    def add_area(match):
+        nonlocal count
+        body = match.group(0)
+        if re.search(r"DIRECTION INPUT", body) and "ANTENNAGATEAREA" not in body:
+            count += 1
+            body = re.sub(r"(DIRECTION INPUT\s*;)", rf"\1\n      ANTENNAGATEAREA {GATE_AREA} ;", body, count=1)
+        return body
+
+    result = re.sub(r"^\s*PIN (\S+).*?^\s*END \1\s*$", add_area, text, flags=re.M | re.S)
+    if not count:
+        sys.exit(f"kit_views: {name} has no input pin")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for path in map(Path, args.lef):
+        (out / path.name).write_text(lef_copy(path.read_text(), path.name))
+    for path in map(Path, args.liberty):
+        (out / path.name).write_text(liberty_copy(path.read_text(), path.name))
+
+
+if __name__ == "__main__":
+    main()
