@@ -1,5 +1,5 @@
 module xcm #(
-    parameter int HDR_QUEUE_DEPTH = 2
+    parameter int HDR_QUEUE_DEPTH = 3
 ) (
     input  logic         hdr_rx0_valid,
     output logic         hdr_rx0_ready,

@@ -246,7 +246,8 @@ module xcm_context_pipe (
         assign write_word[k] = w_word[k] ^ (inject_ctx_mask[k] & {32{inject}});
 
         xcm_sram #(
-            .DEPTH (512)
+            .DEPTH      (512),
+            .PORT0_READ (1'b0)
         ) u_sram (
             .clk              (clk),
             .port0_write      (w_write),
