@@ -360,6 +360,9 @@ module heap_tb;
         while (!init_done) begin
             @(negedge clk);
         end
+
+        // the last sweep write lands at this falling edge
+        @(negedge clk);
         check_structure("after init");
 
         // fill the heap with every timer, deadlines far away
