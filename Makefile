@@ -33,13 +33,18 @@ export TOP PLATFORM TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DO
 
 include tools/tools.mk
 
-.PHONY: kit rules synth floorplan pdn place check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: kit rules synth floorplan pdn place cts route final gds maps rule-report rule-report-bad check-floorplan \
+  check-floorplan-bad clean-flow FORCE
 kit: $(KIT_DIR)/views.done
 rules: $(FLOW_DIR)/rules.tcl
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+final: $(FLOW_DIR)/7_final.odb
+gds: $(FLOW_DIR)/7_final.gds
 
 # Each step reruns when the content of its inputs changes: its stamp holds their hashes and is rewritten only
 # when one of them differs.
@@ -87,6 +92,53 @@ $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_pdn.odb
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.stamp
 	$(call layout,flow/place.tcl,4_place)
 
+$(FLOW_DIR)/5_cts.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/cts.tcl $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
+	$(call layout,flow/cts.tcl,5_cts)
+
+# Routing stops at global route while any gcell overflows.
+$(FLOW_DIR)/6_route.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/route.tcl $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
+	$(call layout,flow/route.tcl,6_route)
+
+$(FLOW_DIR)/7_final.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/final.tcl $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/7_final.stamp
+	$(call layout,flow/final.tcl,7_final)
+
+# layout stream: the kit's cell and SRAM layouts under the routed DEF, pins on the drawing datatype too
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FLOW_DIR)/7_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --layers $(PLATFORM)/*.lyt --top $(TOP) --out $@.tmp
+	mv $@.tmp $@
+
+# rule report on the routed database: clock trunks, padding, reserved tracks
+RULE_REPORT = python3 scripts/rule_report.py --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+rule-report: $(FLOW_DIR)/7_final.odb
+	$(RULE_REPORT) --def $(FLOW_DIR)/7_final.def > $(FLOW_DIR)/reports/rule_report.txt \
+	  || { cat $(FLOW_DIR)/reports/rule_report.txt; exit 1; }
+	cat $(FLOW_DIR)/reports/rule_report.txt
+
+# The report on a small routed layout with a clock trunk on met1, a padded cell against its neighbour and a wire on
+# a reserved track must name all three, and not stop short of them.
+rule-report-bad: $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
+	mkdir -p $(FLOW_DIR)/reports
+	$(RULE_REPORT) --def tests/cases/bad_routing.def > $(FLOW_DIR)/reports/bad_routing.txt; test $$? -eq 1
+	grep -q "^FAIL clock trunk .* on met1" $(FLOW_DIR)/reports/bad_routing.txt
+	grep -q "^FAIL .* has no padding" $(FLOW_DIR)/reports/bad_routing.txt
+	grep -q "^FAIL .* on a reserved met4 track" $(FLOW_DIR)/reports/bad_routing.txt
+	@echo "rule_report fails the bad layout: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_routing.txt) failures"
+
+# density and global-route overflow of the placement, as pictures
+maps: $(FLOW_DIR)/4_place.odb
+	python3 scripts/layout_maps.py --def $(FLOW_DIR)/4_place.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --congestion $(FLOW_DIR)/reports/4_place_congestion.rpt --density-png $(FLOW_DIR)/reports/4_place_density.png \
+	  --overflow-png $(FLOW_DIR)/reports/4_place_overflow.png
+
 # the placed netlist, chains stitched, against the RTL
 .PHONY: equiv
 equiv: $(FLOW_DIR)/4_place.odb
@@ -125,3 +177,23 @@ size-sweep: $(QUEUE_DEPTHS:%=$(SIZE_DIR)/depth%/netlist.v)
 $(SIZE_DIR)/depth%/netlist.v: RTL_PARAMETERS = HDR_QUEUE_DEPTH=$*
 $(SIZE_DIR)/depth%/netlist.v: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(MACRO_LIBS)
 	$(call synthesize,$@,constraints/func.sdc,$(@D))
+
+# the placed design: constraints that match nothing, unconstrained endpoints, illegal macros, open supplies
+.PHONY: check-place
+check-place: $(FLOW_DIR)/4_place.odb
+	$(call layout,flow/check_place.tcl,check_place)
+	python3 scripts/check_log.py $(FLOW_DIR)/logs/check_place.log "placement checks done"
+
+# The same check with a constraint file that names a missing port and pin must fail on both.
+.PHONY: check-place-bad
+check-place-bad: $(FLOW_DIR)/4_place.odb
+	mkdir -p $(FLOW_DIR)/logs
+	EXTRA_SDC=tests/cases/unmatched.sdc $(MAKE) --no-print-directory layout-check-place-bad
+	python3 scripts/check_log.py $(FLOW_DIR)/logs/check_place_bad.log "placement checks done" \
+	  > $(FLOW_DIR)/reports/check_place_bad.txt; test $$? -eq 1
+	grep -q "hdr_rx2_valid" $(FLOW_DIR)/reports/check_place_bad.txt
+	grep -q "missing_pin" $(FLOW_DIR)/reports/check_place_bad.txt
+	@echo "check_log fails the unmatched constraints: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/check_place_bad.txt) failures"
+.PHONY: layout-check-place-bad
+layout-check-place-bad:
+	$(call layout,flow/check_place.tcl,check_place_bad)
