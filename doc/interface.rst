@@ -236,6 +236,10 @@ A command checks, in this order: the opcode (``ERR_OPCODE``), the ID (``ERR_ID``
 (``ERR_ECC``, except for abort) and the state (``ERR_STATE``). A command that fails changes nothing. A deadline is
 the timebase when the command's result is written, plus the class register named, modulo 2^20.
 
+Every operation that reads its context and corrects a single-bit error writes the corrected context back, and
+every passing operation but rearm writes its update. An operation that fails or a rearm that passes writes
+nothing otherwise.
+
 Results
 -------
 
@@ -275,7 +279,8 @@ Results
      - command
    * - ``[34]``
      - event on link
-     - command: an expiry of a timer that this command deletes was on the event link
+     - command: ``evt_valid`` was high, for a timer that the command deletes, in the cycle before the edge at which
+       the result was written (both timers for close and abort, the named one for rearm)
    * - ``[33]``
      - timer
      - command, with bit 34: that event's timer number
@@ -344,14 +349,20 @@ Timers
 The timebase is a 20-bit count that advances by one every ``TICK_DIV`` + 1 cycles of ``clk``. Deadlines are
 compared in serial arithmetic: deadline a is earlier than b when (a - b) modulo 2^20 is 2^19 or more. A timer is due
 when the timebase is not earlier than its deadline. Every armed timer waits in the heap, and the earliest leaves
-first. Timers with equal deadlines leave in order of timer ID, lowest first.
+first. Of timers that wait in the heap together, those with equal deadlines leave in order of timer ID, lowest
+first. An insert lands in the heap when the heap operation queue reaches it, after the operations queued ahead of it.
 
 A due timer leaves as an event when the event link is free. With no heap operation running, its event is accepted
 within 3 cycles of the edge at which the timebase reaches its deadline, while ``evt_ready`` is high. An expiry is
-taken only between heap operations, so it can wait for a running insert or delete. While the earliest timer is at
-least 2^17 ticks overdue (for example while ``evt_ready`` stays low), the timebase stops, and it goes on once that
-timer has left or been deleted. Deadlines in the heap therefore never lie more than 2^19 ticks apart. A class
-register holds at most 2^18 - 1 ticks.
+taken only between heap operations, so it can wait for a running insert or delete. An expiry also waits while
+the result of an open or rearm of its exchange waits in the result queue, so that no event is accepted before the
+result of the command that armed its timer.
+
+While the earliest timer, or the event that waits on the link, is at least 2^17 ticks overdue (for example while
+``evt_ready`` stays low), the timebase stops, and it goes on once that timer has left or been deleted and that
+event has been accepted. Deadlines in the heap therefore never lie more than 2^19 ticks apart. A class register
+holds 1 to 2^18 - 1 ticks, since a write of 0 stores 1. A new deadline of a timer therefore always lies after the
+deadline of an event of that timer that waits on the link, so the timer and the deadline name exactly one event.
 
 Requests that meet
 ------------------
@@ -381,6 +392,12 @@ Requests that meet
      - takes effect at the next tick
    * - an injection mask armed and a write in the same cycle
      - the mask applies to the first write after the arm register is written
+   * - an operation within five grants after an injected context write, on the same exchange
+     - it takes the update forwarded inside the pipeline, which carries no error, and its own write removes the
+       injected error; from six grants on it reads the stored words and sees the error
+   * - a delete whose position is good but whose slot holds an upset word or another timer
+     - the heap is searched for the timer; if it is not found, the entry in the slot that the position names is
+       removed, since a good position is taken to be right
 
 Registers
 ---------
@@ -421,8 +438,8 @@ with ``apb_pslverr`` high, reads as 0 and changes nothing. A write to a read-onl
    * - 0x020 + 4k
      - ``CLASS0`` to ``CLASS7``
      - RW
-     - 0
-     - [17:0] timeout of class k in ticks
+     - 1
+     - [17:0] timeout of class k in ticks, at least 1 (a write of 0 stores 1)
    * - 0x040
      - ``ERR_COUNT``
      - RO, write clears

@@ -77,6 +77,8 @@ module xcm #(
     logic [1:0][19:0]  op_deadline;
     logic [3:0]        pending_delete_valid;
     logic [3:0][9:0]   pending_delete_timer;
+    logic [8:0]        root_exchange;
+    logic              root_arming;
     logic [19:0]       timebase;
     logic [10:0]       armed_count;
 
@@ -261,6 +263,8 @@ module xcm #(
         .res_valid               (res_valid),
         .res_ready               (res_ready),
         .res_data                (res_data),
+        .root_exchange           (root_exchange),
+        .root_arming             (root_arming),
         .init_done               (pipe_init_done)
     );
 
@@ -276,6 +280,8 @@ module xcm #(
         .op_dequeue           (op_dequeue),
         .pending_delete_valid (pending_delete_valid),
         .pending_delete_timer (pending_delete_timer),
+        .root_exchange        (root_exchange),
+        .root_arming          (root_arming),
         .tick_div             (tick_div),
         .timebase             (timebase),
         .armed_count          (armed_count),

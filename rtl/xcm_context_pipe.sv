@@ -31,6 +31,8 @@ module xcm_context_pipe (
     output logic                  res_valid,
     input  logic                  res_ready,
     output logic [63:0]           res_data,
+    input  logic [8:0]            root_exchange,
+    output logic                  root_arming,
 
     output logic                  init_done
 );
@@ -522,7 +524,9 @@ module xcm_context_pipe (
         .push_data (result),
         .res_valid (res_valid),
         .res_ready (res_ready),
-        .res_data  (res_data)
+        .res_data  (res_data),
+        .probe_exchange (root_exchange),
+        .probe_arming   (root_arming)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin

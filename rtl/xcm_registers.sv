@@ -113,7 +113,7 @@ module xcm_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tick_div <= '0;
-            class_ticks <= '0;
+            class_ticks <= {8{18'd1}};
             inject_ctx_mask <= '0;
             inject_heap_mask <= '0;
             inject_pos_mask <= '0;
@@ -121,8 +121,10 @@ module xcm_registers (
             if (reg_address == ADDRESS_TICK_DIV) begin
                 tick_div <= reg_write_data[19:0];
             end
+            // a class of 0 ticks would give a rearmed timer the deadline of an event that may still wait on the
+            // link, so the least class is 1
             if (class_hit) begin
-                class_ticks[word_index] <= reg_write_data[17:0];
+                class_ticks[word_index] <= (reg_write_data[17:0] == 18'd0) ? 18'd1 : reg_write_data[17:0];
             end
             if (inject_ctx_hit) begin
                 inject_ctx_mask[word_index[1:0]] <= reg_write_data;

@@ -11,7 +11,10 @@ module xcm_result_queue (
 
     output logic         res_valid,
     input  logic         res_ready,
-    output logic [63:0]  res_data
+    output logic [63:0]  res_data,
+
+    input  logic [8:0]   probe_exchange,
+    output logic         probe_arming
 );
 
     logic [2:0]       write_pointer;
@@ -46,6 +49,21 @@ module xcm_result_queue (
 
     // result bits 12 to 0 are reserved and always zero
     assign res_data = {entry[read_pointer], 13'd0};
+
+    // results of opens and rearms of one exchange that wait for the host
+    logic [7:0] arming_hits;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            arming_hits[k] = (3'(k - read_pointer) < count[2:0] || count[3])
+                & entry[k][50]
+                & (entry[k][47:44] == 4'd0)
+                & (entry[k][24:22] == 3'd1 || entry[k][24:22] == 3'd2)
+                & (entry[k][41:33] == probe_exchange);
+        end
+    end
+
+    assign probe_arming = |arming_hits;
 
     // pointers and fill
     assign count_next = count + {3'd0, push} - {3'd0, pop};

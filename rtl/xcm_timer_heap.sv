@@ -10,6 +10,8 @@ module xcm_timer_heap (
     output logic             op_dequeue,
     input  logic [3:0]       pending_delete_valid,
     input  logic [3:0][9:0]  pending_delete_timer,
+    output logic [8:0]       root_exchange,
+    input  logic             root_arming,
 
     output logic [19:0]      timebase,
     output logic             evt_valid,
@@ -98,6 +100,8 @@ module xcm_timer_heap (
 
     logic        error_position;
     logic        error_mismatch;
+    logic        error_named_slot;
+    logic        error_named_slot_next;
     logic [9:0]  error_index;
     logic        error_position_next;
     logic        error_mismatch_next;
@@ -148,6 +152,9 @@ module xcm_timer_heap (
     logic [19:0] root_lateness;
     logic        root_due;
     logic        root_overdue;
+    logic [19:0] event_lateness;
+    logic        event_overdue;
+    logic        root_hold;
     logic        engine_free;
     logic        take_expiry;
     logic        take_operation;
@@ -357,6 +364,12 @@ module xcm_timer_heap (
     assign root_lateness = timebase - root[19:0];
     assign root_due = ~root_lateness[19];
     assign root_overdue = ~root_lateness[19] & (root_lateness[18:17] != 2'b00);
+    assign root_exchange = root[29:21];
+
+    // An event that waits on the link holds the timebase too, so that no later deadline of its timer can equal
+    // its own and the deadline names the event.
+    assign event_lateness = timebase - evt_data[19:0];
+    assign event_overdue = evt_valid & ~event_lateness[19] & (event_lateness[18:17] != 2'b00);
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -368,12 +381,15 @@ module xcm_timer_heap (
     end
 
     // the root is judged only between operations, so an entry that is being sifted never holds the timebase
-    assign hold = engine_free ? (size != 11'd0) & root_overdue : hold_kept;
+    assign root_hold = engine_free ? (size != 11'd0) & root_overdue : hold_kept;
+    assign hold = root_hold | event_overdue;
 
     assign root_cancelled = queued_delete | (|pending_hits) | (|push_hits);
     // reads are issued only while the write register is empty, so port 1 never reads the word that port 0 writes
     assign engine_free = (state == IDLE) & ~loading & ~heap_write_valid & ~position_write_valid;
-    assign take_expiry = engine_free & (size != 11'd0) & root_due & (~evt_valid | evt_ready);
+    // an expiry waits while the result of an open or rearm of its exchange waits for the host, so that no event
+    // comes ahead of the result that armed its timer
+    assign take_expiry = engine_free & (size != 11'd0) & root_due & (~evt_valid | evt_ready) & (~root_arming | root_cancelled);
     assign take_operation = engine_free & head_valid & ~take_expiry;
 
     // nodes are numbered from 1 here, slots from 0 in position words and logs
@@ -402,6 +418,7 @@ module xcm_timer_heap (
         search_pair_next = search_pair;
         error_position_next = error_position;
         error_mismatch_next = error_mismatch;
+        error_named_slot_next = error_named_slot;
         error_index_next = error_index;
         issue = 1'b0;
         issue_pair = read_pair;
@@ -477,6 +494,7 @@ module xcm_timer_heap (
                     if (^position_half) begin
                         error_position_next = 1'b1;
                         error_mismatch_next = 1'b0;
+                        error_named_slot_next = 1'b0;
                         error_index_next = {1'b0, delete_timer[9:1]};
                         search_pair_next = 9'd0;
                         issue = 1'b1;
@@ -490,6 +508,7 @@ module xcm_timer_heap (
                     end else if (position_node > size) begin
                         error_position_next = 1'b0;
                         error_mismatch_next = 1'b1;
+                        error_named_slot_next = 1'b0;
                         error_index_next = position_half[9:0];
                         search_pair_next = 9'd0;
                         issue = 1'b1;
@@ -512,6 +531,7 @@ module xcm_timer_heap (
                 SLOT_CHECK: begin
                     if ((hole[0] ? odd_parity_error : even_parity_error) || (hole[0] ? odd_entry[29:20] : even_entry[29:20]) != delete_timer) begin
                         error_position_next = 1'b0;
+                        error_named_slot_next = 1'b1;
                         error_mismatch_next = ~(hole[0] ? odd_parity_error : even_parity_error);
                         error_index_next = hole - 10'd1;
                         search_pair_next = 9'd0;
@@ -563,6 +583,19 @@ module xcm_timer_heap (
                         log_info = {1'b0, error_mismatch, error_position, error_index};
                         unarm = 1'b1;
                         state_next = IDLE;
+                        // A good position names the slot of its timer even when the word there was upset, so
+                        // that word goes when no other copy of the timer is found.
+                        if (error_named_slot) begin
+                            size_next = size - 11'd1;
+                            if ({1'b0, hole} != size) begin
+                                issue = 1'b1;
+                                issue_pair = size[9:1];
+                                issue_even = ~size[0];
+                                issue_odd = size[0];
+                                loading_next = 1'b1;
+                                state_next = TAKE_LAST;
+                            end
+                        end
                     end else begin
                         search_pair_next = search_pair + 9'd1;
                         issue = 1'b1;
@@ -689,6 +722,7 @@ module xcm_timer_heap (
             search_pair <= '0;
             error_position <= 1'b0;
             error_mismatch <= 1'b0;
+            error_named_slot <= 1'b0;
             error_index <= '0;
             read_pair <= '0;
             read_source <= FROM_REGISTERS;
@@ -720,6 +754,7 @@ module xcm_timer_heap (
             search_pair <= search_pair_next;
             error_position <= error_position_next;
             error_mismatch <= error_mismatch_next;
+            error_named_slot <= error_named_slot_next;
             error_index <= error_index_next;
             if (issue) begin
                 read_pair <= issue_pair;
@@ -736,7 +771,7 @@ module xcm_timer_heap (
             end else if (evt_ready) begin
                 evt_valid <= 1'b0;
             end
-            hold_kept <= hold;
+            hold_kept <= root_hold;
             heap_error_valid <= log_valid;
             heap_error_parity <= log_parity;
             heap_error_mismatch <= log_mismatch;
