@@ -49,18 +49,6 @@ puts [format "die %.2f x %.2f um (%.4f), core %.2f x %.2f um, cells %.0f um2, ma
     $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $cell_area $macro_area \
     [expr {$cell_area / ($core_width * $core_height - $macro_area - $keepout_area)}]]
 
-# west strip, wide enough for the header queues at the regions' density
-set header_area 0.0
-foreach {name side patterns} $regions {
-    if {$side ne "west"} continue
-    foreach inst [region_members $patterns] {
-        set header_area [expr {$header_area + [placed_area $inst]}]
-    }
-}
-set west_strip [expr {max($west_strip_min, $header_area / $region_density / $core_height) + $macro_halo}]
-set west_strip [expr {ceil($west_strip / $site_width) * $site_width}]
-puts [format "west strip %.2f um for %.0f um2 of header queues" $west_strip $header_area]
-
 # macros by role
 set placed {}
 foreach {role match} $macro_roles {
@@ -73,52 +61,67 @@ foreach inst [$block getInsts] {
     }
 }
 
-# row heights and the channels that the three rows leave
-set stacked 0.0
-foreach {row orientation roles} $macro_rows {
-    set tallest 0.0
-    foreach role $roles {
-        set tallest [expr {max($tallest, [um [[$macro($role) getMaster] getHeight]])}]
-    }
-    set row_tall($row) $tallest
-    set stacked [expr {$stacked + $tallest}]
+proc macro_size {role} {
+    set master [$::macro($role) getMaster]
+    list [um [$master getWidth]] [um [$master getHeight]]
 }
-set spare [expr {$core_height - $stacked}]
-foreach {channel share} $channel_shares {
-    set channel_height($channel) [expr {$spare * $share}]
-}
-puts [format "rows %.2f um, channels %s um" $stacked [join [lmap {channel share} $channel_shares {
-    format "%s %.1f" $channel $channel_height($channel)}] ", "]]
 
-# Rows are stacked from the south edge. Each macro's top edge then moves to the nearest gcell line plus the
-# offset, and a row in R0 lines up its tops while one in MX lines up its bottoms, so that the read ports of the
-# two lower rows face one straight channel.
-set floor [expr {$core_y1 + $channel_height(south)}]
-foreach {row orientation roles} $macro_rows {
-    set x [expr {$core_x1 + $west_strip}]
-    foreach role $roles {
-        set master [$macro($role) getMaster]
-        set width [um [$master getWidth]]
-        set height [um [$master getHeight]]
-        if {$orientation eq "R0"} {
-            set y [expr {$floor + $row_tall($row) - $height}]
-        } else {
-            set y $floor
+# the lowest top edge at or above a height, and the highest at or below it, that keep the gcell offset
+proc top_above {y} {
+    expr {ceil(($y - $::macro_top_offset) / $::gcell_pitch - 1e-9) * $::gcell_pitch + $::macro_top_offset}
+}
+proc top_below {y} {
+    expr {floor(($y - $::macro_top_offset) / $::gcell_pitch + 1e-9) * $::gcell_pitch + $::macro_top_offset}
+}
+
+# Heights: the south row sits as low and the north row as high as their outer channels allow, and the middle row
+# is centred between them, its macros sharing one bottom edge.
+set low_band $core_y1
+set high_band $core_y2
+foreach {row edge clearance members} $macro_rows {
+    foreach {role orientation gap} $members {
+        lassign [macro_size $role] width height
+        switch $row {
+            south {
+                set top($role) [top_above [expr {$core_y1 + $outer_channel_min + $height}]]
+                set low_band [expr {max($low_band, $top($role))}]
+            }
+            north {
+                set top($role) [top_below [expr {$core_y2 - $outer_channel_min}]]
+                set high_band [expr {min($high_band, $top($role) - $height)}]
+            }
         }
-        set top [expr {$y + $height}]
-        set top [expr {round(($top - $macro_top_offset) / $gcell_pitch) * $gcell_pitch + $macro_top_offset}]
-        set y [expr {$top - $height}]
-        set x [expr {$core_x1 + [snap [expr {$x - $core_x1}] $site_width]}]
-        place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation $orientation -exact
-        $macro($role) setPlacementStatus FIRM
-        set x [expr {$x + $width + $macro_gap}]
-    }
-    set floor [expr {$floor + $row_tall($row)}]
-    switch $row {
-        south { set floor [expr {$floor + $channel_height(middle)}] }
-        middle { set floor [expr {$floor + $channel_height(north)}] }
     }
 }
+foreach {row edge clearance members} $macro_rows {
+    if {$row ne "middle"} continue
+    set tallest 0.0
+    foreach {role orientation gap} $members {
+        set tallest [expr {max($tallest, [lindex [macro_size $role] 1])}]
+    }
+    set bottom [expr {($low_band + $high_band - $tallest) / 2.0}]
+    foreach {role orientation gap} $members {
+        set top($role) [top_above [expr {$bottom + [lindex [macro_size $role] 1]}]]
+    }
+}
+
+# Each row runs from its core edge, macro by macro, with the gap that follows each.
+foreach {row edge clearance members} $macro_rows {
+    set x [expr {$edge eq "west" ? $core_x1 + $clearance : $core_x2 - $clearance}]
+    foreach {role orientation gap} $members {
+        lassign [macro_size $role] width height
+        set left [expr {$edge eq "west" ? $x : $x - $width}]
+        set left [expr {$core_x1 + [snap [expr {$left - $core_x1}] $site_width]}]
+        place_macro -macro_name [$macro($role) getName] -location [list $left [expr {$top($role) - $height}]] \
+            -orientation $orientation -exact
+        $macro($role) setPlacementStatus FIRM
+        if {$gap ne ""} {
+            set x [expr {$edge eq "west" ? $left + $width + $gap : $left - $gap}]
+        }
+    }
+}
+puts [format "rows: south up to %.2f um, north from %.2f um, middle band %.2f um" $low_band $high_band \
+    [expr {$high_band - $low_band}]]
 
 # keep-out at the core's north-east corner, for cells, and for wires out to the die's edge
 set keepout [list [expr {$core_x2 - $keepout_width}] [expr {$core_y2 - $keepout_height}] $core_x2 $core_y2]
@@ -246,13 +249,13 @@ proc port_names {name} {
     return $bits
 }
 
-proc place_row {names layer edge from to} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set width [um [$tech_layer getWidth]]
-    set count [llength $names]
-    set step [expr {($to - $from) / double(max($count - 1, 1))}]
+# Pins are spread evenly from one end of a span to the other, taking the layers in turn.
+proc place_row {names layers edge from to} {
+    set step [expr {($to - $from) / double(max([llength $names] - 1, 1))}]
     set index 0
     foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
         set along [expr {$from + $index * $step}]
         switch $edge {
             west { set location [list 0 $along]; set size [list $::pin_length $width] }
@@ -264,30 +267,57 @@ proc place_row {names layer edge from to} {
     }
 }
 
+# the rows' extents, for the spans of the pins
+foreach {row edge clearance members} $macro_rows {
+    set row_bottom($row) $core_y2
+    set row_top($row) $core_y1
+    foreach {role orientation gap} $members {
+        set box [$macro($role) getBBox]
+        set row_bottom($row) [expr {min($row_bottom($row), [um [$box yMin]])}]
+        set row_top($row) [expr {max($row_top($row), [um [$box yMax]])}]
+        set next_gap($role) $gap
+        set row_of($role) $row
+    }
+}
+
+# header streams, between the south and north rows
 set west {}
 foreach stream $west_streams {
-    lappend west {*}[lreverse [port_names ${stream}_data]] ${stream}_valid ${stream}_ready
+    lappend west ${stream}_valid ${stream}_ready
 }
-place_row $west $horizontal_pin_layer west [expr {$core_y2 - $corner_clearance}] [expr {$core_y1 + $corner_clearance}]
+for {set bit 191} {$bit >= 0} {incr bit -1} {
+    foreach stream $west_streams {
+        lappend west [lindex [port_names ${stream}_data] $bit]
+    }
+}
+place_row $west $west_pin_layers west [expr {$row_bottom(north) - $pin_clearance}] \
+    [expr {$row_top(south) + $pin_clearance}]
 
+# host, result and event links, beside the middle row up to half the height
 set east {}
 foreach link $east_links {
     lappend east ${link}_valid ${link}_ready {*}[port_names ${link}_data]
 }
-place_row $east $horizontal_pin_layer east [expr {$core_y1 + $corner_clearance}] [expr {$core_y1 + $core_height / 2.0 - $corner_clearance}]
+place_row $east $horizontal_pin_layer east [expr {$row_top(south) + $pin_clearance}] \
+    [expr {($core_y1 + $core_y2) / 2.0 - $pin_clearance}]
 
-set south {}
-foreach name $south_ports {
-    lappend south {*}[port_names $name]
-}
-set column 0.0
-foreach {row orientation roles} $macro_rows {
-    if {$row eq "north"} continue
-    foreach role $roles {
-        set column [expr {max($column, [um [[$macro($role) getBBox] xMax]])}]
+# bus, clocks and test ports, each group in the gap that follows a south row macro
+set south_count 0
+foreach {role names} $south_gaps {
+    set box [$macro($role) getBBox]
+    set ports {}
+    foreach name $names {
+        lappend ports {*}[port_names $name]
     }
+    set from [expr {[um [$box xMax]] + 1.0}]
+    set to [expr {[um [$box xMax]] + $next_gap($role) - 1.0}]
+    set pitch [um [[[ord::get_db_tech] findLayer $vertical_pin_layer] getPitch]]
+    if {$row_of($role) ne "south" || ($to - $from) / [llength $ports] < $pitch} {
+        error "the gap after $role holds no [llength $ports] pins"
+    }
+    place_row $ports $vertical_pin_layer south $from $to
+    incr south_count [llength $ports]
 }
-place_row $south $vertical_pin_layer south [expr {$column + $corner_clearance}] [expr {$core_x2 - $corner_clearance}]
 
 set placed_pins 0
 foreach term [$block getBTerms] {
@@ -296,7 +326,7 @@ foreach term [$block getBTerms] {
     }
     incr placed_pins
 }
-puts "pins: [llength $west] west, [llength $east] east, [llength $south] south, $placed_pins in all"
+puts "pins: [llength $west] west, [llength $east] east, $south_count south, $placed_pins in all"
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master

@@ -1,100 +1,44 @@
 set from_db $::env(FLOW_DIR)/3_pdn.odb
 source flow/setup.tcl
 
-set core [$block getCoreArea]
-set core_x1 [um [$core xMin]]
-set core_y1 [um [$core yMin]]
-set core_x2 [um [$core xMax]]
-set core_y2 [um [$core yMax]]
-
-# macro rows and their extents
-foreach {row orientation roles} $macro_rows {
-    set row_x1($row) $core_x2
-    set row_x2($row) $core_x1
-    set row_y1($row) $core_y2
-    set row_y2($row) $core_y1
-    foreach role $roles {
-        set box [[find_macro $role] getBBox]
-        set row_x1($row) [expr {min($row_x1($row), [um [$box xMin]])}]
-        set row_x2($row) [expr {max($row_x2($row), [um [$box xMax]])}]
-        set row_y1($row) [expr {min($row_y1($row), [um [$box yMin]])}]
-        set row_y2($row) [expr {max($row_y2($row), [um [$box yMax]])}]
+# The channels between stacked rows carry the wires between the west and north-east regions. Soft blockages keep
+# the placer's logic out of them wherever a middle row macro has a south or north row macro beside it, and
+# legalization still places the capture registers that are moved there below.
+proc row_boxes {row} {
+    foreach {name edge clearance members} $::macro_rows {
+        if {$name ne $row} continue
+        return [lmap {role orientation gap} $members {
+            set box [[find_macro $role] getBBox]
+            list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+        }]
     }
+    error "no row $row"
 }
-set column_x [expr {max($row_x2(south), $row_x2(middle)) + $macro_halo}]
-set pocket_x [expr {$row_x2(north) + $macro_halo}]
-set keepout_x [expr {$core_x2 - $keepout_width}]
-set keepout_y [expr {$core_y2 - $keepout_height}]
-set half [expr {($core_y1 + $core_y2) / 2.0}]
-
-# Regions: header queues in the west strip in pin order, the heap in the north-east, the host, result and event
-# links in the south-east. Each region's cells start spread over their envelopes, taken in the order given and
-# filled from the side named, at the regions' density; the placer then moves them by their wires. A fence would
-# close its rows to every other cell and to the buffers, and legalizing into fences moved cells by hundreds of
-# microns on this outline.
-set west_strip [expr {min($row_x1(south), $row_x1(middle), $row_x1(north))}]
-set middle_top [expr {$row_y2(middle) + $macro_halo}]
-set envelopes(west) [list [list $core_x1 $core_y1 [expr {$west_strip - $macro_halo}] $core_y2 down]]
-set envelopes(north_east) [list \
-    [list $pocket_x $middle_top $keepout_x $core_y2 up] \
-    [list $keepout_x $middle_top $core_x2 $keepout_y up] \
-    [list $column_x $half $core_x2 $middle_top down]]
-set envelopes(south_east) [list [list $column_x $core_y1 $core_x2 $half up]]
-
-foreach {name side patterns} $regions {
-    set members {}
-    foreach pattern $patterns {
-        lappend members {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-            [region_members [list $pattern]]]
-    }
-    if {![llength $members]} {
-        error "region $name matches no cell"
-    }
-    set remaining $members
-    foreach envelope $envelopes($side) {
-        lassign $envelope x1 y1 x2 y2 fill
-        if {![llength $remaining] || $x2 - $x1 < 1.0 || $y2 - $y1 < 1.0} continue
-        set area 0.0
-        set count 0
-        foreach inst $remaining {
-            if {$area >= ($x2 - $x1) * ($y2 - $y1) * $region_density} break
-            set area [expr {$area + [placed_area $inst]}]
-            incr count
+set channels 0
+foreach middle [row_boxes middle] {
+    lassign $middle mx1 my1 mx2 my2
+    foreach outer [concat [row_boxes south] [row_boxes north]] {
+        lassign $outer ox1 oy1 ox2 oy2
+        set x1 [expr {max($mx1, $ox1)}]
+        set x2 [expr {min($mx2, $ox2)}]
+        if {$x2 <= $x1} continue
+        if {$oy2 <= $my1} {
+            set y1 [expr {$oy2 + $macro_halo}]
+            set y2 [expr {$my1 - $macro_halo}]
+        } else {
+            set y1 [expr {$my2 + $macro_halo}]
+            set y2 [expr {$oy1 - $macro_halo}]
         }
-        set height [expr {min($y2 - $y1, $area / $region_density / ($x2 - $x1))}]
-        set step [expr {sqrt(($x2 - $x1) * $height / $count)}]
-        set columns [expr {max(1, int(($x2 - $x1) / $step))}]
-        set index 0
-        foreach inst [lrange $remaining 0 [expr {$count - 1}]] {
-            set x [expr {$x1 + ($index % $columns + 0.5) * $step}]
-            set rise [expr {($index / $columns + 0.5) * $step}]
-            set y [expr {$fill eq "up" ? $y1 + $rise : $y2 - $rise}]
-            $inst setLocation [dbu $x] [dbu $y]
-            $inst setPlacementStatus PLACED
-            incr index
-        }
-        set remaining [lrange $remaining $count end]
+        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+        $blockage setSoft
+        incr channels
     }
-    if {[llength $remaining]} {
-        puts "region $name: [llength $remaining] cells beyond its envelopes"
-    }
-    puts "region $name: [llength $members] cells"
 }
-
-# The channels between stacked rows carry wires, capture and write registers and buffers only: soft blockages
-# keep the placer's logic out, and legalization still places the registers moved there below.
-set channels [list \
-    [list $west_strip $row_y2(south) [expr {$column_x - $macro_halo}] $row_y1(middle)] \
-    [list $west_strip $row_y2(middle) [expr {$pocket_x - $macro_halo}] $row_y1(north)]]
-foreach channel $channels {
-    lassign $channel x1 y1 x2 y2
-    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-    $blockage setSoft
-}
+puts "soft blockages over $channels channel stretches"
 
 # A first placement gives the chains and the repair of long nets their places; the reset and scan enable
 # trees are built there, ahead of the timing-driven placement, which would otherwise string buffers along them.
-global_placement -density $place_density -incremental
+global_placement -density $place_density
 source flow/scan_stitch.tcl
 # Registers that capture a macro's read data are moved to its pin, since the data comes late in the cycle and
 # should travel after the register.

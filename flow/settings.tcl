@@ -18,13 +18,6 @@ set keepout_height 300.0
 set keepout_layers {met1 met2 met3 met4}
 
 # macros
-# Rows from south to north, west to east, each with its orientation. The south and middle rows turn their read
-# ports (port 1) towards the channel between them.
-set macro_rows {
-    south R0 {context0 context1 heap7}
-    middle MX {context2 context3 heap8}
-    north R0 {heap9 position}
-}
 set macro_roles {
     context0 {sky130_sram_2kbyte_1rw1r_32x512_8 u_pipe.g_word?0?.*}
     context1 {sky130_sram_2kbyte_1rw1r_32x512_8 u_pipe.g_word?1?.*}
@@ -36,12 +29,18 @@ set macro_roles {
     position {sky130_sram_2kbyte_1rw1r_32x512_8 u_heap.u_position.*}
 }
 
-# Channel heights are shares of what the three rows leave of the core height, by the pins that face each channel.
-# No row is flush with the core's edge, because every edge of these macros carries pins; each channel keeps rows of
-# cells for the registers and buffers at those pins.
-set channel_shares {south 0.20 middle 0.30 north 0.30 top 0.20}
-set west_strip_min 40.0
-set macro_gap 24.0
+# Rows from south to north. Each starts at the clearance given from the core edge named, and lists its macros
+# from that edge with their orientation and the gap to the next macro. The south and north rows lie along the
+# core's edges and the middle row along the east edge, so the west end of the middle band holds the header queues
+# and the context pipeline, with context0 below and context2 above turning their read ports to it. The heap macros
+# surround the north-east logic region under and beside the keep-out, heap7 and heap8 turning port 0 north to it.
+set macro_rows {
+    south west 20.0 {context0 R0 44 context1 R0 14 heap9 MX}
+    middle east 30.0 {heap8 MX 14 heap7 MX 14 context3 MX}
+    north west 20.0 {context2 MX 14 position R0}
+}
+# Every edge of these macros carries pins, so the outer rows keep a channel to the core's edge.
+set outer_channel_min 12.0
 set macro_halo 3.0
 set min_row_length 14.0
 
@@ -50,17 +49,22 @@ set gcell_pitch 6.9
 set macro_top_offset 0.8
 
 # pins
-# West edge, north to south: each stream's data from bit 191 down, then valid and ready, streams in the order
-# rx0, tx0, rx1, tx1. East edge, southern half, south to north: commands, results, events. South edge, in the
-# column east of the macros, west to east: clock, reset, test and scan, then APB.
+# West edge, north to south: the four streams' valid and ready, then the data from bit 191 down, the four streams'
+# bits of one weight side by side in the order of west_streams, on met3 and met1 in turn. East edge, southern half,
+# south to north: commands, results, events. South edge: the bus, clock and reset in the gap after context0, and
+# the test ports in the gap after context1.
 set west_streams {hdr_rx0 hdr_tx0 hdr_rx1 hdr_tx1}
+set west_pin_layers {met3 met1}
 set east_links {cmd res evt}
-set south_ports {clk rst_n test_mode scan_en scan_in scan_out apb_pclk apb_presetn apb_psel apb_penable apb_pwrite
-    apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+set south_gaps {
+    context0 {clk rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
+        apb_pready apb_pslverr}
+    context1 {test_mode scan_en scan_in scan_out}
+}
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
 set pin_length 1.0
-set corner_clearance 20.0
+set pin_clearance 10.0
 
 # power grid
 set supply_nets {vccd1 vssd1}
@@ -71,15 +75,6 @@ set stripe_pitch 58.88
 set strap_layer met5
 set strap_width 3.0
 set strap_pitch 100.0
-
-# Regions, by instance name: the cells of a region start in it, and header queues in the order of the pins
-set regions {
-    headers west {u_hdr_rx0.* u_hdr_tx0.* u_hdr_rx1.* u_hdr_tx1.*}
-    heap north_east {u_heap.*}
-    links south_east {u_cmd_queue.* u_pipe.u_result_queue.*}
-}
-set region_exclude {u_heap.u_level* u_heap.u_position.*}
-set region_density 0.60
 
 # placement
 set place_density 0.60

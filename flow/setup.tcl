@@ -66,46 +66,7 @@ proc find_macro {role} {
     return [lindex $found 0]
 }
 
-# area of a cell once it is placed: its scan twin for a flip-flop, with its padding
-proc placed_area {inst} {
-    set master [$inst getMaster]
-    if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$} [$master getName] -> prefix kind]} {
-        set twin [[ord::get_db] findMaster ${prefix}s$kind]
-        if {$twin ne "NULL"} {
-            set master $twin
-        }
-    }
-    set width [um [$master getWidth]]
-    if {[$master getName] in $::padded_masters} {
-        set width [expr {$width + 2 * $::padding_sites * [um [[$master getSite] getWidth]]}]
-    }
-    expr {$width * [um [$master getHeight]]}
-}
-
 # an instance's name without the escapes of its brackets
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
-}
-
-# the cells of a region; the SRAMs' own registers stay with their macros
-proc region_members {patterns} {
-    set members {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set name [plain_name $inst]
-        set excluded 0
-        foreach pattern $::region_exclude {
-            if {[string match $pattern $name]} {
-                set excluded 1
-            }
-        }
-        if {$excluded} continue
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend members $inst
-                break
-            }
-        }
-    }
-    return $members
 }

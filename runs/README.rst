@@ -48,3 +48,43 @@ over met1 to met4. Area is the placed standard-cell area without taps.
      - 130,214
      - not routed
      - 377,622
+   * - `first arrangement at queue depth 3 <arrangement_b.rst>`_
+     - global route
+     - -2.63
+     - -2.63
+     - 0.167
+     - 142,868
+     - not routed
+     - 408,916
+   * - `arrangement B, rows pushed east <arrangement_b.rst>`_
+     - global route
+     - -1.70
+     - -55.66
+     - 0.167
+     - 141,789
+     - not routed
+     - 402,420
+   * - `arrangement C, logic band <arrangement_c.rst>`_
+     - global route
+     - -1.06
+     - -3.57
+     - 0.100
+     - 83,890
+     - not routed
+     - 392,622
+   * - `arrangement D, heap macros around the north-east <arrangement_d.rst>`_
+     - global route
+     - -1.07
+     - -1.90
+     - 0.161
+     - 50,670
+     - not routed
+     - 386,765
+   * - `arrangement D behind the clock tree <arrangement_d.rst>`_
+     - clock tree, global route
+     - -0.10
+     - -0.18
+     - 0.101
+     - 53,999
+     - not routed
+     - 397,225

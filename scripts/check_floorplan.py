@@ -270,18 +270,24 @@ def main():
     previous_top = core[1]
     gcell = float(settings["gcell_pitch"])
     offset = float(settings["macro_top_offset"])
-    for row, orientation, members in zip(rows[0::3], rows[1::3], rows[2::3]):
-        previous_right = core[0]
-        bottoms = []
-        for role in split(members):
+    for row, edge, _, members in zip(rows[0::4], rows[1::4], rows[2::4], rows[3::4]):
+        entries = split(members)
+        roles_in_row = list(zip(entries[0::3], entries[1::3]))
+        previous_edge = core[0] if edge == "west" else core[2]
+        bottoms, tops = [], []
+        for role, orientation in roles_in_row:
             if role not in found:
                 continue
             c = components[found[role]]
             size = masters[c["master"]]
             check(c["status"] in ("FIXED", "FIRM"), f"{role} is not fixed")
             check(c["orient"] == ORIENTS[orientation], f"{role} is {c['orient']}, not {orientation}")
-            check(c["x"] >= previous_right, f"{role} is not east of its row's previous macro")
-            previous_right = c["x"] + size["width"]
+            if edge == "west":
+                check(c["x"] >= previous_edge, f"{role} is not east of its row's previous macro")
+                previous_edge = c["x"] + size["width"]
+            else:
+                check(c["x"] + size["width"] <= previous_edge, f"{role} is not west of its row's previous macro")
+                previous_edge = c["x"]
             box = [c["x"], c["y"], c["x"] + size["width"], c["y"] + size["height"]]
             check(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3],
                   f"{role} lies outside the core")
@@ -291,10 +297,10 @@ def main():
             check(abs(top - round(top)) * gcell < 0.02, f"{role}'s top edge is not {offset} um above a gcell line")
             check(not overlaps(box, keepout), f"{role} reaches into the keep-out")
             bottoms.append(box[1])
+            tops.append(box[3])
         if bottoms:
             check(min(bottoms) >= previous_top, f"row {row} is not north of the row below")
-            previous_top = max(components[found[r]]["y"] + masters[components[found[r]]["master"]]["height"]
-                               for r in split(members) if r in found)
+            previous_top = max(tops)
     names = list(macros)
     for i, a in enumerate(names):
         for b in names[i + 1:]:
@@ -318,9 +324,10 @@ def main():
                       if (m := re.fullmatch(re.escape(prefix) + r"\[(\d+)\]", name)))
         return [name for _, name in bits]
 
-    west = []
-    for stream in split(settings["west_streams"]):
-        west += list(reversed(bus(f"{stream}_data"))) + [f"{stream}_valid", f"{stream}_ready"]
+    streams = split(settings["west_streams"])
+    west = [f"{stream}_{name}" for stream in streams for name in ("valid", "ready")]
+    data = [list(reversed(bus(f"{stream}_data"))) for stream in streams]
+    west += [name for bits in zip(*data) for name in bits]
     east = [name for name in pins if re.match(r"(cmd|res|evt)_", name)]
     check(len(west) == 776, f"the west edge carries {len(west)} header ports, not 776")
     for name in pins:
