@@ -196,6 +196,17 @@ module xcm_timer_heap (
     logic        even_before_moving;
     logic        odd_before_moving;
 
+    // sift reads
+    logic        step_state;
+    logic        step_up_read;
+    logic        step_turn_read;
+    logic        step_down_read;
+    source_t     up_source;
+    source_t     children_source;
+    source_t     down_source;
+    logic [2:0]  read_even;
+    logic [2:0]  read_odd;
+
     // step decisions
     logic [15:0] position_half;
     logic [10:0] position_node;
@@ -231,17 +242,41 @@ module xcm_timer_heap (
     assign inject_heap_used = inject_heap_arm & (level7_write | level8_write | level9_write);
     assign issue_source = source_of(issue_pair);
 
+    // A sift step enables the macro of its next read before its compare settles, because the enables would
+    // otherwise follow the compare into the macros' setup time. A read that the step then does not take is
+    // dropped, and the addresses still come from the step.
+    assign step_state = ((state == UP_STEP) | (state == DOWN_STEP)) & ~loading;
+    assign step_up_read = (state == UP_STEP) & ~loading & (parent_node != 10'd1);
+    assign step_turn_read = (state == UP_STEP) & ~loading & first_compare & hole_has_children;
+    assign step_down_read = (state == DOWN_STEP) & ~loading & (even_child_has_children | odd_child_has_children);
+    assign up_source = source_of({1'b0, parent_node[9:2]});
+    assign children_source = source_of(hole[8:0]);
+    assign down_source = source_of({hole[7:0], 1'b0});
+
+    always_comb begin
+        for (int level = 0; level < 3; level++) begin
+            read_even[level] = (issue & issue_even & ~step_state & (issue_source == source_t'(level + 1)))
+                | (step_up_read & ~parent_node[1] & (up_source == source_t'(level + 1)))
+                | (step_turn_read & (children_source == source_t'(level + 1)))
+                | (step_down_read & (down_source == source_t'(level + 1)));
+            read_odd[level] = (issue & issue_odd & ~step_state & (issue_source == source_t'(level + 1)))
+                | (step_up_read & parent_node[1] & (up_source == source_t'(level + 1)))
+                | (step_turn_read & (children_source == source_t'(level + 1)))
+                | (step_down_read & (down_source == source_t'(level + 1)));
+        end
+    end
+
     xcm_sram #(
         .DEPTH (256)
     ) u_level7 (
         .clk              (clk),
         .port0_write      (level7_write),
-        .port0_read       (issue & issue_even & (issue_source == FROM_LEVEL7)),
+        .port0_read       (read_even[0]),
         .port0_mask       (4'b1111),
         .port0_address    (level7_write ? {1'b0, heap_write_node[6:0]} : {1'b0, issue_pair[5:0], 1'b0}),
         .port0_write_data (heap_word),
         .port0_read_data  (level7_data0),
-        .port1_read       (issue & issue_odd & (issue_source == FROM_LEVEL7)),
+        .port1_read       (read_odd[0]),
         .port1_address    ({1'b0, issue_pair[5:0], 1'b1}),
         .port1_read_data  (level7_data1)
     );
@@ -251,12 +286,12 @@ module xcm_timer_heap (
     ) u_level8 (
         .clk              (clk),
         .port0_write      (level8_write),
-        .port0_read       (issue & issue_even & (issue_source == FROM_LEVEL8)),
+        .port0_read       (read_even[1]),
         .port0_mask       (4'b1111),
         .port0_address    (level8_write ? heap_write_node[7:0] : {issue_pair[6:0], 1'b0}),
         .port0_write_data (heap_word),
         .port0_read_data  (level8_data0),
-        .port1_read       (issue & issue_odd & (issue_source == FROM_LEVEL8)),
+        .port1_read       (read_odd[1]),
         .port1_address    ({issue_pair[6:0], 1'b1}),
         .port1_read_data  (level8_data1)
     );
@@ -266,12 +301,12 @@ module xcm_timer_heap (
     ) u_level9 (
         .clk              (clk),
         .port0_write      (level9_write),
-        .port0_read       (issue & issue_even & (issue_source == FROM_LEVEL9)),
+        .port0_read       (read_even[2]),
         .port0_mask       (4'b1111),
         .port0_address    (level9_write ? heap_write_node[8:0] : {issue_pair[7:0], 1'b0}),
         .port0_write_data (heap_word),
         .port0_read_data  (level9_data0),
-        .port1_read       (issue & issue_odd & (issue_source == FROM_LEVEL9)),
+        .port1_read       (read_odd[2]),
         .port1_address    ({issue_pair[7:0], 1'b1}),
         .port1_read_data  (level9_data1)
     );
