@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call layout,flow/cts.tcl,5_cts)
 
-# Routing stops at global route while any gcell overflows.
+# Routing accepts the global route's overflow and leaves the detailed router's last violations in its report.
 $(FLOW_DIR)/6_route.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/route.tcl $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
@@ -108,12 +108,15 @@ $(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/7_final.stamp
 	$(call layout,flow/final.tcl,7_final)
 
-# layout stream: the kit's cell and SRAM layouts under the routed DEF, pins on the drawing datatype too
+# layout stream: the kit's cell and SRAM layouts under the routed DEF, pins on the drawing datatype too, and a
+# small picture of it
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_final.odb scripts/def_to_gds.py
+	mkdir -p $(FLOW_DIR)/reports
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FLOW_DIR)/7_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) $(SRAM_GDS) --layers $(PLATFORM)/*.lyt --top $(TOP) --out $@.tmp
+	  --gds $(CELL_GDS) $(SRAM_GDS) --layers $(PLATFORM)/sky130hd.lyt --top $(TOP) --out $@.tmp \
+	  --picture $(FLOW_DIR)/reports/7_final.png --colors $(PLATFORM)/sky130hd.lyp
 	mv $@.tmp $@
 
 # rule report on the routed database: clock trunks, padding, reserved tracks
@@ -205,3 +208,15 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
+
+# The whole sign-off on the rebuilt layout, then the project's own checks. Each runs even when one before it
+# fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/xcm
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory rule-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status

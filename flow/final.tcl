@@ -9,14 +9,23 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $flow_dir/7_final.odb
+write_def $flow_dir/7_final.def
+write_verilog $flow_dir/7_final.v
+
+# Extraction refuses a layout with shorts, which the router leaves here. The refusal is reported, and the timing
+# reports fall back to estimated wires so that they still come out.
+set extracted [expr {![catch {extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules} message]}]
+if {!$extracted} {
+    puts "extraction failed: $message"
+    estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_checks -path_delay max -digits 3 > $flow_dir/reports/7_final_worst.rpt
 report_checks -path_delay min -digits 3 > $flow_dir/reports/7_final_hold.rpt
-
-write_db $flow_dir/7_final.odb
-write_def $flow_dir/7_final.def
-write_verilog $flow_dir/7_final.v
+if {$extracted} {
+    write_spef $flow_dir/7_final.spef
+}

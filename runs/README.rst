@@ -2,8 +2,9 @@ Runs
 ====
 
 One line for each run that decided something, newest last. Slack is at the slow corner with ideal clocks and
-estimated wires until the clock tree is built, and hold at the fast corner. Overflow is the global router's total
-over met1 to met4. Area is the placed standard-cell area without taps.
+estimated wires until the clock tree is built, and hold at the fast corner. On a routed layout both are sign-off's,
+on extracted wires. Overflow is the global router's total over met1 to met4. DRC is the count of sign-off's DRC
+markers. Area is the placed standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,27 @@ over met1 to met4. Area is the placed standard-cell area without taps.
      - 53,999
      - not routed
      - 397,225
+   * - `current RTL behind the clock tree <signoff_first.rst>`_
+     - clock tree, global route
+     - -0.05
+     - -0.08
+     - 0.100
+     - 50,967
+     - not routed
+     - 403,015
+   * - `first routed layout and sign-off <signoff_first.rst>`_
+     - GDS, sign-off (FAIL)
+     - -1.02
+     - -29.38
+     - 0.023
+     - 51,078
+     - 14,714
+     - 403,796
+   * - `repair on global routes, not taken <signoff_first.rst>`_
+     - detailed route, sign-off timing
+     - -0.78
+     - -4.00
+     - 0.022
+     - 51,078 before repair
+     - not run
+     - 413,823

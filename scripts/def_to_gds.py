@@ -23,9 +23,13 @@ def main():
     parser.add_argument("--layers", required=True, help="KLayout technology with the kit's layer map")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--picture", help="PNG of the streamed layout")
+    parser.add_argument("--colors", help="KLayout layer properties for the picture")
     args = parser.parse_args()
+    if args.picture and not args.colors:
+        fail("--picture needs --colors")
 
-    for path in [args.def_file, args.layers, *args.lef, *args.gds]:
+    for path in [args.def_file, args.layers, *args.lef, *args.gds] + ([args.colors] if args.picture else []):
         if not Path(path).is_file():
             fail(f"{path} is missing")
 
@@ -60,17 +64,43 @@ def main():
         if info.datatype != PIN_DATATYPE:
             continue
         target = layout.layer(info.layer, DRAWING_DATATYPE)
-        for cell in [top]:
-            shapes = cell.shapes(index)
-            for shape in shapes.each():
-                cell.shapes(target).insert(shape)
-                copied += 1
+        for shape in top.shapes(index).each():
+            top.shapes(target).insert(shape)
+            copied += 1
     if copied == 0:
         fail("no pin shape on datatype 16 in the top cell")
 
-    layout.write(args.out)
+    # the format is named, because make writes to a temporary name first
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.out, save)
     print(f"def_to_gds: {args.out}, {len(list(top.each_inst()))} instances, {copied} pin shapes copied to datatype "
           f"{DRAWING_DATATYPE}")
+
+    if args.picture:
+        draw(args.out, args.colors, args.top, args.picture)
+
+
+def draw(gds, colors, top_name, picture):
+    # the viewer is loaded only here, so that streaming alone needs no more than the database module
+    import klayout.lay as lay
+
+    view = lay.LayoutView()
+    view.load_layout(gds, False)
+    view.load_layer_props(colors)
+    view.select_cell(view.active_cellview().layout().cell(top_name).cell_index(), 0)
+    # Cells are drawn as boxes below the top, so that the wiring and the macros' outlines stay readable at this size.
+    view.max_hier_levels = 1
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("min-inst-label-size", "100000")
+    view.zoom_fit()
+    Path(picture).unlink(missing_ok=True)
+    view.save_image(picture, 800, 500)
+    if not Path(picture).is_file():
+        fail(f"no picture written to {picture}")
+    print(f"def_to_gds: {picture}")
 
 
 if __name__ == "__main__":

@@ -116,8 +116,13 @@ def wire_rects(routing, scale, widths, vias, special):
                 points.append((x, y))
                 index = end + 1
             elif token == "RECT":
-                end = tokens.index(")", tokens.index(")", index + 1) + 1)
+                # a patch's offsets come as one group of four or as two points
+                end = tokens.index(")", index + 1)
+                if end - index == 4:
+                    end = tokens.index(")", end + 1)
                 values = [v for v in tokens[index + 1:end + 1] if v not in "()"]
+                if len(values) != 4:
+                    raise CannotRun(f"a patch of the DEF has a form that is not read: {' '.join(tokens[index:end + 1])}")
                 dx1, dy1, dx2, dy2 = (int(v) / scale for v in values)
                 rects.append((layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
                 index = end + 1
@@ -196,7 +201,7 @@ def main():
 
     # clock trunks: the clock nets that drive the tree's own cells, from the port to the last buffer stage
     clock_layers = set(rules["clock_layers"])
-    trunks, trunk_faults = 0, 0
+    trunks, trunk_faults = 0, set()
     for name, connections, use, rects in nets:
         if use != "CLOCK":
             continue
@@ -216,10 +221,10 @@ def main():
             stray[layer] += max(x2 - x1, y2 - y1)
         for layer, length in sorted(stray.items()):
             failures.append(f"clock trunk {name} has {length:.1f} um on {layer}")
-            trunk_faults += 1
+            trunk_faults.add(name)
     if trunks == 0:
         failures.append("no clock trunk found: the layout has no clock tree")
-    print(f"clock trunks: {trunks} nets, {trunk_faults} with wire below {min(clock_layers)} beyond pin access")
+    print(f"clock trunks: {trunks} nets, {len(trunk_faults)} with wire below {min(clock_layers)} beyond pin access")
 
     # padding: one site of free space, or fill, on each side of every padded cell
     padded = set(rules["padded_masters"])
