@@ -56,6 +56,11 @@ define simulate
 	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
+# the same, for a run that must fail: $(call simulate_failing,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+define simulate_failing
+	! $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+endef
+
 comma := ,
 space := $(empty) $(empty)
 
