@@ -32,6 +32,7 @@ DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_
 export TOP PLATFORM TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DONT_USE
 
 include tools/tools.mk
+include model/model.mk
 
 .PHONY: kit rules synth floorplan pdn place cts route final gds maps rule-report rule-report-bad check-floorplan \
   check-floorplan-bad clean-flow FORCE
@@ -220,3 +221,24 @@ signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
 	$(MAKE) --no-print-directory rule-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
+
+# four-state simulation from reset, in which no control output may be unknown
+XPROP_DIR := build/xprop
+.PHONY: xprop xprop-bad
+xprop:
+	mkdir -p $(XPROP_DIR)
+	python3 scripts/sim_files.py --models > $(XPROP_DIR)/files.f
+	echo tests/xprop/xcm_xprop_tb.sv >> $(XPROP_DIR)/files.f
+	$(call simulate,$(XPROP_DIR)/files.f,xcm_xprop_tb,1,,$(XPROP_DIR)/xprop.log)
+	grep -q "XPROP PASS" $(XPROP_DIR)/xprop.log
+
+# The same simulation with the header queues' ready left out of reset must fail.
+xprop-bad:
+	rm -rf $(XPROP_DIR)/bad && mkdir -p $(XPROP_DIR)/bad
+	sed "s/^\( *\)in_ready <= 1'b0;/\1in_ready <= in_ready;/" rtl/xcm_link_queue.sv > $(XPROP_DIR)/bad/xcm_link_queue.sv
+	python3 scripts/sim_files.py --models | tr ' ' '\n' | sed "s|.*/rtl/xcm_link_queue.sv|$(XPROP_DIR)/bad/xcm_link_queue.sv|" \
+	  > $(XPROP_DIR)/bad/files.f
+	echo tests/xprop/xcm_xprop_tb.sv >> $(XPROP_DIR)/bad/files.f
+	$(call simulate_failing,$(XPROP_DIR)/bad/files.f,xcm_xprop_tb,1,,$(XPROP_DIR)/bad/xprop.log)
+	grep -q "XPROP unknown control output" $(XPROP_DIR)/bad/xprop.log
+	@echo "the four-state check fails a design whose queue ready has no reset"
