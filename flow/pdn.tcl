@@ -12,7 +12,10 @@ set_voltage_domain -name Core -power [lindex $supply_nets 0] -ground [lindex $su
 # periods, so no stripe touches a reserved track.
 define_pdn_grid -name core -voltage_domains Core -pins $strap_layer
 add_pdn_stripe -grid core -layer $rail_layer -width 0.48 -followpins
-set stripe_offset [expr {$reserved_offset + $reserved_step / 2.0}]
+# The reserved tracks count from the die's edge and the stripe offset from the core's, so the offset takes out the
+# core margin. Stripes that met a reserved track got no via to met5 and were dropped, which starved the channels.
+set core_left [um [[$block getCoreArea] xMin]]
+set stripe_offset [expr {fmod($reserved_offset + $reserved_step / 2.0 - $core_left + 10 * $reserved_step, $reserved_step)}]
 add_pdn_stripe -grid core -layer $stripe_layer -width $stripe_width -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}]
 add_pdn_connect -grid core -layers [list $rail_layer $stripe_layer]
