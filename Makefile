@@ -33,6 +33,7 @@ export TOP PLATFORM TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DO
 
 include tools/tools.mk
 include model/model.mk
+include mk/scan.mk
 
 .PHONY: kit rules synth floorplan pdn place cts route final gds maps rule-report rule-report-bad check-floorplan \
   check-floorplan-bad clean-flow FORCE
@@ -220,6 +221,8 @@ signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rule-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=7_final || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
 
 # four-state simulation from reset, in which no control output may be unknown
