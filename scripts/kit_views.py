@@ -7,6 +7,9 @@ import sys
 from pathlib import Path
 
 GATE_AREA = "0.06"
+# the inset keeps the pins' own access clear
+OBSTRUCTION_INSET = 2.0
+OBSTRUCTED_LAYERS = ("met3", "met4")
 
 
 def liberty_copy(text, name):
@@ -34,7 +37,17 @@ def lef_copy(text, name):
     result = re.sub(r"^\s*PIN (\S+).*?^\s*END \1\s*$", add_area, text, flags=re.M | re.S)
     if not count:
         sys.exit(f"kit_views: {name} has no input pin")
-    return result
+
+    # The kit's obstructions on met3 and met4 leave gaps over metal that the macro's layout does hold, and wires
+    # routed through them short to it, so one rectangle over the whole macro closes those layers.
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", result, flags=re.M)
+    obstruction = re.search(r"^(\s*)OBS\s*$", result, flags=re.M)
+    if not size or not obstruction:
+        sys.exit(f"kit_views: {name} has no SIZE or OBS")
+    width, height = float(size.group(1)), float(size.group(2))
+    box = f"{OBSTRUCTION_INSET:.3f} {OBSTRUCTION_INSET:.3f} {width - OBSTRUCTION_INSET:.3f} {height - OBSTRUCTION_INSET:.3f}"
+    cover = "".join(f"\n      LAYER {layer} ;\n         RECT {box} ;" for layer in OBSTRUCTED_LAYERS)
+    return result[:obstruction.end()] + cover + result[obstruction.end():]
 
 
 def main():
