@@ -234,7 +234,8 @@ Commands take their turn with the headers and return their results in the same o
 
 A command checks, in this order: the opcode (``ERR_OPCODE``), the ID (``ERR_ID``), an uncorrectable context
 (``ERR_ECC``, except for abort) and the state (``ERR_STATE``). A command that fails changes nothing. A deadline is
-the timebase when the command's result is written, plus the class register named, modulo 2^20.
+the timebase in the cycle that ends with the edge at which the command's result is written, plus the class register
+named, modulo 2^20.
 
 Every operation that reads its context and corrects a single-bit error writes the corrected context back, and
 every passing operation but rearm writes its update. An operation that fails or a rearm that passes writes

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed twice before and during the design, each time by reviewers who had only the requirements and
+the plan and who worked concrete cases through it. The first review took the first plan. The second took the plan
+as changed for the heap search, the timebase hold, the deadline in events and results, the order of equal
+deadlines, the two-cycle sift step, the two-entry write history and the header queue depth. Cases raised while the
+plan was read, outside those reviews, are listed in a third table. Bench runs are named by their ``+test`` value, and
+the cases P1 to P4 and E1 to E8 are those of the specification's Verification section.
+
+First plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A close waits in the heap operation queue while its timer becomes due; the expiry is taken between
+       operations and its event follows the close's result and the next open's
+     - serious
+     - The root's timer is compared with the deletes in the queue and in the C and W stages before an expiry, and a
+       match is popped with no event; a result names an event of a deleted timer that was on the link
+     - ``meet`` (E1, E2), message model
+   * - R2
+     - A backlog of equal deadlines and an open with the largest class break serial comparison
+     - serious
+     - A class is at most 2^18 - 1 ticks, and the timebase stops while the root or the waiting event is 2^17 ticks
+       overdue
+     - ``stall`` (E4), heap unit bench, message model
+   * - R3
+     - A removed timer keeps its armed bit, and deleting the last slot re-arms a timer
+     - serious
+     - Every pop and delete writes the removed timer's position as unarmed; a delete of the last slot only shrinks
+       the heap; a delete checks the timer ID at the position
+     - ``heap``, heap unit bench
+   * - R4
+     - A double-bit context error strands the exchange
+     - serious
+     - An abort frees the context with fresh check bits and deletes both timers; injection registers raise the
+       errors through APB
+     - ``ecc``, pipe unit bench
+   * - R5
+     - ID 511 accepted on the command link overfills the heap
+     - serious
+     - ID 511 and every ID above 510 give ``ERR_ID`` on both links; context 511 is swept as reserved
+     - ``full``
+   * - R6
+     - Codeword 0 has no room for the state
+     - minor
+     - The state moves to codeword 1, and both codewords are written on every update
+     - context layout in the Interface document; ``random``
+   * - R7
+     - A read that a younger update overrides raises false ECC errors
+     - minor
+     - An overridden read drops its flags, error result and log
+     - ``workload`` (logs stay zero), P1, pipe unit bench
+   * - R8
+     - Three stacked macro rows leave too little channel for the nets that cross them
+     - serious
+     - Channels carry wires, capture registers and buffers only; a channel budget by cut; four arrangements judged
+       at global route. The overflow is not gone (50,670 at the best arrangement), so the item stays open
+     - runs: first placement and arrangements B, C and D
+   * - R9
+     - The heap does not fit the north-east pocket
+     - serious
+     - The heap region was enlarged; in arrangement D the heap sits beside and under the keep-out among its own
+       macros
+     - density maps of arrangements B, C and D
+   * - R10
+     - Utilization had no fixed definition
+     - serious
+     - The plan's definition is kept and measured by the project's floorplan check, with sign-off's figure beside it
+     - ``make check-floorplan`` and ``make check-floorplan-bad``
+   * - R11
+     - The heap operation queue accepts more commands than it holds
+     - serious
+     - A credit of two is taken at each command's grant and returned as its operations leave the queue, or at W for
+       the operations that it did not push
+     - P4, ``random``, pipeline model
+   * - R12
+     - The cell ceiling and the SRAM power read differently from the plan
+     - minor
+     - None. The ceiling is twice the planned count on purpose, and the added 5 mW per SRAM is margin
+     - size sweep, first sign-off run
+
+Changed plan
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - An upset heap word carries another timer's ID; the delete's search finds nothing, and the word later fires
+       as the other timer
+     - serious
+     - When the search finds nothing, the word in the slot that a good position names is removed. A word that has
+       already moved into the register levels before its timer is deleted or expires is not covered, since those
+       levels hold no parity
+     - E3 (``heap``)
+   * - C2
+     - An open that arms fewer than two timers leaks heap credits until no command is granted
+     - serious
+     - Already handled: the credits that a command does not use are returned at its W stage
+     - ``random``, pipeline model
+   * - C3
+     - Two expiries of one timer carry the same deadline with a class of 0, or after an event waited a full turn of
+       the timebase, so the deadline does not name the event
+     - serious
+     - A class is at least 1 tick, and the timebase also stops while the waiting event is 2^17 ticks overdue
+     - E6, E8 (``stall``, ``meet``), message model
+   * - C4
+     - An event of a newly armed timer is accepted before the result of the command that armed it
+     - serious
+     - An expiry waits while an open or rearm result of its exchange waits in the result queue
+     - E5 (``meet``), message model
+   * - C5
+     - The result flag is not defined for an event accepted on the edge at which the result is written
+     - minor
+     - The flag is defined by ``evt_valid`` in the cycle before that edge
+     - E2, E8 (``meet``)
+   * - C6
+     - A rearm that corrects a single-bit error does not write it back
+     - minor
+     - Already handled: every operation that corrects an error writes the context back; the Interface document now
+       says so
+     - ``ecc``, pipe unit bench
+   * - C7
+     - An operation within five grants of an injected write takes the forwarded clean update
+     - minor
+     - Stated in the Interface document as the outcome of requests that meet
+     - ``ecc``
+   * - C8
+     - Equal deadlines do not leave in timer ID order across inserts made at different times
+     - minor
+     - The rule is stated for timers that wait in the heap together
+     - E7 (``heap``)
+   * - C9
+     - A double flip in a position half-word goes unseen, and a stale timer can fire
+     - minor
+     - None. Position words carry parity only; a double upset in one half-word is outside the error model
+     - none
+   * - C10
+     - No result queue depth is given, and one header per cycle needs eight entries
+     - minor
+     - The specification gives eight entries and the grant rule that counts them
+     - ``workload``, P3
+
+Cases raised while reading the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - An upset position half-word makes the delete of a closed exchange remove nothing, and the stale timer later
+       fires on the reopened exchange
+     - serious
+     - The delete searches the heap for its timer and removes it, before any later operation or expiry
+     - E3 (``heap``), heap unit bench
+   * - S2
+     - A long stall of the event link lets a new deadline rank ahead of an overdue root
+     - serious
+     - The timebase stops while the root, or the event on the link, is 2^17 ticks overdue
+     - E4 (``stall``), heap unit bench
+   * - S3
+     - A flagged result does not tell the host whether the next event of its timer is stale
+     - serious
+     - Events carry their deadline, and a flagged result carries the deadline of the event that was on the link
+     - E6, E8 (``meet``)
