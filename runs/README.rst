@@ -113,3 +113,19 @@ markers. Area is the placed standard-cell area without taps.
      - 51,078 before repair
      - not run
      - 413,823
+   * - `second sign-off, heap read enables <signoff_grid.rst>`_
+     - GDS, sign-off (FAIL)
+     - -1.28
+     - -57.05
+     - -0.007
+     - not recorded
+     - 17,774 markers
+     - 407,720
+   * - `third sign-off, grid offset and macro obstructions <signoff_grid.rst>`_
+     - GDS, sign-off (FAIL)
+     - -1.24
+     - -34.10
+     - 0.017
+     - 55,239
+     - 18,136 markers
+     - 408,448
