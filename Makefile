@@ -245,3 +245,30 @@ xprop-bad:
 	$(call simulate_failing,$(XPROP_DIR)/bad/files.f,xcm_xprop_tb,1,,$(XPROP_DIR)/bad/xprop.log)
 	grep -q "XPROP unknown control output" $(XPROP_DIR)/bad/xprop.log
 	@echo "the four-state check fails a design whose queue ready has no reset"
+
+# hand-off views: GDS, abstract with the keep-out and reserved tracks open, Liberty for each corner, netlist, SPEF
+# and constraints; the parasitics are those of the last whole sign-off run
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+export HANDOFF_DIR
+.PHONY: handoff
+handoff: $(FLOW_DIR)/7_final.gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(call layout,flow/handoff.tcl,handoff)
+	python3 scripts/abstract_obstructions.py --lef $(HANDOFF_DIR)/xcm_abstract.lef --rules $(FLOW_DIR)/rules.json \
+	  --def $(FLOW_DIR)/7_final.def --out $(HANDOFF_DIR)/xcm.lef
+	rm $(HANDOFF_DIR)/xcm_abstract.lef
+	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF_DIR)/xcm_view.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -f $(HANDOFF_PARASITICS)/$$corner.spef || { echo "no parasitics for $$corner in $(HANDOFF_PARASITICS)"; exit 1; }; \
+	  cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/xcm_$$corner.spef; \
+	  VIEW_CORNER=$$corner VIEW_LIBERTY=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(HANDOFF_DIR)/xcm_view.sdc \
+	    VIEW_SPEF=$(HANDOFF_DIR)/xcm_$$corner.spef $(MAKE) --no-print-directory handoff-view-$$corner || exit 1; \
+	done
+	cp constraints/func.sdc $(HANDOFF_DIR)/xcm_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/xcm_shift.sdc
+	cp $(FLOW_DIR)/7_final.gds $(HANDOFF_DIR)/xcm.gds
+	ls $(HANDOFF_DIR)
+handoff-view-%:
+	$(call layout,flow/timing_view.tcl,view_$*)

@@ -1,0 +1,13 @@
+set from_db $::env(FLOW_DIR)/7_final.odb
+set corner $::env(VIEW_CORNER)
+read_db $from_db
+read_liberty $::env(VIEW_LIBERTY)
+foreach view $::env(MACRO_LIBS) {
+    read_liberty $view
+}
+read_sdc $::env(VIEW_SDC)
+
+# One corner a session, because with several loaded every view takes the slow corner's clock-to-output. The
+# parasitics are those that sign-off extracted from the final layout.
+read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name xcm_$corner $::env(HANDOFF_DIR)/xcm_$corner.lib
