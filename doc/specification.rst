@@ -254,6 +254,12 @@ write register and lands in the cycle after the state that made it. No read is i
 a macro never reads and writes one word at the same edge, and a register read never needs forwarding. An operation
 starts only when the write register is empty.
 
+A sift step enables the macro of every read that it may issue before its compare settles: the next parent in a
+sift-up, the children of the hole where a sift-up may turn down, and the children of either child in a sift-down.
+Only the address bit that picks the child waits for the compare. A read that the step does not take is dropped,
+because its data is never loaded into the moving entry or the compare. Without this the enables followed the
+compare into the macros' setup time, and the path missed the clock by 1 ns at the slow corner.
+
 Entries are ordered by deadline in serial arithmetic and, for equal deadlines, by timer ID, lowest first. Every
 compare is therefore strict, and the order in which entries leave depends only on the heap's contents.
 
