@@ -58,10 +58,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=random",
+      "+test=reset",
+      "+test=ecc",
+      "+test=heap",
+      "+test=full",
+      "+test=stall",
+      "+test=meet"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/specification.rst",
   "model": "tb/xcm_model.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
