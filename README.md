@@ -27,9 +27,9 @@ with its figure and cause. The figures below come from commit 14b8396 and the th
 | Hold at ss and ff, 0.05 ns uncertainty | slack >= 0 | +0.017 ns | third sign-off run |
 | Port budgets (5.0 / 6.3 / 8.0 ns) | constrained and met | constrained; port skew passes | third sign-off run |
 | Static IR drop per rail, 5 mW added per SRAM | <= 3% | 0.149% vccd1, 0.155% vssd1 (power 105.4 mW) | third sign-off run |
-| Headers per cycle | >= 0.99 | 1.0013 | bench `+test=workload`, third sign-off run |
-| Header latency | <= 8 cycles | not measured: the latency run fails (open) | third sign-off run |
-| Expiry latency | <= 3 cycles | not measured at the top (open); 2 edges in the heap's unit bench | `make -C tests/unit heap` |
+| Headers per cycle | >= 0.99 | 1.0013 | bench `+test=workload`, third sign-off run and the same check |
+| Header latency | <= 8 cycles | 7 | bench `+test=latency`, sign-off bench check at commit of the nine-run testbench |
+| Expiry latency | <= 3 cycles | 2 | bench `+test=latency`, same check |
 | Rule report: clock trunk on met3 and met4 | none below met3 | 238 of 586 trunk nets below met3 (open) | `make rule-report`, third run |
 | Rule report: padding of 4:1 muxes and 5-input cells | none missing | 0 of 3,026 missing | `make rule-report`, third run |
 | Rule report: reserved met4 tracks | no block wire | 79 nets (open) | `make rule-report`, third run |
@@ -38,9 +38,11 @@ with its figure and cause. The figures below come from commit 14b8396 and the th
 
 Closed in the third run: lock, design, size, equivalence, rtl, crossings, placement, macros, grid, power, ir,
 corners, parasitics, clocks, sdc, constrained and exceptions, and 41 of 42 slack items. The project's own floorplan
-check, scan shift simulation and four-state reset simulation pass. Open: the latency bench run (and with it coverage,
-mutants and the two latency goals), one setup group, electrical, routing, antennas, DRC, LVS and the two routing
-rules.
+check, scan shift simulation and four-state reset simulation pass. The testbench's nine runs pass on the RTL
+(sign-off's bench check, run after the third whole run on the final testbench). Open: coverage and mutants (see
+`signoff/pending` for their figures), gate-level runs of the final testbench, one setup group, electrical, routing,
+antennas, DRC, LVS and the two routing rules. The RTL is not declared frozen, because coverage and mutants still
+call for better tests and the open setup group for a change to the sift step.
 
 ## Use
 
