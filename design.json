@@ -59,13 +59,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random",
-      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=3",
       "+test=ecc",
       "+test=heap",
       "+test=full",
-      "+test=stall",
-      "+test=meet"
+      "+test=meet",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",
