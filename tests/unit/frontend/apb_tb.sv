@@ -170,7 +170,7 @@ module apb_tb;
         model_ctx_log = '0;
         model_heap_log = '0;
         for (int k = 0; k < 8; k++) begin
-            model_class[k] = '0;
+            model_class[k] = 18'd1;
         end
         for (int k = 0; k < 4; k++) begin
             model_inject_ctx[k] = '0;
@@ -224,7 +224,7 @@ module apb_tb;
 
     task automatic model_write(logic [11:0] address, logic [31:0] data);
         if (address >= 12'h020 && address <= 12'h03C && address[1:0] == 2'b00) begin
-            model_class[address[4:2]] = data[17:0];
+            model_class[address[4:2]] = (data[17:0] == 18'd0) ? 18'd1 : data[17:0];
         end
         if (address >= 12'h060 && address <= 12'h06C && address[1:0] == 2'b00) begin
             model_inject_ctx[address[3:2]] = data;
