@@ -119,7 +119,8 @@ module xcm_timer_heap (
     logic        issue_odd;
     source_t     issue_source;
     logic [8:0]  read_pair;
-    source_t     read_source;
+    logic [3:0]  even_from;
+    logic [3:0]  odd_from;
     logic [29:0] even_read;
     logic [29:0] odd_read;
     logic [29:0] bank_even;
@@ -187,7 +188,6 @@ module xcm_timer_heap (
     // words in use
     logic [31:0] even_word;
     logic [31:0] odd_word;
-    logic        from_registers;
     logic [29:0] even_entry;
     logic [29:0] odd_entry;
     logic        even_parity_error;
@@ -369,28 +369,20 @@ module xcm_timer_heap (
         odd_read <= bank_odd;
     end
 
+    // The source of a read is kept one-hot, once for each child, so that the step's compare starts from an AND-OR
+    // of the four sources and not from a decoder with a wide fan-out. Words of the sources not read are zero, which
+    // also clears their parity errors.
     always_comb begin
-        case (read_source)
-            FROM_LEVEL7: begin
-                even_word = level7_data0;
-                odd_word = level7_data1;
-            end
-            FROM_LEVEL8: begin
-                even_word = level8_data0;
-                odd_word = level8_data1;
-            end
-            default: begin
-                even_word = level9_data0;
-                odd_word = level9_data1;
-            end
-        endcase
+        even_word = ({32{even_from[1]}} & level7_data0) | ({32{even_from[2]}} & level8_data0)
+            | ({32{even_from[3]}} & level9_data0);
+        odd_word = ({32{odd_from[1]}} & level7_data1) | ({32{odd_from[2]}} & level8_data1)
+            | ({32{odd_from[3]}} & level9_data1);
     end
 
-    assign from_registers = read_source == FROM_REGISTERS;
-    assign even_entry = from_registers ? even_read : even_word[29:0];
-    assign odd_entry = from_registers ? odd_read : odd_word[29:0];
-    assign even_parity_error = ~from_registers & heap_parity_error(even_word);
-    assign odd_parity_error = ~from_registers & heap_parity_error(odd_word);
+    assign even_entry = ({30{even_from[0]}} & even_read) | even_word[29:0];
+    assign odd_entry = ({30{odd_from[0]}} & odd_read) | odd_word[29:0];
+    assign even_parity_error = heap_parity_error(even_word);
+    assign odd_parity_error = heap_parity_error(odd_word);
     assign odd_before_even = precedes(odd_entry, even_entry);
     assign even_before_moving = precedes(even_entry, moving);
     assign odd_before_moving = precedes(odd_entry, moving);
@@ -760,7 +752,8 @@ module xcm_timer_heap (
             error_named_slot <= 1'b0;
             error_index <= '0;
             read_pair <= '0;
-            read_source <= FROM_REGISTERS;
+            even_from <= 4'b0001;
+            odd_from <= 4'b0001;
             heap_write_valid <= 1'b0;
             heap_write_node <= '0;
             position_write_valid <= 1'b0;
@@ -793,7 +786,8 @@ module xcm_timer_heap (
             error_index <= error_index_next;
             if (issue) begin
                 read_pair <= issue_pair;
-                read_source <= issue_source;
+                even_from <= 4'b0001 << issue_source;
+                odd_from <= 4'b0001 << issue_source;
             end
             heap_write_valid <= heap_write;
             heap_write_node <= heap_write_node_next;
