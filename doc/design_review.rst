@@ -137,7 +137,7 @@ Changed plan
        says so
      - ``ecc``, pipe unit bench
    * - C7
-     - An operation within five grants of an injected write takes the forwarded clean update
+     - An operation granted within five cycles of an injected write takes the forwarded clean update
      - minor
      - Stated in the Interface document as the outcome of requests that meet
      - ``ecc``

@@ -377,8 +377,8 @@ Requests that meet
    * - two headers of one stream
      - results in acceptance order
    * - headers of different streams, and commands
-     - results in grant order; the arbiter grants in turn, in the order stream 0, 1, 2, 3, command, starting after
-       the last one granted
+     - results in grant order. The arbiter grants in turn, in the order stream 0, 1, 2, 3, command, starting after
+       the last one granted. After reset the turn starts at stream 0, so stream 0 is served first when all are valid
    * - two operations on one exchange, back to back
      - the second sees the first's update, at full rate
    * - an expiry and a command that deletes that timer
@@ -393,9 +393,11 @@ Requests that meet
      - takes effect at the next tick
    * - an injection mask armed and a write in the same cycle
      - the mask applies to the first write after the arm register is written
-   * - an operation within five grants after an injected context write, on the same exchange
-     - it takes the update forwarded inside the pipeline, which carries no error, and its own write removes the
-       injected error; from six grants on it reads the stored words and sees the error
+   * - an operation granted 1 to 5 cycles after an operation whose context write is injected, on the same exchange
+     - it takes the update forwarded inside the pipeline, which carries no error. If it writes its context, that
+       write removes the injected error, otherwise the error stays for later operations. An operation granted 6 or
+       more cycles after reads the stored words and sees the error. The gap is counted in cycles, not in grants,
+       and equals the gap between the two acceptances when neither waits in its queue
    * - a delete whose position is good but whose slot holds an upset word or another timer
      - the heap is searched for the timer; if it is not found, the entry in the slot that the position names is
        removed, since a good position is taken to be right
@@ -404,8 +406,28 @@ Registers
 ---------
 
 The registers are reached over APB3 at byte addresses and are 32 bits wide. They live in the ``clk`` domain. An
-access takes a few cycles of ``apb_pclk`` (``apb_pready`` is low meanwhile). An address that is not listed completes
-with ``apb_pslverr`` high, reads as 0 and changes nothing. A write to a read-only register is ignored.
+access takes a few cycles of ``apb_pclk`` (``apb_pready`` is low meanwhile), and completes as follows while the
+core is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Access
+     - Outcome
+     - ``apb_pslverr``
+   * - write to an RW register
+     - the fields listed are stored, and the other bits are dropped
+     - low
+   * - write to an RO register
+     - no effect, but for the clearing write to ``ERR_COUNT``
+     - low
+   * - read of a listed register
+     - the fields listed, with 0 in every other bit
+     - low
+   * - read or write of an address that is not listed, including one that is not a multiple of 4
+     - no effect, and the read data is 0
+     - high
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +462,7 @@ with ``apb_pslverr`` high, reads as 0 and changes nothing. A write to a read-onl
      - ``CLASS0`` to ``CLASS7``
      - RW
      - 1
-     - [17:0] timeout of class k in ticks, at least 1 (a write of 0 stores 1)
+     - [17:0] timeout of class k in ticks, at least 1 (a write with 0 in [17:0] stores 1)
    * - 0x040
      - ``ERR_COUNT``
      - RO, write clears
@@ -458,7 +480,8 @@ with ``apb_pslverr`` high, reads as 0 and changes nothing. A write to a read-onl
      - RO
      - 0
      - last heap error: [9:0] heap slot, or exchange ID when bit 10 is set, [10] position table, [11] timer ID
-       mismatch (else parity), [12] the timer was found by a search, [31] valid
+       mismatch (else parity), [12] the timer was found by a search, [31] valid. A heap word in memory that
+       fails its parity check is logged and counted as a parity error, also when its timer ID does not match
    * - 0x060 + 4k
      - ``INJ_CTX0`` to ``INJ_CTX3``
      - RW
@@ -543,6 +566,11 @@ Reset and initialization
 least 16 cycles of ``clk`` and 8 of ``apb_pclk``. After release the block writes every context as free (context
 511 as reserved) and every position word as unarmed, which takes 512 cycles. Until then every ``ready`` output is
 low and ``res_valid`` and ``evt_valid`` are low, and ``STATUS[0]`` reads 0. The registers take their reset values.
+
+The timebase is 0 while the core is in reset. Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, it
+first advances at edge 3, the first edge after the reset synchronizer releases. It therefore runs during the
+initialization sweep, and with ``TICK_DIV`` left at 0 it reads 514 at edge 516, at which the ``ready`` outputs first
+rise.
 
 ``apb_presetn`` must stay low for at least 8 cycles of ``apb_pclk``. It resets only the APB side of the bridge. A
 request that had reached the core is carried out there, and its APB transfer is lost.

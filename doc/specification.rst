@@ -137,9 +137,11 @@ into the C register. Two operations of one exchange on consecutive cycles are th
 Forwarding and write history
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation reads its context at edge 2, while the updates of the five operations granted in the five cycles
-before it are not yet in the macros. The update of the one granted a cycle earlier is taken by the bypass in stage
-C. The other four are taken when the read data is registered into D, newest first, from the following sources:
+An operation reads its context at edge 2, while the updates of the operations granted in the five cycles before it
+are not yet in the macros. The window is five cycles and not five grants, so it holds at most five operations, and
+the update of one granted 6 or more cycles earlier is read from the macros however few grants came between. The
+update of the one granted a cycle earlier is taken by the bypass in stage C. Those granted 2 to 5 cycles earlier
+are taken when the read data is registered into D, newest first, from the following sources:
 
 .. list-table::
    :header-rows: 1
