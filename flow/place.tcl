@@ -124,9 +124,12 @@ set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $place_density -incremental
 
 
-# repair after the moves, and legalization
+# repair after the moves, and legalization; scan_en is freed again, because the timing-driven placement spreads
+# its loads and a leaf of its tree had come to drive 320 scan enables at 4.2 ns of slew
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
