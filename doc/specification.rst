@@ -786,3 +786,19 @@ unless it says otherwise.
      - Rearm of X.0 while its event waits on the link and is accepted before the result, and again after it. Both
        times the result names the event by its timer and deadline, and the event of the rearmed timer carries a
        different deadline, so the host can drop exactly the stale event.
+   * - E9
+     - ``INJ_POS`` armed so that the unarm write of an expiry of X.0 is upset, once in parity and once into a good
+       half-word that names a slot beyond the size, then X is closed. Each time ``HEAP_ERR_LOG`` shows the search
+       that found nothing and the armed count is unchanged. X is then reopened with timer 0 unarmed and closed
+       again after X.1 expires, and this second close logs nothing.
+   * - E10
+     - Class 0 raised so that new deadlines have bit 17 set, which no earlier deadline of the run has, then rearms
+       of 72 exchanges fill level 7 with 144 such entries, and closes read them back through both ports of its
+       macro. ``ERR_COUNT`` shows no heap error.
+   * - C1
+     - An open exchange receives one frame for each of the 128 bits of its two codewords, with ``INJ_CTX0`` to
+       ``INJ_CTX3`` upsetting that bit of the frame's context write. Every next frame passes with ECC field 1, and
+       ``CTX_ERR_LOG`` and ``ERR_COUNT[7:0]`` follow each correction.
+   * - R1
+     - Timers of 16 exchanges armed, then a core reset of 16 cycles. Opens of the same exchanges without timers and
+       their closes find no armed timer, so ``ERR_COUNT`` and ``HEAP_ERR_LOG`` stay 0.
