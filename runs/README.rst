@@ -129,3 +129,35 @@ markers. Area is the placed standard-cell area without taps.
      - 55,239
      - 18,136 markers
      - 408,448
+   * - `placement of the current flow, one-hot heap read source <overflow_causes.rst>`_
+     - global route
+     - -2.52
+     - -4.02
+     - 0.111
+     - 52,974
+     - not routed
+     - 391,947
+   * - `no soft blockages over the channels, not taken <overflow_causes.rst>`_
+     - global route
+     - -0.91
+     - -20.83
+     - 0.143
+     - 76,364
+     - not routed
+     - 393,998
+   * - `no soft blockages and a 1.5 um halo, not taken <overflow_causes.rst>`_
+     - global route
+     - -0.42
+     - -0.77
+     - 0.165
+     - 75,229
+     - not routed
+     - 392,509
+   * - `capture registers held at the macro pins, not taken <overflow_causes.rst>`_
+     - global route
+     - -1.51
+     - -22.85
+     - 0.106
+     - 69,386
+     - not routed
+     - not recorded
