@@ -152,7 +152,8 @@ check changes nothing in its context.
      - a sequence is open and SEQ_ID differs from its sequence ID
    * - 8
      - ``ERR_INITIATIVE``
-     - no sequence is open and the sender does not hold the sequence initiative (the adapter holds it for sent frames)
+     - the sender does not hold the sequence initiative (the adapter holds it for sent frames), whether or not a
+       sequence is open
    * - 9
      - ``ERR_SEQ_CNT``
      - SEQ_CNT differs from the expected sequence count

@@ -371,7 +371,7 @@ module xcm_context_pipe (
             header_status = ERR_REMOTE;
         end else if (current.sequence_state.sequence_open && (frame.sequence_id != current.sequence_state.sequence_id)) begin
             header_status = ERR_SEQ_ID;
-        end else if (!current.sequence_state.sequence_open && (d_operation.initiative != current.exchange.initiative)) begin
+        end else if (d_operation.initiative != current.exchange.initiative) begin
             header_status = ERR_INITIATIVE;
         end else if (frame.sequence_count != current.sequence_state.sequence_count) begin
             header_status = ERR_SEQ_CNT;
