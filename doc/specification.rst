@@ -802,3 +802,7 @@ unless it says otherwise.
    * - R1
      - Timers of 16 exchanges armed, then a core reset of 16 cycles. Opens of the same exchanges without timers and
        their closes find no armed timer, so ``ERR_COUNT`` and ``HEAP_ERR_LOG`` stay 0.
+   * - H1
+     - Exchange 5 opened as originator holding the sequence initiative, and a sent frame of SEQ_ID 7 that passes.
+       A received frame of that sequence with SEQ_CNT 1, end of sequence and the initiative bit gets
+       ``ERR_INITIATIVE`` and changes nothing, so the next sent frame with SEQ_CNT 1 passes.
