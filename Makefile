@@ -203,11 +203,12 @@ check-place-bad: $(FLOW_DIR)/4_place.odb
 layout-check-place-bad:
 	$(call layout,flow/check_place.tcl,check_place_bad)
 
-# sign-off's function checks and its early checks of the placed design, as CI runs them
+# sign-off's function checks, coverage among them since the RTL freeze, and its early checks of the placed
+# design, as CI runs them
 SIGNOFF_CONFIG := signoff/xcm.toml
 .PHONY: ci-function early
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
