@@ -51,12 +51,13 @@ proc pin_side {macro iterm} {
     lindex [lsort -integer -stride 2 -index 1 $gaps] 0
 }
 
-proc move_to_pin {inst macro iterm} {
+# the place of a cell of this master just outside the macro, beside the pin
+proc pin_location {master macro iterm} {
     set box [$iterm getBBox]
     set outline [$macro getBBox]
     set gap [dbu [expr {$::macro_halo + 1.0}]]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
+    set width [$master getWidth]
+    set height [$master getHeight]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     switch [pin_side $macro $iterm] {
@@ -65,7 +66,11 @@ proc move_to_pin {inst macro iterm} {
         west { set x [expr {[$outline xMin] - $gap - $width}] }
         east { set x [expr {[$outline xMax] + $gap}] }
     }
-    $inst setLocation $x $y
+    list $x $y
+}
+
+proc move_to_pin {inst macro iterm} {
+    $inst setLocation {*}[pin_location [$inst getMaster] $macro $iterm]
 }
 
 # the one cell that a net drives, or none
@@ -122,6 +127,31 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 global_placement -timing_driven -routability_driven -density $place_density -incremental
+
+# The timing-driven placement pulls some capture registers far from their macro, level 9's up to 770 um, while a
+# macro output drives 27.6 fF at most. Such an output gets a buffer beside its pin.
+set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set farthest 0
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $inst} continue
+            set load_box [[$load getInst] getBBox]
+            set farthest [expr {max($farthest, abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin]))}]
+        }
+        if {$farthest < [dbu 100.0]} continue
+        lassign [pin_location $pin_buffer_master $inst $iterm] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+            -location [list [um $x] [um $y]] -buffer_name macro_out -net_name macro_out
+        incr pin_buffers
+    }
+}
+puts "buffered $pin_buffers macro outputs beside their pins"
 
 
 # repair after the moves, and legalization; scan_en is freed again, because the timing-driven placement spreads
