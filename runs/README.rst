@@ -161,3 +161,27 @@ markers. Area is the placed standard-cell area without taps.
      - 69,386
      - not routed
      - not recorded
+   * - `outer channels that keep their rows, not taken <overflow_causes.rst>`_
+     - global route
+     - -0.26
+     - -0.67
+     - 0.130
+     - 61,771
+     - not routed
+     - not recorded
+   * - `fourth sign-off, frozen RTL <signoff_freeze.rst>`_
+     - GDS, sign-off (FAIL)
+     - -1.10
+     - -17.76
+     - 0.036
+     - 54,327
+     - 26,461 markers
+     - 409,000
+   * - `fifth sign-off, without the macro output buffers <signoff_freeze.rst>`_
+     - GDS, sign-off (FAIL)
+     - -1.92
+     - -57.09
+     - not recorded
+     - 54,255
+     - not recorded
+     - not recorded

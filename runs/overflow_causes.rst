@@ -99,12 +99,26 @@ Changes tried
      - 0.106
      - 69,386
      - not recorded
+   * - outer channels of 17.2 um or more, so that they keep their rows
+     - -0.261
+     - -0.67
+     - 0.130
+     - 61,771
+     - not recorded
 
 The worst path of the current flow at placement is a scan shift path into u_heap.moving[12], which the repair
 behind the clock tree mends. Opening the channels to logic spreads the cells further but puts the wires of the
 crossing among them, and a narrower halo adds 8,500 um2 of rows that change nothing. Holding the capture
 registers at the pins keeps the level 9 outputs within their 27.6 fF, which the current flow breaks at 30 pins
-(155 fF), but moves the long wires behind the registers into the channels. None of the three was taken.
+(155 fF), but moves the long wires behind the registers into the channels.
+
+The outer channels hold no rows at all. The tap insertion drops every row piece between a macro's halo and the
+core's edge when that piece is under 14 um tall, and beside the 3 um halo the 13.5 um and 16.8 um outer channels
+leave 10.5 and 13.8 um. The cells of the ports that face the core's edges (the write ports of context0, context1
+and context2, and the second port of heap9) therefore stand in the next free rows, up to 770 um away, and buffers
+inserted beside these pins were moved just as far by legalization. Outer channels of at least 17.2 um keep
+22,500 um2 more rows and let the placement come close to its timing, but take 6.9 um from each of the channels
+between the rows, and the overflow rose to 61,771. None of the four was taken.
 
 A clock tree whose leaves aim at 0.2 ns or 0.18 ns at the slow corner, in place of the libraries' 163 ps, was built
 on two placements. It cut the insertion delay from 3.8 to 4.1 ns down to 3.4 to 3.8 ns on one and raised it to 4.8
