@@ -23,16 +23,18 @@ Utilization is the standard-cell area over the core less the macros and the keep
      - 2,088,656
    * - keep-out, 400 by 300 um
      - 120,000
-   * - synthesized standard cells (24,063 cells, header queue depth 3), over 0.45
-     - 627,042
+   * - synthesized standard cells (24,360 cells, header queue depth 3), over 0.45
+     - 632,400
    * - core
-     - 2,835,698
+     - 2,841,056
 
 The die is 1.6 times as wide as tall and adds a margin of 12 sites (5.52 um) east and west and two rows (5.44 um)
-north and south to the core. After snapping to sites and rows the die is 2,144.06 by 1,340.96 um and the core
-2,133.02 by 1,330.08 um, which gives the synthesized cells 44.9% of the free core. Scan flip-flops, port buffers and
-repair bring the placed cells to 61.5%, and the clock tree and its repairs to 63.2%. Sign-off's reading, which
-counts the macros and taps as well, is 87.6% and 88.0%.
+north and south to the core. After snapping to sites and rows the die is 2,146.36 by 1,340.96 um and the core
+2,135.32 by 1,330.08 um, which gives the synthesized cells 45.06% of the free core. Scan flip-flops, port buffers and
+repair bring the placed cells to 62.04%, and the clock tree and its repairs to 64.65%. Sign-off's reading, which
+counts the macros and taps as well, is 88.2% and 88.3%. The rows cover only 533,000 um2 of the 632,000 um2 of free
+core, because the tap insertion drops the rows of the outer channels, which are under 14 um tall beside the halo,
+so the placed cells fill 74% of the rows.
 
 Arrangement
 -----------
@@ -213,15 +215,18 @@ router's clock layer range enforces and the rule report checks.
      - Latency at ss (ns)
      - Skew (ns)
    * - ``clk``
-     - 8,495
-     - 853
-     - 4.46 to 4.58
-     - 0.120
+     - 8,514
+     - 1,018
+     - 4.28 to 4.60
+     - 0.319
    * - ``apb_pclk``
      - 87
-     - 11
-     - 0.81 to 0.82
-     - 0.007
+     - 7
+     - 0.85
+     - 0.002
+
+The tree builder reports 0.32 ns of skew on ``clk`` and still takes its 0.15 ns limit as met. Sign-off's clock
+check, which judges the arrivals at the port registers and the slew at every register, passes on this tree.
 
 The constraints are read again once the tree stands, so that the port budgets count from the mean arrival at the
 registers. Setup is then repaired with 0.1 ns of margin, and hold with 0.1 ns at the fast corner with ``scan_en``
