@@ -181,7 +181,7 @@ markers. Area is the placed standard-cell area without taps.
      - GDS, sign-off (FAIL)
      - -1.92
      - -57.09
-     - not recorded
+     - 0.030
      - 54,255
-     - not recorded
-     - not recorded
+     - 15,960 markers
+     - 401,468

@@ -57,7 +57,11 @@ static drop, corners, parasitics, clocks, constraints, exceptions and the three 
    * - Hold (ns)
      - +0.017
      - +0.036
-     - not recorded
+     - +0.030
+   * - Clock slew at the registers at tt_025C_1v80 (ps, at most 150)
+     - 140.9
+     - 124.2
+     - 185.9 on 100 pins (fail)
    * - Slew misses at ss and tt
      - 360 and 147
      - 371 and 33
@@ -73,15 +77,15 @@ static drop, corners, parasitics, clocks, constraints, exceptions and the three 
    * - Sign-off's DRC markers
      - 26,331
      - 26,461
-     - not recorded
+     - 15,960
    * - Nets over the antenna ratio
      - 593
      - 614
-     - not recorded
+     - 647
    * - Power (mW)
      - 105.4
      - 104.5
-     - not recorded
+     - 103.2
    * - Static drop, worst rail
      - 0.155%
      - 0.155%
@@ -91,7 +95,8 @@ The fourth run's worst setup path runs from level 8's captured read data through
 9's address, and the result outputs miss where the result queue's multiplexer in the west region drives the east
 pins. Both paths cross congested places, and the detailed routing, which leaves over 90,000 violations, lays their
 wires differently in each run. The fifth run, whose placement differs only by the buffers beside the macro
-outputs, came out worse on every timing figure, which shows how far these figures move with the routing. The tree
+outputs, came out worse on every timing figure and failed the clock slew at the typical corner, which shows how
+far these figures move with the routing. The tree
 of clk has 1,018 buffers in 13 levels with an insertion delay of 4.28 to 4.60 ns at the slow corner, and sign-off
 reads a slew of 124 ps at the registers at the typical corner.
 

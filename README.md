@@ -45,9 +45,11 @@ final netlist, size, equivalence, rtl, structure, crossings, placement, macros, 
 parasitics, clocks, sdc, constrained, exceptions and goals, and 40 of 42 slack items. The project's own floorplan
 check, scan shift simulation through all eight chains and four-state reset simulation pass on the same layout.
 Open: one setup group in the heap's sift step, the output budget of the result link, electrical, routing,
-antennas, DRC, LVS, the global-route overflow and two of the three routing rules. No ECO stage has been run on the
-routed database, because its routing is far from closing. Since the RTL freeze, a change to the RTL needs a reason
-from a report, a review or a failing test.
+antennas, DRC, LVS, the global-route overflow and two of the three routing rules. The fifth run, on the flow
+without the buffers beside the macro outputs, also failed the clock slew at the typical corner (186 ps against
+150), so that margin depends on the routing. No ECO stage has been run on the routed database, because its routing
+is far from closing. Since the RTL freeze, a change to the RTL needs a reason from a report, a review or a failing
+test.
 
 ## Use
 
