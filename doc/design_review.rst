@@ -6,7 +6,7 @@ the plan and who worked concrete cases through it. The first review took the fir
 as changed for the heap search, the timebase hold, the deadline in events and results, the order of equal
 deadlines, the two-cycle sift step, the two-entry write history and the header queue depth. Cases raised while the
 plan was read, outside those reviews, are listed in a third table. Bench runs are named by their ``+test`` value, and
-the cases P1 to P4 and E1 to E8 are those of the specification's Verification section.
+the cases P1 to P4, E1 to E10 and H1 are those of the specification's Verification section.
 
 First plan
 ----------
@@ -185,3 +185,10 @@ Cases raised while reading the plan
      - serious
      - Events carry their deadline, and a flagged result carries the deadline of the event that was on the link
      - E6, E8 (``meet``)
+   * - S4
+     - With exchange 5 opened as originator holding the sequence initiative and a sent frame of SEQ_ID 7 passed, a
+       received frame of SEQ_ID 7 with SEQ_CNT 1, end of sequence and the initiative bit passes and closes the
+       adapter's sequence, because the initiative check applied only while no sequence was open
+     - serious
+     - The initiative check applies whether or not a sequence is open
+     - H1 (``meet``)
