@@ -51,7 +51,7 @@ gds: $(FLOW_DIR)/7_final.gds
 # Each step reruns when the content of its inputs changes: its stamp holds their hashes and is rewritten only
 # when one of them differs.
 stamp = python3 scripts/stamp.py $(1) $(2)
-LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl $(FLOW_DIR)/rules.tcl constraints/func.sdc $(MACRO_LIBS)
+LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/arrangements.tcl $(FLOW_DIR)/rules.tcl constraints/func.sdc $(MACRO_LIBS)
 
 $(FLOW_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -79,10 +79,27 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	$(call synthesize,$@,constraints/func.sdc,$(FLOW_DIR)/synth)
 
 $(FLOW_DIR)/2_floorplan.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan_swap.tcl \
-  $(FLOW_DIR)/1_synth.v $(MACRO_LEFS)
+  $(FLOW_DIR)/1_synth.v $(MACRO_LEFS) --text $(ARRANGEMENT) $(OUTLINE_GROWTH)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	$(call layout,flow/floorplan.tcl,2_floorplan)
+
+# band budget of the arrangement, before anything is placed
+BUDGET = python3 scripts/band_budget.py --lef $(MACRO_LEFS) --cell-lef $(CELL_LEF)
+$(FLOW_DIR)/reports/2_floorplan_budget.rpt: $(FLOW_DIR)/2_floorplan.odb scripts/band_budget.py
+	$(BUDGET) --def $(FLOW_DIR)/2_floorplan.def --arrangement $(FLOW_DIR)/2_floorplan.json --report $@.tmp
+	mv $@.tmp $@
+.PHONY: budget budget-bad
+budget: $(FLOW_DIR)/reports/2_floorplan_budget.rpt
+
+# Arrangement D at the outline of the goal must not fit.
+BUDGET_BAD_DIR := $(FLOW_DIR)/budget_bad
+budget-bad: $(FLOW_DIR)/1_synth.v
+	rm -rf $(BUDGET_BAD_DIR) && mkdir -p $(BUDGET_BAD_DIR) && cp $(FLOW_DIR)/1_synth.v $(BUDGET_BAD_DIR)/
+	ARRANGEMENT=D OUTLINE_GROWTH=1.0 $(MAKE) --no-print-directory FLOW_DIR=$(BUDGET_BAD_DIR) \
+	  -o $(BUDGET_BAD_DIR)/1_synth.v budget > $(BUDGET_BAD_DIR)/budget.log 2>&1; test $$? -ne 0
+	grep -q "^BUDGET D does not fit" $(BUDGET_BAD_DIR)/reports/2_floorplan_budget.rpt.tmp
+	@echo "the band budget rejects arrangement D at the outline of the goal"
 
 $(FLOW_DIR)/3_pdn.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/pdn.tcl $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_pdn.stamp: $(FLOW_DIR)/2_floorplan.odb
@@ -90,7 +107,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.stamp
 	$(call layout,flow/pdn.tcl,3_pdn)
 
 $(FLOW_DIR)/4_place.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_pdn.odb
-$(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/reports/2_floorplan_budget.rpt
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.stamp
 	$(call layout,flow/place.tcl,4_place)
 

@@ -5,7 +5,10 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
-# cell and macro area of the synthesized netlist
+# Utilization is taken on the cells that enter placement, the synthesized netlist with its scan flip-flops.
+source flow/scan_swap.tcl
+
+# cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,7 +33,7 @@ set row_height [um [$site_master getHeight]]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set core_area [expr {$macro_area + $keepout_area + $cell_area / $utilization}]
+set core_area [expr {$outline_growth * ($macro_area + $keepout_area + $cell_area / $utilization)}]
 set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
 set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * (4 * $margin_x * $margin_y - $core_area))) / (2 * $aspect)}]
 set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
@@ -61,9 +64,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+foreach {role orientation x_rule y_rule} $macro_places {
+    set macro_orient($role) $orientation
+}
+
+# a macro's width and height as placed
 proc macro_size {role} {
     set master [$::macro($role) getMaster]
-    list [um [$master getWidth]] [um [$master getHeight]]
+    set size [list [um [$master getWidth]] [um [$master getHeight]]]
+    if {$::macro_orient($role) in {R90 R270 MXR90 MYR90}} {
+        set size [lreverse $size]
+    }
+    return $size
+}
+
+# north and south met4 pins of a placed macro that lie beside a reserved track
+proc pins_on_reserved {inst} {
+    set near [expr {$::reserved_width / 2.0 + 0.3 + 0.2}]
+    set outline [$inst getBBox]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set geometry [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        if {[[$geometry getTechLayer] getName] ne $::reserved_layer} continue
+        set box [$iterm getBBox]
+        if {[$box yMin] > [$outline yMin] + [dbu 2.0] && [$box yMax] < [$outline yMax] - [dbu 2.0]} continue
+        set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        set phase [expr {fmod($x - $::reserved_offset + 100 * $::reserved_step, $::reserved_step)}]
+        if {min($phase, $::reserved_step - $phase) < $near} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # the lowest top edge at or above a height, and the highest at or below it, that keep the gcell offset
@@ -74,54 +107,87 @@ proc top_below {y} {
     expr {floor(($y - $::macro_top_offset) / $::gcell_pitch + 1e-9) * $::gcell_pitch + $::macro_top_offset}
 }
 
-# Heights: the south row sits as low and the north row as high as their outer channels allow, and the middle row
-# is centred between them, its macros sharing one bottom edge.
+# Heights: macros against the south or north core edge first, then the middle ones, centred between the two and
+# sharing one bottom edge, then those placed above or below another.
 set low_band $core_y1
 set high_band $core_y2
-foreach {row edge clearance members} $macro_rows {
-    foreach {role orientation gap} $members {
-        lassign [macro_size $role] width height
-        switch $row {
-            south {
-                set top($role) [top_above [expr {$core_y1 + $outer_channel_min + $height}]]
-                set low_band [expr {max($low_band, $top($role))}]
-            }
-            north {
-                set top($role) [top_below [expr {$core_y2 - $outer_channel_min}]]
-                set high_band [expr {min($high_band, $top($role) - $height)}]
-            }
+foreach {role orientation x_rule y_rule} $macro_places {
+    lassign [macro_size $role] width height
+    lassign $y_rule kind distance
+    switch $kind {
+        south {
+            set top($role) [top_above [expr {$core_y1 + $distance + $height}]]
+            set low_band [expr {max($low_band, $top($role))}]
+        }
+        north {
+            set top($role) [top_below [expr {$core_y2 - $distance}]]
+            set high_band [expr {min($high_band, $top($role) - $height)}]
         }
     }
 }
-foreach {row edge clearance members} $macro_rows {
-    if {$row ne "middle"} continue
-    set tallest 0.0
-    foreach {role orientation gap} $members {
+set tallest 0.0
+foreach {role orientation x_rule y_rule} $macro_places {
+    if {[lindex $y_rule 0] eq "middle"} {
         set tallest [expr {max($tallest, [lindex [macro_size $role] 1])}]
     }
-    set bottom [expr {($low_band + $high_band - $tallest) / 2.0}]
-    foreach {role orientation gap} $members {
-        set top($role) [top_above [expr {$bottom + [lindex [macro_size $role] 1]}]]
+}
+foreach {role orientation x_rule y_rule} $macro_places {
+    lassign [macro_size $role] width height
+    lassign $y_rule kind other distance
+    switch $kind {
+        middle { set top($role) [top_above [expr {($low_band + $high_band - $tallest) / 2.0 + $height}]] }
+        above { set top($role) [top_above [expr {$top($other) + $distance + $height}]] }
+        below { set top($role) [top_below [expr {$top($other) - [lindex [macro_size $other] 1] - $distance}]] }
     }
 }
 
-# Each row runs from its core edge, macro by macro, with the gap that follows each.
-foreach {row edge clearance members} $macro_rows {
-    set x [expr {$edge eq "west" ? $core_x1 + $clearance : $core_x2 - $clearance}]
-    foreach {role orientation gap} $members {
-        lassign [macro_size $role] width height
-        set left [expr {$edge eq "west" ? $x : $x - $width}]
-        set left [expr {$core_x1 + [snap [expr {$left - $core_x1}] $site_width]}]
-        place_macro -macro_name [$macro($role) getName] -location [list $left [expr {$top($role) - $height}]] \
+# Across: from a core edge, or after or before a macro already placed.
+foreach {role orientation x_rule y_rule} $macro_places {
+    lassign [macro_size $role] width height
+    lassign $x_rule kind other distance
+    switch $kind {
+        west { set left [expr {$core_x1 + $other}]; set direction 1 }
+        east { set left [expr {$core_x2 - $other - $width}]; set direction -1 }
+        after { set left [expr {$right_of($other) + $distance}]; set direction 1 }
+        before { set left [expr {$left_of($other) - $distance - $width}]; set direction -1 }
+    }
+    set left [expr {$core_x1 + [snap [expr {$left - $core_x1}] $site_width]}]
+
+    # Within one period of the reserved tracks, the shift away from the anchor that leaves the fewest top and
+    # bottom pins beside a reserved track, which only met3 can then reach.
+    set best {}
+    for {set step 0} {$step * $site_width < $reserved_step} {incr step} {
+        set shifted [expr {$left + $direction * $step * $site_width}]
+        $macro($role) setPlacementStatus PLACED
+        place_macro -macro_name [$macro($role) getName] -location [list $shifted [expr {$top($role) - $height}]] \
             -orientation $orientation -exact
-        $macro($role) setPlacementStatus FIRM
-        if {$gap ne ""} {
-            set x [expr {$edge eq "west" ? $left + $width + $gap : $left - $gap}]
+        set count [pins_on_reserved $macro($role)]
+        if {![llength $best] || $count < [lindex $best 1]} {
+            set best [list $shifted $count]
+        }
+    }
+    lassign $best left count
+    $macro($role) setPlacementStatus PLACED
+    place_macro -macro_name [$macro($role) getName] -location [list $left [expr {$top($role) - $height}]] \
+        -orientation $orientation -exact
+    $macro($role) setPlacementStatus FIRM
+    set left_of($role) $left
+    set right_of($role) [expr {$left + $width}]
+    puts [format "%s at %.2f %.2f %s, %d pins beside reserved tracks" $role $left [expr {$top($role) - $height}] \
+        $orientation $count]
+}
+foreach {role orientation x_rule y_rule} $macro_places {
+    set box [$macro($role) getBBox]
+    foreach {other orientation_other x_other y_other} $macro_places {
+        if {$other eq $role} continue
+        set other_box [$macro($other) getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros $role and $other overlap"
         }
     }
 }
-puts [format "rows: south up to %.2f um, north from %.2f um, middle band %.2f um" $low_band $high_band \
-    [expr {$high_band - $low_band}]]
+puts [format "bands: south macros up to %.2f um, north macros from %.2f um" $low_band $high_band]
 
 # keep-out at the core's north-east corner, for cells, and for wires out to the die's edge
 set keepout [list [expr {$core_x2 - $keepout_width}] [expr {$core_y2 - $keepout_height}] $core_x2 $core_y2]
@@ -142,11 +208,37 @@ foreach inst [$block getInsts] {
 # Rows are cut around the macros with their halo and around the keep-out. A piece shorter than the tap rule allows
 # would get no tap, so none is kept.
 set obstacles [list $keepout]
+set boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
+        lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
         lappend obstacles [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
             [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
+    }
+}
+
+# Channels between macros side by side, and between a macro and the core's edge, narrower than channel_rows_min
+# carry wires only.
+foreach left $boxes {
+    lassign $left lx1 ly1 lx2 ly2
+    foreach right [concat $boxes [list [list $core_x2 $ly1 $core_x2 $ly2]]] {
+        lassign $right rx1 ry1 rx2 ry2
+        if {$rx1 < $lx2 || $rx1 - $lx2 >= $channel_rows_min} continue
+        set y1 [expr {max($ly1, $ry1)}]
+        set y2 [expr {min($ly2, $ry2)}]
+        if {$y2 > $y1} {
+            lappend obstacles [list $lx2 $y1 $rx1 $y2]
+        }
+    }
+    if {$lx1 - $core_x1 < $channel_rows_min} {
+        lappend obstacles [list $core_x1 $ly1 $lx1 $ly2]
+    }
+    if {$ly1 - $core_y1 < $channel_rows_min} {
+        lappend obstacles [list $lx1 $core_y1 $lx2 $ly1]
+    }
+    if {$core_y2 - $ly2 < $channel_rows_min} {
+        lappend obstacles [list $lx1 $ly2 $lx2 $core_y2]
     }
 }
 foreach row [$block getRows] {
@@ -186,9 +278,10 @@ foreach row [$block getRows] {
     }
 }
 
-# reserved met4 tracks, clear of the macros' pin access and of the keep-out
+# Reserved met4 tracks are routing obstructions everywhere but over the macros, whose own obstructions cover them,
+# and the keep-out, which is obstructed whole.
 set reserved [[ord::get_db_tech] findLayer $reserved_layer]
-set access 1.5
+set access 0.0
 set half [expr {$reserved_width / 2.0}]
 set blocked [list $keepout]
 foreach inst [$block getInsts] {
@@ -267,20 +360,29 @@ proc place_row {names layers edge from to} {
     }
 }
 
-# the rows' extents, for the spans of the pins
-foreach {row edge clearance members} $macro_rows {
-    set row_bottom($row) $core_y2
-    set row_top($row) $core_y1
-    foreach {role orientation gap} $members {
-        set box [$macro($role) getBBox]
-        set row_bottom($row) [expr {min($row_bottom($row), [um [$box yMin]])}]
-        set row_top($row) [expr {max($row_top($row), [um [$box yMax]])}]
-        set next_gap($role) $gap
-        set row_of($role) $row
+# a height on an edge: the top or bottom of some macros (the highest top, the lowest bottom) or a share of the core,
+# and a distance from it
+proc edge_height {rule} {
+    lassign $rule kind what distance
+    switch $kind {
+        top {
+            set y $::core_y1
+            foreach role $what {
+                set y [expr {max($y, [um [[$::macro($role) getBBox] yMax]])}]
+            }
+        }
+        bottom {
+            set y $::core_y2
+            foreach role $what {
+                set y [expr {min($y, [um [[$::macro($role) getBBox] yMin]])}]
+            }
+        }
+        core { set y [expr {$::core_y1 + $what * ($::core_y2 - $::core_y1)}] }
     }
+    expr {$y + $distance}
 }
 
-# header streams, between the south and north rows
+# header streams: valid and ready first, then the data from bit 191 down, the streams' bits of one weight together
 set west {}
 foreach stream $west_streams {
     lappend west ${stream}_valid ${stream}_ready
@@ -290,18 +392,17 @@ for {set bit 191} {$bit >= 0} {incr bit -1} {
         lappend west [lindex [port_names ${stream}_data] $bit]
     }
 }
-place_row $west $west_pin_layers west [expr {$row_bottom(north) - $pin_clearance}] \
-    [expr {$row_top(south) + $pin_clearance}]
+place_row $west $west_pin_layers west [edge_height [lindex $west_pin_span 0]] [edge_height [lindex $west_pin_span 1]]
 
-# host, result and event links, beside the middle row up to half the height
+# host, result and event links
 set east {}
 foreach link $east_links {
     lappend east ${link}_valid ${link}_ready {*}[port_names ${link}_data]
 }
-place_row $east $horizontal_pin_layer east [expr {$row_top(south) + $pin_clearance}] \
-    [expr {($core_y1 + $core_y2) / 2.0 - $pin_clearance}]
+place_row $east $horizontal_pin_layer east [edge_height [lindex $east_pin_span 0]] \
+    [edge_height [lindex $east_pin_span 1]]
 
-# bus, clocks and test ports, each group in the gap that follows a south row macro
+# bus, clocks and test ports, each group in the gap that follows a macro on the south edge
 set south_count 0
 foreach {role names} $south_gaps {
     set box [$macro($role) getBBox]
@@ -309,10 +410,17 @@ foreach {role names} $south_gaps {
     foreach name $names {
         lappend ports {*}[port_names $name]
     }
+    set next $core_x2
+    foreach {other orientation x_rule y_rule} $macro_places {
+        set other_box [$macro($other) getBBox]
+        if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            set next [expr {min($next, [um [$other_box xMin]])}]
+        }
+    }
     set from [expr {[um [$box xMax]] + 1.0}]
-    set to [expr {[um [$box xMax]] + $next_gap($role) - 1.0}]
+    set to [expr {$next - 1.0}]
     set pitch [um [[[ord::get_db_tech] findLayer $vertical_pin_layer] getPitch]]
-    if {$row_of($role) ne "south" || ($to - $from) / [llength $ports] < $pitch} {
+    if {[um [$box yMin]] > $core_y1 + 30.0 || ($to - $from) / [llength $ports] < $pitch} {
         error "the gap after $role holds no [llength $ports] pins"
     }
     place_row $ports $vertical_pin_layer south $from $to
@@ -331,8 +439,55 @@ puts "pins: [llength $west] west, [llength $east] east, $south_count south, $pla
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
-# scan flops in place of plain ones
-source flow/scan_swap.tcl
+# a place across the core: a share of it, or the west or east edge of some macros (the lowest west edge, the
+# highest east edge), and a distance from it
+proc edge_across {rule} {
+    lassign $rule kind what distance
+    switch $kind {
+        left {
+            set x $::core_x2
+            foreach role $what {
+                set x [expr {min($x, [um [[$::macro($role) getBBox] xMin]])}]
+            }
+        }
+        right {
+            set x $::core_x1
+            foreach role $what {
+                set x [expr {max($x, [um [[$::macro($role) getBBox] xMax]])}]
+            }
+        }
+        core { set x [expr {$::core_x1 + $what * ($::core_x2 - $::core_x1)}] }
+    }
+    expr {$x + $distance}
+}
+
+# logic regions and groups, for the band budget
+set regions {}
+foreach {name rules} $logic_regions {
+    lassign $rules west east south north
+    set box [list [edge_across $west] [edge_height $south] [edge_across $east] [edge_height $north]]
+    lappend regions "\"$name\": \[[join $box {, }]\]"
+    puts [format "region %s: %.1f %.1f to %.1f %.1f um" $name {*}$box]
+}
+set groups {}
+foreach {name patterns} $logic_groups {
+    set region [dict get $group_regions $name]
+    if {[lsearch -exact [dict keys $logic_regions] $region] < 0} {
+        error "group $name has no region $region"
+    }
+    set quoted [join [lmap pattern $patterns { string cat \" $pattern \" }] {, }]
+    lappend groups "{\"name\": \"$name\", \"patterns\": \[$quoted\], \"region\": \"$region\"}"
+}
+set stream [open $flow_dir/2_floorplan.json w]
+puts $stream "{\"name\": \"$arrangement\", \"core\": \[$core_x1, $core_y1, $core_x2, $core_y2\],"
+puts $stream " \"keepout\": \[$x1, $y1, $x2, $y2\], \"macro_count\": [llength $placed],"
+set track_pitch [um [$reserved getPitch]]
+puts $stream " \"reserved_every\": [expr {round($reserved_step / $track_pitch)}], \"stripe_pitch\": $stripe_pitch,"
+puts $stream " \"stripe_blocked\": [expr {2 * ($stripe_width + $track_pitch)}],"
+puts $stream " \"macro_halo\": $macro_halo, \"routing_band_max\": $routing_band_max,"
+puts $stream " \"regions\": {[join $regions {, }]},"
+puts $stream " \"groups\": \[[join $groups {, }]\]}"
+close $stream
 
 write_db $flow_dir/2_floorplan.odb
 write_def $flow_dir/2_floorplan.def

@@ -1,35 +1,27 @@
 set from_db $::env(FLOW_DIR)/3_pdn.odb
 source flow/setup.tcl
 
-# The channels between stacked rows carry the wires between the west and north-east regions. Soft blockages keep
-# the placer's logic out of them wherever a middle row macro has a south or north row macro beside it, and
-# legalization still places the capture registers that are moved there below.
-proc row_boxes {row} {
-    foreach {name edge clearance members} $::macro_rows {
-        if {$name ne $row} continue
-        return [lmap {role orientation gap} $members {
-            set box [[find_macro $role] getBBox]
-            list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
-        }]
+# The bands between stacked macros carry the wires that cross the stretch. Soft blockages keep the placer's
+# logic out of every such band lower than routing_band_max, and legalization still places the capture registers
+# that are moved there below.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
-    error "no row $row"
 }
 set channels 0
-foreach middle [row_boxes middle] {
-    lassign $middle mx1 my1 mx2 my2
-    foreach outer [concat [row_boxes south] [row_boxes north]] {
-        lassign $outer ox1 oy1 ox2 oy2
-        set x1 [expr {max($mx1, $ox1)}]
-        set x2 [expr {min($mx2, $ox2)}]
+foreach low $boxes {
+    lassign $low lx1 ly1 lx2 ly2
+    foreach high $boxes {
+        lassign $high hx1 hy1 hx2 hy2
+        if {$hy1 <= $ly2 || $hy1 - $ly2 > $routing_band_max} continue
+        set x1 [expr {max($lx1, $hx1)}]
+        set x2 [expr {min($lx2, $hx2)}]
         if {$x2 <= $x1} continue
-        if {$oy2 <= $my1} {
-            set y1 [expr {$oy2 + $macro_halo}]
-            set y2 [expr {$my1 - $macro_halo}]
-        } else {
-            set y1 [expr {$my2 + $macro_halo}]
-            set y2 [expr {$oy1 - $macro_halo}]
-        }
-        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu [expr {$ly2 + $macro_halo}]] [dbu $x2] \
+            [dbu [expr {$hy1 - $macro_halo}]]]
         $blockage setSoft
         incr channels
     }
