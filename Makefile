@@ -264,29 +264,91 @@ xprop-bad:
 	grep -q "XPROP unknown control output" $(XPROP_DIR)/bad/xprop.log
 	@echo "the four-state check fails a design whose queue ready has no reset"
 
-# hand-off views: GDS, abstract with the keep-out and reserved tracks open, Liberty for each corner, netlist, SPEF
-# and constraints; the parasitics are those of the last whole sign-off run
+# Hand-off views: the GDS, the abstract with the keep-out and the reserved tracks open, a Liberty model for each
+# corner, the netlists, the parasitics and the constraints of each mode. The parasitics are those of the last whole
+# sign-off run, and the views come from whatever layout the flow holds.
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff-work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+LAYER_MAP := $(PLATFORM)/sky130hd.lyt
 export HANDOFF_DIR
-.PHONY: handoff
+.PHONY: handoff check-abstract check-abstract-bad
 handoff: $(FLOW_DIR)/7_final.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	$(call layout,flow/handoff.tcl,handoff)
-	python3 scripts/abstract_obstructions.py --lef $(HANDOFF_DIR)/xcm_abstract.lef --rules $(FLOW_DIR)/rules.json \
-	  --def $(FLOW_DIR)/7_final.def --out $(HANDOFF_DIR)/xcm.lef
-	rm $(HANDOFF_DIR)/xcm_abstract.lef
-	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF_DIR)/xcm_view.sdc
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in $(HANDOFF_CORNERS); do \
 	  test -f $(HANDOFF_PARASITICS)/$$corner.spef || { echo "no parasitics for $$corner in $(HANDOFF_PARASITICS)"; exit 1; }; \
 	  cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/xcm_$$corner.spef; \
-	  VIEW_CORNER=$$corner VIEW_LIBERTY=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(HANDOFF_DIR)/xcm_view.sdc \
-	    VIEW_SPEF=$(HANDOFF_DIR)/xcm_$$corner.spef $(MAKE) --no-print-directory handoff-view-$$corner || exit 1; \
 	done
-	cp constraints/func.sdc $(HANDOFF_DIR)/xcm_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/xcm_shift.sdc
 	cp $(FLOW_DIR)/7_final.gds $(HANDOFF_DIR)/xcm.gds
+	$(call layout,flow/handoff.tcl,handoff)
+	$(PYTHON_EXE) scripts/abstract_obstructions.py --lef $(HANDOFF_DIR)/xcm_abstract.lef --def $(FLOW_DIR)/7_final.def \
+	  --gds $(HANDOFF_DIR)/xcm.gds --layers $(LAYER_MAP) --tech-lef $(TECH_LEF) --rules $(FLOW_DIR)/rules.json \
+	  --out $(HANDOFF_DIR)/xcm.lef
+	rm $(HANDOFF_DIR)/xcm_abstract.lef
+	$(MAKE) --no-print-directory check-abstract
+	$(MAKE) --no-print-directory $(HANDOFF_MODES:%=handoff-sdc-%)
+	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF_WORK)/view.sdc
+	python3 scripts/view_wrapper.py --netlist $(HANDOFF_DIR)/xcm.v --top $(TOP) --wrapper xcm_view_top \
+	  --out $(HANDOFF_WORK)/view_top.v
+	$(MAKE) --no-print-directory $(foreach corner,$(HANDOFF_CORNERS),handoff-view-$(corner) handoff-flat-$(corner) \
+	  handoff-model-$(corner) handoff-clocks-$(corner))
+	cat $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clocks_%.txt) > $(HANDOFF_DIR)/xcm_clocks.txt
+	$(RULE_REPORT) --def $(FLOW_DIR)/7_final.def > $(HANDOFF_DIR)/xcm_rule_report.txt || test $$? -eq 1
+	python3 scripts/compare_views.py --dir $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS) > $(HANDOFF_WORK)/compare.txt \
+	  || { cat $(HANDOFF_WORK)/compare.txt; exit 1; }
+	cat $(HANDOFF_WORK)/compare.txt $(HANDOFF_DIR)/xcm_clocks.txt
+	head -3 $(HANDOFF_DIR)/xcm_rule_report.txt
+	@echo "rule report: $$(grep -c '^FAIL' $(HANDOFF_DIR)/xcm_rule_report.txt) failures"
 	ls $(HANDOFF_DIR)
+
+# constraints of each mode as integration reads them, with the layout's reference pins written out
+handoff-sdc-%: export MODE_SDC = constraints/$*.sdc
+handoff-sdc-%: export MODE_OUT = $(HANDOFF_DIR)/xcm_$*.sdc
+handoff-sdc-%: export SLOW_SPEF = $(HANDOFF_DIR)/xcm_ss_100C_1v60.spef
+handoff-sdc-%: export FAST_SPEF = $(HANDOFF_DIR)/xcm_ff_n40C_1v95.spef
+handoff-sdc-%:
+	$(call layout,flow/mode_sdc.tcl,sdc_$*)
+
+# One corner a session: with several loaded, the fast model takes the slow corner's clock-to-output.
+CORNER_STEPS := handoff-view-% handoff-flat-% handoff-model-% handoff-clocks-%
+$(CORNER_STEPS): export VIEW_CORNER = $*
+$(CORNER_STEPS): export VIEW_LIBERTY = $(CELL_LIBS)/sky130_fd_sc_hd__$*.lib
+$(CORNER_STEPS): export VIEW_SDC = $(HANDOFF_WORK)/view.sdc
+$(CORNER_STEPS): export VIEW_SPEF = $(HANDOFF_DIR)/xcm_$*.spef
+handoff-flat-% handoff-model-%: export COMPARE_PORTS = $(HANDOFF_WORK)/ports_$*.txt
+handoff-flat-%: export COMPARE_SOURCE = flat
+handoff-flat-%: export COMPARE_OUT = $(HANDOFF_WORK)/compare_flat_$*.txt
+handoff-model-%: export COMPARE_SOURCE = model
+handoff-model-%: export COMPARE_OUT = $(HANDOFF_WORK)/compare_model_$*.txt
+handoff-model-%: export VIEW_MODEL = $(HANDOFF_DIR)/xcm_$*.lib
+handoff-model-%: export VIEW_WRAPPER = $(HANDOFF_WORK)/view_top.v
+handoff-model-%: export VIEW_WRAPPER_TOP = xcm_view_top
+handoff-clocks-%: export CLOCKS_OUT = $(HANDOFF_WORK)/clocks_$*.txt
 handoff-view-%:
 	$(call layout,flow/timing_view.tcl,view_$*)
+handoff-flat-%:
+	$(call layout,flow/view_compare.tcl,compare_flat_$*)
+handoff-model-%:
+	$(call layout,flow/view_compare.tcl,compare_model_$*)
+handoff-clocks-%:
+	$(call layout,flow/port_clocks.tcl,clocks_$*)
+
+# the abstract against the GDS and the DEF that it was written from
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --gds $(HANDOFF_DIR)/xcm.gds --def $(FLOW_DIR)/7_final.def \
+  --layers $(LAYER_MAP) --tech-lef $(TECH_LEF)
+check-abstract:
+	$(CHECK_ABSTRACT) --lef $(HANDOFF_DIR)/xcm.lef
+
+# The same check on a copy of the abstract whose first header pin is moved one met3 track north must name that
+# pin, and not stop short of it.
+check-abstract-bad:
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/shift_pin.py --lef $(HANDOFF_DIR)/xcm.lef --pin hdr_rx0_valid --dy 0.68 \
+	  --out $(HANDOFF_WORK)/shifted_pin.lef
+	$(CHECK_ABSTRACT) --lef $(HANDOFF_WORK)/shifted_pin.lef > $(HANDOFF_WORK)/shifted_pin.txt; test $$? -eq 1
+	grep -q "^FAIL pin hdr_rx0_valid: met3 .* of the abstract is not in the GDS" $(HANDOFF_WORK)/shifted_pin.txt
+	grep -q "^FAIL pin hdr_rx0_valid: met3 .* of the DEF is not in the abstract" $(HANDOFF_WORK)/shifted_pin.txt
+	test "$$(grep -c '^FAIL' $(HANDOFF_WORK)/shifted_pin.txt)" -eq 4
+	@echo "check_abstract fails the shifted pin: $$(grep -c '^FAIL' $(HANDOFF_WORK)/shifted_pin.txt) failures"

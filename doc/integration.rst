@@ -1,66 +1,323 @@
 Integration notes
 =================
 
-The ``xcm`` block is delivered as a hard macro for the adapter's chip. ``make handoff`` writes its views into
-``build/handoff``: the GDS, a LEF abstract, a Liberty timing view for each of the three corners, the final netlist,
-the parasitics that sign-off extracted at each corner, and the functional and shift-mode constraints. The block is
-not signed off, and the views come from a layout whose routing is not clean (see the README).
+The ``xcm`` block is delivered to the adapter's chip as a hard macro. ``make handoff`` writes its views into
+``build/handoff`` from the routed database that the flow holds, with the parasitics of the last whole sign-off run
+(``HANDOFF_PARASITICS`` names their folder). The block is not signed off, and its routing is not clean (see the
+README). Figures that depend on the layout are those of the hand-off run on the fourth sign-off run's layout, which
+the run record "Hand-off views" gives, and ``make handoff`` writes them anew for any later layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - ``xcm.gds``
+     - the layout with the kit's cell and SRAM layouts, every pin shape on datatype 16 and again on datatype 20
+   * - ``xcm.lef``
+     - the abstract: pins, obstructions, the reserved tracks and the keep-out
+   * - ``xcm_ss_100C_1v60.lib``, ``xcm_tt_025C_1v80.lib``, ``xcm_ff_n40C_1v95.lib``
+     - timing models of the ``func`` mode, one for each corner
+   * - ``xcm.v``
+     - the routed netlist without fill and tap cells, for timing and simulation
+   * - ``xcm_physical.v``
+     - the routed netlist with every cell and its supply connections, for LVS
+   * - ``xcm_ss_100C_1v60.spef`` and the same for the other corners
+     - parasitics extracted by sign-off from the routed layout
+   * - ``xcm_func.sdc``, ``xcm_shift.sdc``
+     - the constraints of each mode, with the layout's reference pins written out, so that they read without the sign-off command's procedures
+   * - ``xcm_pins.txt``
+     - every pin shape, by edge and in order along it
+   * - ``xcm_clocks.txt``
+     - clock latency at the block's registers at each corner
+   * - ``xcm_rule_report.txt``
+     - the rule report on the routed database
 
 Outline and obstructions
 ------------------------
 
-The die is 2,146.82 by 1,340.96 um. The abstract obstructs met1 to met3 over the whole die but the keep-out, and met4
-over the whole die but the keep-out and the reserved tracks.
+The die is 2,146.36 by 1,340.96 um. The abstract obstructs li1 and met1 to met4 over the whole die but the
+keep-out and the reserved met4 tracks. Met5 carries only the supply straps, which are the block's supply pins, and
+has no obstruction. The block is placed with its origin on a multiple of 0.92 um in x and of 0.68 um in y, so that
+every pin and every reserved track lies on the chip's routing tracks.
 
-* The keep-out is the north-east corner from x 1,741.30 um and y 1,035.52 um to the die's edges. It is open on every
-  layer for the chip's fuse bank with the port World Wide Names, and the block places and routes nothing there.
-* One met4 track in four is reserved for chip routing: the tracks at x = 0.46 + 3.68 k um, 0.3 um wide, run from the
-  south edge to the north edge. The abstract leaves each of them open with its spacing.
-* met5 carries only the supply straps, which stand for the chip's straps and are the block's supply pins
-  (``vccd1`` and ``vssd1``, 3 um wide every 100 um). The chip's met5 straps must land on them.
+The keep-out holds the chip's fuse bank with the port World Wide Names. It runs from x 1,740.84 um and y
+1,035.52 um to the die's north-east corner: 400 by 300 um of core, widened to the die's edge by the core margin.
+The block places no cell there and routes nothing on met1 to met4, and the abstract leaves it open on those layers
+and marks it in the property ``fuse_bank_keepout``. The supply straps on met5 do cross it. The abstract's outline is
+still the whole rectangle, because the kit's technology LEF has no overlap layer that could cut the corner out, so
+the chip's placement must accept the fuse bank inside the outline of ``xcm``.
+
+One met4 track in four belongs to the chip: the tracks at x = 0.46 + 3.68 k um, 0.30 um wide. The abstract leaves
+each of them open with 0.30 um of spacing on either side, so a gap of 0.90 um, and marks them in the property
+``chip_reserved_tracks``. They are open from the south edge to the north edge except over the SRAMs with 1.5 um
+around each, where the macros' own met4 and pins lie on them, and in the keep-out, which is open anyway. In this
+layout 584 tracks are open in 1,964 pieces.
 
 Pins
 ----
 
-The header streams are on the west edge, with the four streams' bits of one weight side by side, as the Floorplan
-document gives the order. The link layer's bus must arrive in that order, on met3 and met1 in turn. The host, result
-and event links are on the east edge, in its southern half. ``clk``, ``rst_n``, the APB ports and the scan ports are
-on the south edge.
+Every signal pin is 1 um deep from the die's edge and lies on a track of its layer. ``xcm_pins.txt`` gives each
+shape.
 
-Every ``ready`` and ``valid`` output comes from a register, and every port is timed against a driver of
-``sky130_fd_sc_hd__buf_2`` and a load of 10 fF. Budgets are counted from the mean clock arrival at the block's
-registers.
+The header streams take the west edge from y 892.65 um down to 445.50 um, and the link layer must follow this
+order from north to south:
 
 .. list-table::
    :header-rows: 1
+   :widths: 25 45 30
 
-   * - Interface
+   * - Position from the north
+     - Pin
+     - Layer
+   * - 1 to 8
+     - ``valid`` and ``ready`` of ``hdr_rx0``, ``hdr_tx0``, ``hdr_rx1`` and ``hdr_tx1``, in that order
+     - met3 at odd positions, met1 at even ones
+   * - 9 + 4 (191 - b) + s
+     - bit b of stream s, where s is 0 for ``hdr_rx0``, 1 for ``hdr_tx0``, 2 for ``hdr_rx1`` and 3 for ``hdr_tx1``
+     - the same
+
+The four streams' bits of one weight therefore lie side by side, bit 191 at the north end and bit 0 at the south
+end (position 776 is ``hdr_tx1_data[0]``). The pitch is not uniform, since each pin sits on a track of its own
+layer.
+
+The east edge carries the host, result and event links on met3, from y 445.59 um to 660.77 um. From south to north
+they are ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``cmd_data[127]``, then ``res_valid``, ``res_ready``,
+``res_data[0]`` to ``res_data[63]``, then ``evt_valid``, ``evt_ready``, ``evt_data[0]`` to ``evt_data[31]``.
+
+The south edge carries the rest on met2. ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``
+lie in that order from west to east between x 709.48 um and 751.48 um, each bus from bit 0. ``test_mode``,
+``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]`` follow between x 1,436.74 um
+and 1,448.84 um. The north edge has no pin.
+
+Port budgets
+------------
+
+Every ``ready`` and ``valid`` output comes straight from a register. Budgets count from the mean clock arrival at
+the block's registers, which the Clocks section gives, and every port is timed with a driver of
+``sky130_fd_sc_hd__buf_2`` and a load of 10 fF. The minimum input delay is 0.1 ns and the minimum output delay
+0.0 ns throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
      - Clock
-     - Budget in and out (ns)
-   * - header streams
+     - Mode
+     - Input (ns)
+     - Output (ns)
+   * - ``hdr_*``
      - ``clk``
+     - ``func``
      - 5.0
-   * - host, result and event links
+     - 5.0
+   * - ``cmd_*``, ``res_*``, ``evt_*``
      - ``clk``
+     - ``func``
      - 6.3
-   * - APB
+     - 6.3
+   * - ``apb_*``
      - ``apb_pclk``
+     - ``func``
      - 8.0
-   * - scan, in shift mode
-     - both at 40 ns
+     - 8.0
+   * - ``scan_in``, ``scan_out``
+     - both
+     - ``func`` and ``shift``
+     - 10.0
+     - 10.0
+   * - every other port
+     - both
+     - ``shift``
+     - 10.0
      - 10.0
 
-Clocks and resets
------------------
+Chain 7's scan ports count from ``apb_pclk`` and the other chains' from ``clk``. ``rst_n`` and ``apb_presetn``
+carry no budget. In the ``func`` mode they are bounded to 12.55 ns from the port to the reset synchronizers.
 
-``clk`` runs at 12.55 ns and ``apb_pclk`` at 20 ns, asynchronous to each other. Each reset is asserted
-asynchronously and released through a two-register synchronizer in its own domain. ``rst_n`` must stay low for at
-least 16 ``clk`` cycles and 8 ``apb_pclk`` cycles, and ``apb_presetn`` for at least 8 ``apb_pclk`` cycles. After
-``rst_n`` rises the block initializes its memories for 512 cycles with every ``ready`` low.
+Timing models
+-------------
 
-Test
+The models are written for the ``func`` mode from the block's constraints without their driving cells, one corner
+in each session. The clocks run through the routed trees, so every arc holds the block's insertion delay, and the
+models also carry it as a clock tree path. The delay arcs carry no derate, and the chip's own cell derates apply to
+them as to any other cell. The setup and hold arcs already hold the block's derates, 5% and 10% on the SRAMs. The
+SRAMs have a typical Liberty view only, which every corner uses, so every figure that rests on a path through a
+macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
+corner, the models differ by 9 ps at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Minimum period in the models (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 13.66
+     - 7.36
+     - 6.04
+   * - ``apb_pclk``
+     - 4.32
+     - 2.38
+     - 1.59
+
+The period of ``clk`` at ss_100C_1v60 is above its 12.55 ns because the layout misses setup inside the heap's sift
+step by 1.10 ns, which the pending list holds. These periods are estimates, since the heap's paths run through the
+SRAMs.
+
+Clocks
+------
+
+``clk`` runs at 12.55 ns and ``apb_pclk`` at 20 ns, asynchronous to each other. The latency below is the arrival at
+the registers' clock pins from the clock's edge at the block's port, with the 5% derates, early and late. Port
+registers are those that the data ports of the clock reach or are driven from, and the spread is that of the
+registers' arrivals taken midway between early and late. ``xcm_clocks.txt`` gives the same figures for all of the
+clock's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 12 12 12 16
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Early (ns)
+     - Mean (ns)
+     - Late (ns)
+     - Spread (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 2,320
+     - 4.589
+     - 5.003
+     - 5.532
+     - 0.438
+   * - ``clk``
+     - tt_025C_1v80
+     - 2,320
+     - 2.560
+     - 2.800
+     - 3.081
+     - 0.240
+   * - ``clk``
+     - ff_n40C_1v95
+     - 2,320
+     - 1.662
+     - 1.814
+     - 1.988
+     - 0.145
+   * - ``apb_pclk``
+     - ss_100C_1v60
+     - 80
+     - 0.581
+     - 0.616
+     - 0.652
+     - 0.010
+   * - ``apb_pclk``
+     - tt_025C_1v80
+     - 80
+     - 0.335
+     - 0.356
+     - 0.377
+     - 0.006
+   * - ``apb_pclk``
+     - ff_n40C_1v95
+     - 80
+     - 0.229
+     - 0.243
+     - 0.257
+     - 0.004
+
+Power
+-----
+
+The supplies are ``vccd1`` and ``vssd1`` at 1.8 V nominal. Their pins are the block's met5 straps, 3.0 um wide,
+which run east and west across the block, each supply every 100 um and the two 50 um apart (``vssd1`` at y 53.94 +
+100 k um, ``vccd1`` at y 103.94 + 100 k um, from x 5.2 um to 2,140.84 um). A few shorter straps lie at y 442.2,
+884.2, 891.0, 1,322.8 and 1,329.6 um. The chip's met5 straps must run on the block's own, with the same width,
+pitch and offset, since met5 of the block holds nothing else.
+
+Static drop within the block is limited to 3% of the supply per rail, from its met5 pins to every cell, at
+ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The fourth sign-off run measured 0.155% on the
+worse rail at 104.5 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
+grid must keep within what the chip's budget leaves.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time and are released through two-register synchronizers in
+their own domains, so the chip needs no synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 16 cycles of ``clk`` and 8 of ``apb_pclk`` (200.8 ns and 160 ns)
+     - every ``clk`` register; the APB side completes accesses with ``apb_pslverr`` until the core is out of reset
+   * - ``apb_presetn``
+     - 8 cycles of ``apb_pclk`` (160 ns)
+     - the APB side of the bridge only
+   * - both
+     - each its own minimum
+     - both sides
+
+After ``rst_n`` rises the block initializes its memories for 512 cycles, and every ``ready`` output, ``res_valid``
+and ``evt_valid`` stay low until the 516th ``clk`` edge after the rise. The lengths count cycles of running clocks,
+and the Specification's section on resets derives them.
+
+Scan
 ----
 
-With ``test_mode`` and ``scan_en`` high both clocks shift eight chains from ``scan_in`` to ``scan_out``: chains 0
-to 6 hold 1,214 ``clk`` registers each and chain 7 the 87 ``apb_pclk`` registers. ``test_mode`` selects the raw
-reset pins, so that shifting never resets a register. Both must be low in normal operation.
+Eight chains shift with ``scan_en`` and ``test_mode`` high and both resets held high. ``test_mode`` hands the raw
+reset pins to the registers, so shifting never resets one. Both clocks shift at 40 ns (25 MHz). In the ``func``
+mode ``scan_en`` and ``test_mode`` must be low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Chain
+     - Ports
+     - Registers
+     - Clock
+   * - 0 to 6
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,214 each
+     - ``clk``
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 87
+     - ``apb_pclk``
+
+The chains are stitched by location after placement, so their lengths belong to the layout named above.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result in the hand-off run
+   * - abstract against the GDS and the DEF: size, pins, layers, open tracks, keep-out
+     - pass (``make check-abstract``); a copy with one pin moved one met3 track fails (``make check-abstract-bad``)
+   * - models against flat timing at each corner
+     - 9 ps at most, on the fourteen ports of the run record
+   * - rule report on the routed database
+     - fails: 183 of 495 clock trunk nets have wire below met3 and 33 nets lie on reserved met4 tracks beside the
+       macros, where the abstract keeps the tracks closed; no padding is missing
+
+Not checked: timing of the SRAMs at the slow and fast corners, for which the kit has no view; the kit's density
+rules, which the sign-off DRC deck does not run; the abstract in a chip-level router; a timing model of the
+``shift`` mode; and the antenna figures that the abstract carries for each pin, which come from the router. The
+layout itself still fails routing, DRC and LVS, as the pending list gives.

@@ -5,7 +5,12 @@ read_liberty $::env(VIEW_LIBERTY)
 foreach view $::env(MACRO_LIBS) {
     read_liberty $view
 }
+
+# The clocks run through the routed trees, so that every arc holds the insertion delay. The constraints come
+# without their driving cells, which would otherwise be counted into every arc from the clock port.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 # One corner a session, because with several loaded every view takes the slow corner's clock-to-output. The
 # parasitics are those that sign-off extracted from the final layout.

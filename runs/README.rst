@@ -185,3 +185,11 @@ markers. Area is the placed standard-cell area without taps.
      - 54,255
      - 15,960 markers
      - 401,468
+   * - `hand-off views of the fourth run's layout <handoff_views.rst>`_
+     - hand-off views, on the fourth run's routed database
+     - -1.11, flat at ss from the written constraints
+     - not recorded
+     - not recorded
+     - the fourth run's
+     - not run
+     - the fourth run's

@@ -1,0 +1,137 @@
+Hand-off views
+==============
+
+This run builds the hand-off views from the fourth sign-off run's layout, whose ``7_final.def`` has the SHA-256
+2e57ecca... and which the flow at commit c9a7da1 rebuilds, with that run's parasitics::
+
+    make handoff HANDOFF_PARASITICS=build/signoff/parasitics4 THREADS=4
+
+It took 42 s on four threads with the GDS already streamed, which adds about 5 s when it is not. The layout is not
+the final one, so every figure here belongs to this layout, and the run is repeated on the final routed database.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - View
+     - Written from
+     - Checked by
+   * - ``xcm.gds``
+     - the routed DEF, merged with the kit's layouts by KLayout, pins copied to datatype 20
+     - ``check_abstract.py``
+   * - ``xcm.lef``
+     - the router's abstract, obstructions laid anew by ``abstract_obstructions.py``
+     - ``check_abstract.py`` against the GDS and the DEF
+   * - ``xcm_<corner>.lib``, three corners
+     - the routed database with the SPEF, one corner a session
+     - ``compare_views.py`` against flat timing
+   * - ``xcm.v``, ``xcm_physical.v``
+     - the routed database, without and with fill and tap cells
+     - not checked
+   * - ``xcm_<corner>.spef``
+     - the fourth sign-off run's extraction
+     - sign-off
+   * - ``xcm_func.sdc``, ``xcm_shift.sdc``
+     - the constraints of each mode, read on the routed trees and written out
+     - read back on the routed database
+   * - ``xcm_pins.txt``, ``xcm_clocks.txt``, ``xcm_rule_report.txt``
+     - the routed database
+     - reports, not checks
+
+Timing models
+-------------
+
+The models written before this run had ideal clocks. The sign-off command's constraint procedure propagates the clocks and finds the
+mean arrival only once it is told that the tree is built, and the view session never told it, so every arc left
+out the insertion delay of about 5 ns at the slow corner. The view session now sets that flag and propagates every
+clock. Each model is then timed on the same ports as the flat routed netlist with the SPEF, with zero port delays:
+seven inputs and seven outputs, among them the input and the output with the least setup slack on the flat design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - After
+   * - clock tree path of ``clk`` in the ss_100C_1v60 model (ns)
+     - 0.000
+     - 4.76 early, 5.27 late
+   * - ``clk`` to ``res_valid`` in the ss_100C_1v60 model, first table entry (ns)
+     - 2.01
+     - 7.27
+   * - largest slack difference, model less flat, at ss_100C_1v60 (ns)
+     - 5.530
+     - 0.009
+   * - the same at tt_025C_1v80 and ff_n40C_1v95 (ns)
+     - not run
+     - 0.005 and 0.002
+
+The models' delay arcs carry no derate, while their setup and hold arcs hold the block's. With the derates of the
+constraints left off the model, every output came out 0.10 to 0.53 ns optimistic at the slow corner, in setup and
+in hold alike, and every input matched. The comparison therefore times the model under the same derates as the
+flat design, as the chip will. Lines of the comparison at the slow corner::
+
+    port               dir setup flat    model     diff  hold flat    model     diff  notes
+    hdr_rx0_valid      in     11.4878  11.4878   +0.000    -4.5829  -4.5829   +0.000
+    evt_ready          in     11.0429  11.0429   +0.000    -4.2003  -4.2003   +0.000  worst input sram
+    res_valid          out     4.3963   4.3910   -0.005     6.9446   6.9445   -0.000
+    res_data[20]       out     0.8763   0.8671   -0.009     6.6124   6.6104   -0.002  worst output
+
+The worst input's setup path ends at an address pin of the level 9 SRAM, so its figure rests on the macro's typical
+view and is an estimate. The port list differs by corner only in its worst output (``res_data[35]`` at the typical
+and fast corners).
+
+Abstract
+--------
+
+The abstract written before this run left every reserved met4 track open from the south edge to the north edge,
+across the SRAMs, whose own met4 lies there, and obstructed no li1. Against the GDS, 38,975 pieces of met4 and all of
+li1 lay outside its obstructions, and it marked neither the tracks nor the keep-out. The tracks are now open only
+where the floorplan kept the router off them, 1,964 pieces of 584 tracks, and metal of the block found in an open
+area would close it again (none was found). The check passes on the new abstract::
+
+    size: 2146.360 by 1340.960 um
+    pins: 1111 in the abstract, 1111 in the DEF, 1111 in the GDS
+    layers: obstructions on li1, met1, met2, met3, met4
+    reserved tracks: 1964 pieces, 0 closed by metal of the block
+    check_abstract: pass
+
+On a copy with ``hdr_rx0_valid`` moved 0.68 um north, ``make check-abstract-bad`` sees it fail with four failures,
+two against the DEF and two against the GDS.
+
+Constraints
+-----------
+
+The constraints of both modes are written out with the reference pins that the sign-off procedure chose on the routed trees, so
+that they read without it. Read back alone on the routed database with the slow corner's SPEF, the ``func`` file
+gives a worst setup slack of -1.110 ns and a worst hold slack of +0.099 ns at ss_100C_1v60, against sign-off's
+-1.104 ns.
+
+Rule report
+-----------
+
+The rule report on this layout, which is not the final one, fails as it did in the fourth run::
+
+    clock trunks: 495 nets, 183 with wire below met3 beyond pin access
+    padding: 2960 padded cells
+    reserved tracks: 90133 met4 shapes
+    FAIL clock trunk _00513_ has 2.4 um on met1
+    FAIL clock trunk _00516_ has 6.9 um on met2
+    FAIL net9921 has 1 shapes on a reserved met4 track
+    FAIL u_pipe.op_timer\[15\] has 1 shapes on a reserved met4 track
+
+It lists 292 failures: 259 lines for 183 clock trunk nets and 33 nets on reserved tracks, with no padding missing.
+The wires on reserved tracks lie within 1.5 um of a macro, where the floorplan does not keep the tracks free and the
+abstract keeps them closed.
+
+Not checked
+-----------
+
+The SRAMs' timing at the slow and fast corners, for which the kit has no view, the density rules, a chip-level
+route with the abstract, a model of the ``shift`` mode and the netlists were not checked. The GDS also carries the
+DEF's routing blockages on datatype 10 of met1 to met4 and the placement blockages on layer 14, which are no mask
+layers.

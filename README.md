@@ -72,6 +72,8 @@ sign-off's early checks of the placed design, in about 7 minutes on 6 threads. O
 | `make model` | both Murphi models (outside CI) |
 | `make -C tests/unit` | the unit benches of the heap, the pipeline and the front end |
 | `make size-sweep` | synthesis at header queue depths 1 to 4 |
+| `make handoff` | the hand-off views from the routed database and a sign-off run's parasitics (`HANDOFF_PARASITICS`), with the abstract checked against the GDS and the DEF and the models against flat timing |
+| `make check-abstract-bad` | the abstract check on a copy with one pin moved, which must fail |
 
 ## Documents
 
@@ -79,5 +81,6 @@ sign-off's early checks of the placed design, in about 7 minutes on 6 threads. O
 - `doc/interface.rst`: ports, formats, registers and the outcome wherever requests meet
 - `doc/floorplan.rst`: outline, macro arrangement, channel budget, pins, power grid and clock tree, and the west-edge
   pin order for the link layer
+- `doc/integration.rst`: the hand-off views, pins, budgets, power, resets and scan as the chip sees them
 - `doc/design_review.rst`: the review findings with their fixes and the tests or runs that cover them
 - `runs/`: the run table and a record of every run that decided something
