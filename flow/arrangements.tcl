@@ -64,7 +64,7 @@ switch $arrangement {
         set macro_places {
             context0 R0 {west 24} {south 16}
             context1 R0 {after context0 44} {south 16}
-            heap9 MX {after context1 14} {south 16}
+            heap9 MX {after context1 24} {south 16}
             heap8 MX {east 30} {middle}
             heap7 MX {before heap8 66} {middle}
             context3 MX {before heap7 30} {middle}

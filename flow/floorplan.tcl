@@ -78,21 +78,31 @@ proc macro_size {role} {
     return $size
 }
 
-# north and south met4 pins of a placed macro that lie beside a reserved track
+# a pin whose net reaches something else
+proc joined {iterm} {
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+# Connected north and south met4 pins of a placed macro on a reserved track, weighed ten times, and beside one.
 proc pins_on_reserved {inst} {
-    set near [expr {$::reserved_width / 2.0 + 0.3 + 0.2}]
+    set on [expr {$::reserved_width / 2.0 + 0.19}]
+    set near [expr {$::reserved_width / 2.0 + 0.3 + 0.19}]
     set outline [$inst getBBox]
     set count 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {![joined $iterm] || [$mterm getSigType] in {POWER GROUND}} continue
         set geometry [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
         if {[[$geometry getTechLayer] getName] ne $::reserved_layer} continue
         set box [$iterm getBBox]
         if {[$box yMin] > [$outline yMin] + [dbu 2.0] && [$box yMax] < [$outline yMax] - [dbu 2.0]} continue
         set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
         set phase [expr {fmod($x - $::reserved_offset + 100 * $::reserved_step, $::reserved_step)}]
-        if {min($phase, $::reserved_step - $phase) < $near} {
+        set distance [expr {min($phase, $::reserved_step - $phase)}]
+        if {$distance < $on} {
+            incr count 10
+        } elseif {$distance < $near} {
             incr count
         }
     }
@@ -173,7 +183,7 @@ foreach {role orientation x_rule y_rule} $macro_places {
     $macro($role) setPlacementStatus FIRM
     set left_of($role) $left
     set right_of($role) [expr {$left + $width}]
-    puts [format "%s at %.2f %.2f %s, %d pins beside reserved tracks" $role $left [expr {$top($role) - $height}] \
+    puts [format "%s at %.2f %.2f %s, pins on or beside reserved tracks weigh %d" $role $left [expr {$top($role) - $height}] \
         $orientation $count]
 }
 foreach {role orientation x_rule y_rule} $macro_places {
@@ -225,10 +235,10 @@ foreach left $boxes {
     foreach right [concat $boxes [list [list $core_x2 $ly1 $core_x2 $ly2]]] {
         lassign $right rx1 ry1 rx2 ry2
         if {$rx1 < $lx2 || $rx1 - $lx2 >= $channel_rows_min} continue
-        set y1 [expr {max($ly1, $ry1)}]
-        set y2 [expr {min($ly2, $ry2)}]
-        if {$y2 > $y1} {
-            lappend obstacles [list $lx2 $y1 $rx1 $y2]
+        set low [expr {max($ly1, $ry1)}]
+        set high [expr {min($ly2, $ry2)}]
+        if {$high > $low} {
+            lappend obstacles [list $lx2 $low $rx1 $high]
         }
     }
     if {$lx1 - $core_x1 < $channel_rows_min} {
@@ -279,25 +289,55 @@ foreach row [$block getRows] {
 }
 
 # Reserved met4 tracks are routing obstructions everywhere but over the macros, whose own obstructions cover them,
-# and the keep-out, which is obstructed whole.
+# and the keep-out, which is obstructed whole. A macro's met4 pins can only be reached by met4 from outside, since
+# the macro closes met3 within 0.3 um of its edge, so where a connected pin lies within spacing of a reserved
+# track the obstruction stops pin_access short of that edge.
 set reserved [[ord::get_db_tech] findLayer $reserved_layer]
-set access 0.0
 set half [expr {$reserved_width / 2.0}]
-set blocked [list $keepout]
+set near [expr {$half + 0.3 + 0.19}]
+set blocked {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend blocked [list [expr {[um [$box xMin]] - $access}] [expr {[um [$box yMin]] - $access}] \
-            [expr {[um [$box xMax]] + $access}] [expr {[um [$box yMax]] + $access}]]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set edge_pins {}
+    foreach iterm [$inst getITerms] {
+        if {![joined $iterm] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set x [expr {([um [$pin xMin]] + [um [$pin xMax]]) / 2.0}]
+        if {[um [$pin yMin]] <= [lindex $outline 1] + 0.01} {
+            lappend edge_pins [list south $x]
+        } elseif {[um [$pin yMax]] >= [lindex $outline 3] - 0.01} {
+            lappend edge_pins [list north $x]
+        }
     }
+    lappend blocked [list {*}$outline $edge_pins]
 }
 set reserved_count 0
-set blocked [lreplace $blocked 0 0 [list $x1 $y1 $die_width $die_height]]
+set opened 0
 for {set track $reserved_offset} {$track + $half <= $die_width} {set track [expr {$track + $reserved_step}]} {
     set spans [list [list 0.0 $die_height]]
+    set cuts {}
+    if {$track + $half > $x1} {
+        lappend cuts [list $y1 $die_height]
+    }
     foreach box $blocked {
-        lassign $box bx1 by1 bx2 by2
+        lassign $box bx1 by1 bx2 by2 edge_pins
         if {$track + $half <= $bx1 || $track - $half >= $bx2} continue
+        foreach pin $edge_pins {
+            lassign $pin side x
+            if {abs($x - $track) >= $near} continue
+            if {$side eq "south"} {
+                set by1 [expr {min($by1, [lindex $box 1] - $pin_access)}]
+            } else {
+                set by2 [expr {max($by2, [lindex $box 3] + $pin_access)}]
+            }
+            incr opened
+        }
+        lappend cuts [list $by1 $by2]
+    }
+    foreach cut $cuts {
+        lassign $cut by1 by2
         set kept {}
         foreach span $spans {
             lassign $span sy1 sy2
@@ -317,7 +357,7 @@ for {set track $reserved_offset} {$track + $half <= $die_width} {set track [expr
         incr reserved_count
     }
 }
-puts "reserved $reserved_layer: $reserved_count obstructions"
+puts "reserved $reserved_layer: $reserved_count obstructions, $opened pin accesses left open"
 
 # pins
 proc bus_bits {name} {
@@ -438,6 +478,38 @@ puts "pins: [llength $west] west, [llength $east] east, $south_count south, $pla
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master
+
+# The tap insertion can leave a row piece without a tap or shorter than the rule allows, and such a piece is taken
+# away with its taps.
+set taps_by_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        dict lappend taps_by_row [lindex [$inst getLocation] 1] $inst
+    }
+}
+set removed 0
+set dropped {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set taps {}
+    if {[dict exists $taps_by_row [$box yMin]]} {
+        foreach inst [dict get $taps_by_row [$box yMin]] {
+            set x [lindex [$inst getLocation] 0]
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                lappend taps $inst
+            }
+        }
+    }
+    if {![llength $taps] || [um [expr {[$box xMax] - [$box xMin]}]] < $min_row_length} {
+        lappend dropped {*}$taps
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+foreach inst [lsort -unique $dropped] {
+    odb::dbInst_destroy $inst
+}
+puts "rows: $removed pieces without a tap or too short taken away"
 
 # a place across the core: a share of it, or the west or east edge of some macros (the lowest west edge, the
 # highest east edge), and a distance from it

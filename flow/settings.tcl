@@ -9,8 +9,8 @@ set tie_master sky130_fd_sc_hd__conb_1
 # the keep-out and the cells at this utilization.
 set utilization 0.45
 # The core's area over the one that the utilization gives. The band budget admits no arrangement at 1, and
-# arrangement F first fits at 1.17, so the outline grows by that step.
-set outline_growth 1.17
+# arrangement F first fits at 1.16, so the outline grows by that step.
+set outline_growth 1.16
 if {[info exists ::env(OUTLINE_GROWTH)]} {
     set outline_growth $::env(OUTLINE_GROWTH)
 }
@@ -46,6 +46,9 @@ set min_row_length 14.0
 # channels beside a macro narrower than this carry wires only
 set channel_rows_min 70.0
 
+# a reserved track left open this far beyond a macro edge for the pin beside it, within the rule report's margin
+set pin_access 1.2
+
 # The gcell grid is 6.9 um; a macro's top edge 0.8 um above a grid line keeps its top pins routable.
 set gcell_pitch 6.9
 set macro_top_offset 0.8
@@ -80,3 +83,5 @@ set synchronizer_first {*.first_stage*}
 # routing
 set signal_layer_range met1-met4
 set clock_layer_range met3-met4
+# cells of the clock trees that the trunks feed
+set clock_cell_pattern {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|sdlclkp|dlclkp)_}

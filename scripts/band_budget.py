@@ -287,9 +287,6 @@ def main():
             x2 = min(rx2, core[0] + (i + 1) * GRID)
             if x2 > x1:
                 room[(i, j)] += (x2 - x1) * ROW_HEIGHT * args.density
-    if sum(room.values()) < sum(area.values()):
-        fail(f"the rows hold {sum(room.values()):.0f} um2 at {args.density:.0%}, the logic needs "
-             f"{sum(area.values()):.0f}")
     def square_centre(i, j):
         return core[0] + (i + 0.5) * GRID, core[1] + (j + 0.5) * GRID
 
@@ -298,6 +295,9 @@ def main():
     region_room = {}
     region_need = Counter()
     overfull = []
+    if sum(room.values()) < sum(area.values()):
+        overfull.append(f"the rows hold {sum(room.values()):.0f} um2 of cells at {args.density:.0%}, the logic "
+                        f"needs {sum(area.values()):.0f}")
     for group in groups:
         region_need[region_of_group[group]] += area[group]
     for name, (x1, y1, x2, y2) in regions.items():
@@ -465,7 +465,7 @@ def main():
     over = [c for c in every if c["worst"] > args.limit] + overfull
     out.append("")
     out.append(f"cuts over {args.limit:.0%}: {len(over) - len(overfull)} of {len(every)}; worst "
-               f"{max(c['worst'] for c in every):.0%}; regions over full: {len(overfull)}")
+               f"{max(c['worst'] for c in every):.0%}; rows or regions over full: {len(overfull)}")
     out.append(f"BUDGET {arrangement['name']} {'fits' if not over else 'does not fit'}")
     text = "\n".join(out)
     print(text)
