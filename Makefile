@@ -171,16 +171,20 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --netlist $(FLOW_DIR)/1_synth.v \
 	  --settings flow/settings.tcl --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-# The same check on a small placement with a square outline, an open keep-out holding cells, a turned macro, a
-# header port on the east edge and no chains must report those failures, and not stop short of them.
+# The same check on a small placement with a square outline of the wrong size, an open keep-out holding cells, a
+# turned macro, rows in the narrow channel under a macro, rows without taps, a header port on the east edge and no
+# chains must report those failures, and not stop short of them.
 check-floorplan-bad: $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
 	mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --netlist tests/cases/bad_floorplan.v \
 	  --settings flow/settings.tcl --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  > $(FLOW_DIR)/reports/bad_floorplan.txt; test $$? -eq 1
 	grep -q "^FAIL outline aspect" $(FLOW_DIR)/reports/bad_floorplan.txt
+	grep -q "^FAIL the die is .* not the .* that the cells entering placement give" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL .* cells in the keep-out" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL context2 is N, not MX" $(FLOW_DIR)/reports/bad_floorplan.txt
+	grep -q "^FAIL .* rows lie in channels narrower than .* beside a macro" $(FLOW_DIR)/reports/bad_floorplan.txt
+	grep -q "^FAIL .* row pieces hold no tap" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL port hdr_rx0_valid is on the east edge" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL chain 0 does not reach" $(FLOW_DIR)/reports/bad_floorplan.txt
 	@echo "check_floorplan fails the bad placement: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_floorplan.txt) failures"

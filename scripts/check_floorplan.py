@@ -11,7 +11,10 @@ from collections import defaultdict
 from fnmatch import fnmatchcase
 from pathlib import Path
 
-ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+TURNED = {"W", "E", "FW", "FE"}
+SCAN_TWIN = re.compile(r"^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$")
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(", re.M)
 SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__se?df")
 PASS_THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal|sdlclkp|dlclkp)")
 NOT_CELL_AREA = re.compile(r"__(tap|fill|decap|diode)")
@@ -47,8 +50,12 @@ def read_settings(path):
 
 def read_lef(paths):
     masters = {}
+    grid = None
     for path in paths:
         text = Path(path).read_text()
+        found = re.search(r"^\s*MANUFACTURINGGRID\s+([\d.]+)\s*;", text, re.M)
+        if found:
+            grid = float(found.group(1))
         for match in re.finditer(r"^\s*MACRO (\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
             name, body = match.groups()
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
@@ -68,7 +75,9 @@ def read_lef(paths):
                                                  "class": "SITE", "outputs": set()}
     if not masters:
         raise CheckError("no macro in the LEF files")
-    return masters
+    if grid is None:
+        raise CheckError("no manufacturing grid in the LEF files")
+    return masters, grid
 
 
 def section(text, name):
@@ -87,14 +96,14 @@ def read_def(path):
     scale = float(units.group(1))
     design = {"scale": scale, "die": [int(v) / scale for v in die.groups()]}
 
-    rows = re.findall(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
+    rows = re.findall(r"^ROW (\S+) (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
     if not rows:
         raise CheckError("the DEF has no rows")
-    design["site"] = rows[0][0]
-    rows = [row[1:] for row in rows]
-    design["core"] = [
-        min(int(r[0]) for r in rows) / scale, min(int(r[1]) for r in rows) / scale,
-        max(int(r[0]) + int(r[2]) * int(r[3]) for r in rows) / scale, max(int(r[1]) for r in rows) / scale]
+    if len(rows) != len(re.findall(r"^ROW ", text, re.M)):
+        raise CheckError("the DEF has rows that are not horizontal rows of one site height")
+    design["site"] = rows[0][1]
+    design["rows"] = [{"name": name, "x1": int(x) / scale, "y": int(y) / scale,
+                       "x2": (int(x) + int(count) * int(step)) / scale} for name, _, x, y, count, step in rows]
     design["tracks"] = set(re.findall(r"^TRACKS [XY] \S+ DO \d+ STEP \d+ LAYER (\S+) ;", text, re.M))
 
     components = {}
@@ -173,7 +182,7 @@ def overlaps(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the utilization target")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the outline")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -190,11 +199,19 @@ def main():
         settings = read_settings(args.settings)
         split = settings["_split"]
         rules = json.loads(Path(args.rules).read_text())
-        masters = read_lef(args.lef)
+        masters, manufacturing_grid = read_lef(args.lef)
         design = read_def(args.def_file)
         netlist = Path(args.netlist).read_text()
     except (OSError, json.JSONDecodeError, CheckError) as error:
         cannot_run(f"{error}")
+    needed = ["utilization", "outline_growth", "placed_utilization_max", "aspect", "core_margin_sites",
+              "core_margin_rows", "keepout_width", "keepout_height", "keepout_layers", "macro_roles", "macro_places",
+              "channel_rows_min", "min_row_length", "tap_distance", "gcell_pitch", "macro_top_offset", "west_streams",
+              "west_pin_span", "east_pin_span", "east_links", "south_gaps", "supply_nets", "signal_layer_range",
+              "clock_layer_range", "scan_chains", "scan_bus_chain", "synchronizer_first"]
+    absent = [name for name in needed if name not in settings]
+    if absent:
+        cannot_run(f"{args.settings} sets no {', '.join(absent)}")
 
     components = design["components"]
     missing = {c["master"] for c in components.values()} - set(masters)
@@ -204,12 +221,21 @@ def main():
     def area(master):
         return masters[master]["width"] * masters[master]["height"]
 
+    def extent(c):
+        width, height = masters[c["master"]]["width"], masters[c["master"]]["height"]
+        if c["orient"] in TURNED:
+            width, height = height, width
+        return [c["x"], c["y"], c["x"] + width, c["y"] + height]
+
     macros = {name: c for name, c in components.items() if masters[c["master"]]["class"].startswith("BLOCK")}
     die = design["die"]
-    core = design["core"]
     if f"SITE {design['site']}" not in masters:
         cannot_run(f"no LEF for site {design['site']}")
-    core[3] += masters[f"SITE {design['site']}"]["height"]
+    site_width = masters[f"SITE {design['site']}"]["width"]
+    row_height = masters[f"SITE {design['site']}"]["height"]
+    margin_x = int(settings["core_margin_sites"]) * site_width
+    margin_y = int(settings["core_margin_rows"]) * row_height
+    core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(area(c["master"]) for c in macros.values())
     keepout_width = float(settings["keepout_width"])
@@ -217,28 +243,50 @@ def main():
     keepout_area = keepout_width * keepout_height
     free_area = core_area - macro_area - keepout_area
 
-    # outline and utilization
-    aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check(abs(aspect / float(settings["aspect"]) - 1) < 0.01,
-          f"outline aspect {aspect:.3f}, not {settings['aspect']}")
-    synthesized = 0.0
-    for master, _ in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(", netlist, re.M):
+    # cells entering placement
+    entering = 0.0
+    for master, _ in INSTANCE.findall(netlist):
+        if master == "module":
+            continue
         if master not in masters:
             cannot_run(f"{master} of the netlist has no LEF")
-        synthesized += area(master)
-    if synthesized == 0:
+        if masters[master]["class"].startswith("BLOCK"):
+            continue
+        twin = SCAN_TWIN.sub(r"\1s\2", master)
+        if twin not in masters:
+            cannot_run(f"{master} of the netlist has no scan twin {twin} in the LEF")
+        entering += area(twin)
+    if entering == 0:
         cannot_run("no standard cell in the synthesized netlist")
-    target = float(settings["utilization"])
-    start = synthesized / free_area
-    check(abs(start - target) < 0.005,
-          f"the outline gives the synthesized cells {start:.2%} of the free core, not {target:.0%}")
+
+    # outline, as the floorplan derives it from those cells
+    aspect_goal = float(settings["aspect"])
+    goal_core = float(settings["outline_growth"]) * (macro_area + keepout_area
+                                                     + entering / float(settings["utilization"]))
+    linear = 2 * margin_x + 2 * aspect_goal * margin_y
+    unsnapped = (linear + math.sqrt(linear ** 2 - 4 * aspect_goal * (4 * margin_x * margin_y - goal_core))) \
+        / (2 * aspect_goal)
+    goal_width = round((aspect_goal * unsnapped - 2 * margin_x) / site_width) * site_width + 2 * margin_x
+    goal_height = round((unsnapped - 2 * margin_y) / row_height) * row_height + 2 * margin_y
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
+    print(f"outline: die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, aspect {aspect:.4f}; "
+          f"the cells entering placement give {goal_width:.2f} x {goal_height:.2f} um")
+    check(abs(aspect - aspect_goal) <= (site_width + aspect_goal * row_height) / die_height,
+          f"outline aspect {aspect:.3f}, not {settings['aspect']}")
+    check(abs(die_width - goal_width) <= site_width + 1e-6 and abs(die_height - goal_height) <= row_height + 1e-6,
+          f"the die is {die_width:.2f} x {die_height:.2f} um, not the {goal_width:.2f} x {goal_height:.2f} um "
+          f"that the cells entering placement give")
+
+    # utilization, as the project and as sign-off read it
     placed = sum(area(c["master"]) for c in components.values()
                  if masters[c["master"]]["class"].startswith("CORE") and not NOT_CELL_AREA.search(c["master"]))
     taps = sum(area(c["master"]) for c in components.values() if masters[c["master"]]["class"] == "CORE WELLTAP")
     ceiling = float(settings["placed_utilization_max"])
     check(placed / free_area <= ceiling, f"placed utilization {placed / free_area:.2%} is over {ceiling:.0%}")
-    print(f"utilization: {start:.2%} synthesized, {placed / free_area:.2%} placed, of {free_area:.0f} um2 "
-          f"(core less macros and keep-out); with macros and taps {(placed + taps + macro_area) / core_area:.2%}")
+    print(f"utilization: {entering / free_area:.2%} entering placement, {placed / free_area:.2%} placed, of "
+          f"{free_area:.0f} um2 (core less macros and keep-out); as sign-off counts it, "
+          f"{(placed + taps + macro_area) / core_area:.2%} placed with taps and macros, of {core_area:.0f} um2 (core)")
 
     # keep-out at the core's north-east corner, present and empty
     keepout = [core[2] - keepout_width, core[3] - keepout_height, core[2], core[3]]
@@ -250,14 +298,13 @@ def main():
                   and rect[2] >= keepout[2] - 0.01 and rect[3] >= keepout[3] - 0.01
                   for name, rect in design["routing_blockages"]),
               f"the keep-out has no routing blockage on {layer}")
-    inside = [name for name, c in components.items() if c["x"] is not None and overlaps(
-        [c["x"], c["y"], c["x"] + masters[c["master"]]["width"], c["y"] + masters[c["master"]]["height"]], keepout)]
+    inside = [name for name, c in components.items() if c["x"] is not None and overlaps(extent(c), keepout)]
     check(not inside, f"{len(inside)} cells in the keep-out, such as {inside[:3]}")
     supply = [layer for layer, rect in design["special"]
               if layer in split(settings["keepout_layers"]) and overlaps(rect, keepout)]
     check(not supply, f"{len(supply)} supply shapes on signal layers in the keep-out")
 
-    # macros: roles, rows, orientation, grid
+    # macros by role
     roles = dict(zip(split(settings["macro_roles"])[0::2], split(settings["macro_roles"])[1::2]))
     found = {}
     for role, match in roles.items():
@@ -266,48 +313,153 @@ def main():
         if check(len(hits) == 1, f"macro role {role} matches {len(hits)} instances"):
             found[role] = hits[0]
     check(len(found) == len(macros), f"{len(macros) - len(found)} macros have no role")
-    rows = split(settings["macro_rows"])
-    previous_top = core[1]
+    places = split(settings["macro_places"])
+    places = {role: (orientation, split(across), split(up))
+              for role, orientation, across, up in zip(places[0::4], places[1::4], places[2::4], places[3::4])}
+    check(set(places) == set(roles), f"macro places and roles differ: {sorted(set(places) ^ set(roles))}")
+    for role, (orientation, _, _) in places.items():
+        if orientation not in ORIENTS:
+            cannot_run(f"{role} has an unknown orientation {orientation}")
+    box = {role: extent(components[name]) for role, name in found.items() if components[name]["x"] is not None}
     gcell = float(settings["gcell_pitch"])
     offset = float(settings["macro_top_offset"])
-    for row, edge, _, members in zip(rows[0::4], rows[1::4], rows[2::4], rows[3::4]):
-        entries = split(members)
-        roles_in_row = list(zip(entries[0::3], entries[1::3]))
-        previous_edge = core[0] if edge == "west" else core[2]
-        bottoms, tops = [], []
-        for role, orientation in roles_in_row:
-            if role not in found:
-                continue
-            c = components[found[role]]
-            size = masters[c["master"]]
-            check(c["status"] in ("FIXED", "FIRM"), f"{role} is not fixed")
-            check(c["orient"] == ORIENTS[orientation], f"{role} is {c['orient']}, not {orientation}")
-            if edge == "west":
-                check(c["x"] >= previous_edge, f"{role} is not east of its row's previous macro")
-                previous_edge = c["x"] + size["width"]
-            else:
-                check(c["x"] + size["width"] <= previous_edge, f"{role} is not west of its row's previous macro")
-                previous_edge = c["x"]
-            box = [c["x"], c["y"], c["x"] + size["width"], c["y"] + size["height"]]
-            check(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3],
-                  f"{role} lies outside the core")
-            check(all(abs(v * 1000 - round(v * 1000 / 5) * 5) < 1e-3 for v in box[:2]),
-                  f"{role} is off the manufacturing grid")
-            top = (box[3] - offset) / gcell
-            check(abs(top - round(top)) * gcell < 0.02, f"{role}'s top edge is not {offset} um above a gcell line")
-            check(not overlaps(box, keepout), f"{role} reaches into the keep-out")
-            bottoms.append(box[1])
-            tops.append(box[3])
-        if bottoms:
-            check(min(bottoms) >= previous_top, f"row {row} is not north of the row below")
-            previous_top = max(tops)
+
+    def on_grid(value):
+        return abs(value / manufacturing_grid - round(value / manufacturing_grid)) < 1e-3
+
+    # each macro fixed, turned as stated, in the core, on the grids and clear of the keep-out
+    for role, (orientation, _, _) in places.items():
+        if role not in found:
+            continue
+        c = components[found[role]]
+        if not check(role in box, f"{role} has no place"):
+            continue
+        check(c["status"] in ("FIXED", "FIRM"), f"{role} is not fixed")
+        check(c["orient"] == ORIENTS[orientation], f"{role} is {c['orient']}, not {orientation}")
+        edges = box[role]
+        check(core[0] <= edges[0] and core[1] <= edges[1] and edges[2] <= core[2] and edges[3] <= core[3],
+              f"{role} lies outside the core")
+        check(on_grid(edges[0]) and on_grid(edges[1]), f"{role} is off the manufacturing grid")
+        top = (edges[3] - offset) / gcell
+        check(abs(top - round(top)) * gcell < 0.02, f"{role}'s top edge is not {offset} um above a gcell line")
+        check(not overlaps(edges, keepout), f"{role} reaches into the keep-out")
     names = list(macros)
-    for i, a in enumerate(names):
-        for b in names[i + 1:]:
-            boxes = [[components[n]["x"], components[n]["y"],
-                      components[n]["x"] + masters[components[n]["master"]]["width"],
-                      components[n]["y"] + masters[components[n]["master"]]["height"]] for n in (a, b)]
-            check(not overlaps(*boxes), f"macros {a} and {b} overlap")
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if components[first]["x"] is not None and components[second]["x"] is not None:
+                check(not overlaps(extent(components[first]), extent(components[second])),
+                      f"macros {first} and {second} overlap")
+
+    # Each macro against its rules. Across, the floorplan shifts a macro by up to one period of the reserved
+    # tracks away from its anchor, so only that window is held; up, the place is exact.
+    def top_above(y):
+        return math.ceil((y - offset) / gcell - 1e-9) * gcell + offset
+
+    def top_below(y):
+        return math.floor((y - offset) / gcell + 1e-9) * gcell + offset
+
+    ups = {role: up for role, (_, _, up) in places.items()}
+    low_band = max([core[1]] + [box[r][3] for r, up in ups.items() if up[0] == "south" and r in box])
+    high_band = min([core[3]] + [box[r][1] for r, up in ups.items() if up[0] == "north" and r in box])
+    tallest = max([box[r][3] - box[r][1] for r, up in ups.items() if up[0] == "middle" and r in box], default=0.0)
+    for role, (_, across, up) in places.items():
+        if role not in box:
+            continue
+        x1, y1, x2, y2 = box[role]
+        kind, *values = across
+        anchor = None
+        if kind == "west":
+            anchor, direction = core[0] + float(values[0]), 1
+        elif kind == "east":
+            anchor, direction = core[2] - float(values[0]) - (x2 - x1), -1
+        elif kind == "after" and values[0] in box:
+            anchor, direction = box[values[0]][2] + float(values[1]), 1
+        elif kind == "before" and values[0] in box:
+            anchor, direction = box[values[0]][0] - float(values[1]) - (x2 - x1), -1
+        elif kind not in ("after", "before"):
+            cannot_run(f"{role} has an unknown rule across: {kind}")
+        if anchor is not None:
+            shift = (x1 - anchor) * direction
+            check(-site_width / 2 - 1e-6 <= shift <= rules["reserved_step"] + site_width / 2 + 1e-6,
+                  f"{role} stands {shift:.2f} um from its place across ({' '.join(across)})")
+
+        kind, *values = up
+        expected = None
+        if kind == "south":
+            expected = top_above(core[1] + float(values[0]) + y2 - y1)
+        elif kind == "north":
+            expected = top_below(core[3] - float(values[0]))
+        elif kind == "middle":
+            expected = top_above((low_band + high_band - tallest) / 2 + y2 - y1)
+        elif kind == "above" and values[0] in box:
+            expected = top_above(box[values[0]][3] + float(values[1]) + y2 - y1)
+        elif kind == "below" and values[0] in box:
+            expected = top_below(box[values[0]][1] - float(values[1]))
+        elif kind not in ("above", "below"):
+            cannot_run(f"{role} has an unknown rule up: {kind}")
+        if expected is not None:
+            check(abs(y2 - expected) < 0.01,
+                  f"{role}'s top edge is at {y2:.2f} um, not {expected:.2f} um ({' '.join(up)})")
+
+    # Channels beside a macro, to another macro, the keep-out or the core's edge, that are narrower than
+    # channel_rows_min must hold no rows.
+    channel_min = float(settings["channel_rows_min"])
+    channels = []
+    for role, (x1, y1, x2, y2) in box.items():
+        facing = [edges for other, edges in box.items() if other != role] + [keepout]
+        facing += [[core[2], y1, core[2], y2], [core[0], y1, core[0], y2],
+                   [x1, core[3], x2, core[3]], [x1, core[1], x2, core[1]]]
+        for fx1, fy1, fx2, fy2 in facing:
+            low, high = max(y1, fy1), min(y2, fy2)
+            if high > low:
+                if 0 <= fx1 - x2 < channel_min:
+                    channels.append((role, "east", [x2, low, fx1, high]))
+                if 0 <= x1 - fx2 < channel_min:
+                    channels.append((role, "west", [fx2, low, x1, high]))
+            low, high = max(x1, fx1), min(x2, fx2)
+            if high > low:
+                if 0 <= fy1 - y2 < channel_min:
+                    channels.append((role, "north", [low, y2, high, fy1]))
+                if 0 <= y1 - fy2 < channel_min:
+                    channels.append((role, "south", [low, fy2, high, y1]))
+    crowded = {}
+    for row in design["rows"]:
+        extent_row = [row["x1"], row["y"], row["x2"], row["y"] + row_height]
+        for role, side, (cx1, cy1, cx2, cy2) in channels:
+            if overlaps(extent_row, [cx1 + 0.005, cy1 + 0.005, cx2 - 0.005, cy2 - 0.005]):
+                crowded.setdefault(row["name"], f"{row['name']} {side} of {role}")
+    check(not crowded, f"{len(crowded)} rows lie in channels narrower than {channel_min:g} um beside a macro, "
+          f"such as {list(crowded.values())[:3]}")
+
+    # Every row piece must hold a tap, and no stretch of it longer than twice the tap distance may go without one.
+    # Tap insertion leaves a short piece beside a macro untapped instead of removing it.
+    outside = [row["name"] for row in design["rows"] if row["x1"] < core[0] - 1e-6 or row["x2"] > core[2] + 1e-6
+               or row["y"] < core[1] - 1e-6 or row["y"] + row_height > core[3] + 1e-6]
+    check(not outside, f"{len(outside)} rows reach outside the core, such as {outside[:3]}")
+    shortest = float(settings["min_row_length"])
+    short = [row["name"] for row in design["rows"] if row["x2"] - row["x1"] < shortest - 1e-6]
+    check(not short, f"{len(short)} row pieces are shorter than {shortest:g} um, such as {short[:3]}")
+    tap_reach = 2 * float(settings["tap_distance"])
+    taps_by_height = defaultdict(list)
+    for c in components.values():
+        if masters[c["master"]]["class"] == "CORE WELLTAP" and c["x"] is not None:
+            taps_by_height[round(c["y"], 3)].append(extent(c))
+    untapped, sparse = [], []
+    for row in design["rows"]:
+        spans = sorted((x1, x2) for x1, _, x2, _ in taps_by_height[round(row["y"], 3)]
+                       if row["x1"] - 1e-6 <= x1 and x2 <= row["x2"] + 1e-6)
+        where = f"{row['name']} ({row['x1']:.2f} to {row['x2']:.2f} um at {row['y']:.2f} um)"
+        if not spans:
+            untapped.append(where)
+            continue
+        edges = [row["x1"]] + [x for span in spans for x in span] + [row["x2"]]
+        if max(b - a for a, b in zip(edges[0::2], edges[1::2])) > tap_reach + 1e-6:
+            sparse.append(where)
+    check(not untapped, f"{len(untapped)} row pieces hold no tap, such as {untapped[:3]}")
+    check(not sparse, f"{len(sparse)} row pieces run more than {tap_reach:g} um without a tap, such as {sparse[:3]}")
+    narrow = {tuple(round(v, 2) for v in rect) for _, _, rect in channels}
+    print(f"rows: {len(design['rows'])} pieces, {sum(len(t) for t in taps_by_height.values())} taps, "
+          f"{len(narrow)} channels narrower than {channel_min:g} um beside the macros")
 
     # pin sides and the west edge's order
     pins = design["pins"]
@@ -328,7 +480,8 @@ def main():
     west = [f"{stream}_{name}" for stream in streams for name in ("valid", "ready")]
     data = [list(reversed(bus(f"{stream}_data"))) for stream in streams]
     west += [name for bits in zip(*data) for name in bits]
-    east = [name for name in pins if re.match(r"(cmd|res|evt)_", name)]
+    links = split(settings["east_links"])
+    east = [name for name in pins if any(name.startswith(f"{link}_") for link in links)]
     check(len(west) == 776, f"the west edge carries {len(west)} header ports, not 776")
     for name in pins:
         if pins[name]["x"] is None or name in split(settings["supply_nets"]):
@@ -337,9 +490,44 @@ def main():
         check(side(pins[name]) == wanted, f"port {name} is on the {side(pins[name])} edge, not the {wanted}")
     heights = [pins[name]["y"] for name in west if name in pins and pins[name]["y"] is not None]
     check(all(a > b for a, b in zip(heights, heights[1:])), "the west edge's ports are not in the written order")
-    middle = (core[1] + core[3]) / 2
-    high = [name for name in east if pins[name]["y"] is not None and pins[name]["y"] > middle]
-    check(not high, f"{len(high)} host, result and event ports lie in the northern half")
+
+    # west and east spans, from macro edges or shares of the core
+    def edge_height(rule):
+        kind, what, distance = split(rule)
+        if kind == "top":
+            edges = [box[role][3] for role in split(what) if role in box]
+        elif kind == "bottom":
+            edges = [box[role][1] for role in split(what) if role in box]
+        elif kind == "core":
+            edges = [core[1] + float(what) * (core[3] - core[1])]
+        else:
+            cannot_run(f"unknown pin span end {rule}")
+        if not edges:
+            return None
+        return (max(edges) if kind == "top" else min(edges)) + float(distance)
+
+    for edge, names in (("west", west), ("east", east)):
+        ends = [edge_height(rule) for rule in split(settings[f"{edge}_pin_span"])]
+        if None in ends:
+            continue
+        low, high = min(ends) - 1.0, max(ends) + 1.0
+        astray = [name for name in names if name in pins and pins[name]["y"] is not None
+                  and not low <= pins[name]["y"] <= high]
+        check(not astray, f"{len(astray)} {edge} ports lie outside {low + 1:.2f} to {high - 1:.2f} um, "
+                          f"such as {astray[:3]}")
+
+    # south groups, each in the gap after its macro
+    groups = split(settings["south_gaps"])
+    for role, names in zip(groups[0::2], groups[1::2]):
+        if role not in box:
+            continue
+        x1, y1, x2, y2 = box[role]
+        following = [edges[0] for other, edges in box.items() if edges[0] >= x2 and edges[1] < y2 and y1 < edges[3]]
+        low, high = x2, min(following, default=core[2])
+        ports = [port for name in split(names) for port in ([name] if name in pins else bus(name))]
+        check(ports, f"the gap after {role} names no port")
+        astray = [port for port in ports if pins[port]["x"] is not None and not low <= pins[port]["x"] <= high]
+        check(not astray, f"{len(astray)} ports lie outside the south gap after {role}, such as {astray[:3]}")
 
     # routing layers
     signal_layers = rules["signal_layers"]
@@ -359,6 +547,37 @@ def main():
     covered = {round(((rect[0] + rect[2]) / 2 - rules["reserved_offset"]) / rules["reserved_step"]) for rect in on_track}
     expected = math.floor((die[2] - rules["reserved_offset"]) / rules["reserved_step"]) + 1
     check(len(covered) >= expected - 1, f"{expected - len(covered)} reserved tracks have no blockage")
+
+    # Along each reserved track, its blockages, the macros and the keep-out's blockage must cover the die's height,
+    # but for the pin access that the floorplan leaves open beside a macro's edge.
+    half = rules["reserved_width"] / 2
+    access = float(settings["pin_access"])
+    wide = [rect for layer, rect in design["routing_blockages"] if layer == rules["reserved_layer"]
+            and rect[2] - rect[0] > rules["reserved_width"] + 1e-6]
+    for c in macros.values():
+        if c["x"] is not None:
+            x1, y1, x2, y2 = extent(c)
+            wide.append([x1, y1 - access - 1e-3, x2, y2 + access + 1e-3])
+    by_track = defaultdict(list)
+    for rect in on_track:
+        by_track[round(((rect[0] + rect[2]) / 2 - rules["reserved_offset"]) / rules["reserved_step"])].append(rect)
+    open_tracks = []
+    for index in range(expected):
+        x = rules["reserved_offset"] + index * rules["reserved_step"]
+        if x + half > die[2] + 1e-6:
+            continue
+        spans = sorted((rect[1], rect[3]) for rect in by_track[index] + wide
+                       if rect[0] <= x - half + 1e-6 and rect[2] >= x + half - 1e-6)
+        reach, gaps = die[1], []
+        for y1, y2 in spans:
+            if y1 > reach + 0.01:
+                gaps.append((reach, y1))
+            reach = max(reach, y2)
+        if reach < die[3] - 0.01:
+            gaps.append((reach, die[3]))
+        if gaps:
+            open_tracks.append(f"x {x:.2f} um from {gaps[0][0]:.2f} to {gaps[0][1]:.2f} um")
+    check(not open_tracks, f"{len(open_tracks)} reserved tracks are open in places, such as {open_tracks[:3]}")
 
     # scan chains
     nets = design["nets"]
