@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed twice before and during the design, each time by reviewers who had only the requirements and
-the plan and who worked concrete cases through it. The first review took the first plan. The second took the plan
-as changed for the heap search, the timebase hold, the deadline in events and results, the order of equal
-deadlines, the two-cycle sift step, the two-entry write history and the header queue depth. Cases raised while the
-plan was read, outside those reviews, are listed in a third table. Bench runs are named by their ``+test`` value, and
-the cases P1 to P4, E1 to E10 and H1 are those of the specification's Verification section.
+The plan was reviewed three times, each time by a reviewer or reviewers who had only the requirements and the plan
+and who worked concrete cases through it. The first review took the first plan. The second took the plan as changed
+for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
+two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
+as amended after the first layout overflowed: the outline on the cells that enter placement, the band budget and
+the fallback outline. Cases raised while the plan was read, outside those reviews, are listed in a last table.
+Bench runs are named by their ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the
+specification's Verification section.
 
 First plan
 ----------
@@ -64,8 +66,9 @@ First plan
      - Three stacked macro rows leave too little channel for the nets that cross them
      - serious
      - Channels carry wires, capture registers and buffers only; a channel budget by cut; four arrangements judged
-       at global route. The overflow is not gone (50,670 at the best arrangement), so the item stays open
-     - runs: first placement and arrangements B, C and D
+       at global route. The overflow stayed (50,670 at the best), and the fix was replaced by the amended floorplan's
+       (F1 to F4 below)
+     - runs: first placement and arrangements B, C and D; then as F1
    * - R9
      - The heap does not fit the north-east pocket
      - serious
@@ -156,6 +159,58 @@ Changed plan
      - minor
      - The specification gives eight entries and the grant rule that counts them
      - ``workload``, P3
+
+Amended floorplan
+-----------------
+
+R8's fix is replaced by this review's: the outline may grow, but only as a listed miss, after the arrangements that
+the band budget admits at the goal outline have been laid out and judged at global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The cut through the stretch where three macro rows overlap is at or over 70% in most arrangements: its
+       108 um of bands give about 474 met1 and met3 tracks, or 332 nets at 70%, against about 318 nets with the
+       contexts in the stretch and the logic east of it, about 409 with the pipeline west of it, and about 375 once a
+       heap or position macro stands in it
+     - serious
+     - The stretch cut is the budget's first check, and the arrangement is chosen with the budget's levers: what
+       crosses the stretch, which macros stand in it and which way they face, unused ports, and rows in the
+       stretch's bands
+     - ``make budget`` before every placement, ``make budget-bad``, runs: arrangements (budget table and global
+       route of each arrangement tried)
+   * - F2
+     - A band of 17.2 um beside a 3 um halo leaves five rows (13.6 um) between two halos, under the 14 um below
+       which the tap insertion drops a row piece, so the planned band height gave no tapped rows
+     - moderate
+     - A band holds no rows or at least six tapped rows (19.32 um against the core edge, 22.32 um between macro rows,
+       macro edges on the row grid); channels beside a macro narrower than 70 um hold no rows, and a row piece left
+       without a tap is removed
+     - ``make check-floorplan`` (every row piece holds taps, no row in a narrow channel), ``check-floorplan-bad``
+   * - F3
+     - The heavy-edge pins are on met4, and whatever a macro's x offset, at least 11 of its 107 north and south pins
+       lie within 0.3 um of a reserved track
+     - moderate
+     - Each macro takes the x offset, within one reserved-track period, that leaves the fewest connected pins on or
+       beside a reserved track; the reserved tracks are routing obstructions from the floorplan on, and stop
+       1.2 um short of a macro edge only where a connected pin beside them needs a met4 stub, since the macro closes
+       met3 within 0.3 um of its edge and so met3 cannot reach those pins
+     - ``make rule-report`` on the routed database (no block wire on a reserved track outside the macros' 1.5 um pin
+       access), the floorplan log's count of pin accesses left open
+   * - F4
+     - The plan gave the wrong reason for the third macro row: two rows of 2,180 um hold 4,359 um of macro length
+       without any keep-out, less than the 5,058 um needed, and it is the keep-out that forces the stretch to lie
+       between the header pins and the east pins
+     - minor
+     - Figure and reason corrected in the plan and in the Floorplan document
+     - none beyond the band budget
 
 Cases raised while reading the plan
 -----------------------------------
