@@ -35,7 +35,7 @@ include tools/tools.mk
 include model/model.mk
 include mk/scan.mk
 
-.PHONY: kit rules synth floorplan pdn place cts route final gds maps rule-report rule-report-bad check-floorplan \
+.PHONY: kit rules synth floorplan pdn place cts route eco final gds maps rule-report rule-report-bad check-floorplan \
   check-floorplan-bad clean-flow FORCE
 kit: $(KIT_DIR)/views.done
 rules: $(FLOW_DIR)/rules.tcl
@@ -45,6 +45,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
 final: $(FLOW_DIR)/7_final.odb
 gds: $(FLOW_DIR)/7_final.gds
 
@@ -116,14 +117,20 @@ $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call layout,flow/cts.tcl,5_cts)
 
-# Routing accepts the global route's overflow and leaves the detailed router's last violations in its report.
+# Routing leaves the detailed router's last violations in its report.
 $(FLOW_DIR)/6_route.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/route.tcl $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(call layout,flow/route.tcl,6_route)
 
-$(FLOW_DIR)/7_final.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/final.tcl $(FLOW_DIR)/6_route.odb
-$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_route.odb
+# repairs of timing and electrical misses on the routed database
+$(FLOW_DIR)/6_eco.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/eco.tcl $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
+	$(call layout,flow/eco.tcl,6_eco)
+
+$(FLOW_DIR)/7_final.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/final.tcl $(FLOW_DIR)/6_eco.odb
+$(FLOW_DIR)/7_final.stamp: $(FLOW_DIR)/6_eco.odb
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/7_final.stamp
 	$(call layout,flow/final.tcl,7_final)
 

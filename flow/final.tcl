@@ -1,5 +1,9 @@
-set from_db $::env(FLOW_DIR)/6_route.odb
+set from_db $::env(FLOW_DIR)/6_eco.odb
 source flow/setup.tcl
+
+# the clocks run through the routed trees, and the port budgets count from their mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # Fill cells only, without decaps, since a decap's nitride beside the tie cell breaks npc.2. The padding is
 # cleared first because fill may stand in it.
@@ -14,18 +18,10 @@ write_db $flow_dir/7_final.odb
 write_def $flow_dir/7_final.def
 write_verilog $flow_dir/7_final.v
 
-# Extraction refuses a layout with shorts, which the router leaves here. The refusal is reported, and the timing
-# reports fall back to estimated wires so that they still come out.
-set extracted [expr {![catch {extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules} message]}]
-if {!$extracted} {
-    puts "extraction failed: $message"
-    estimate_parasitics -placement
-}
+# timing on the routes extracted with the kit's rules
+extract_corners 7_final
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_checks -path_delay max -digits 3 > $flow_dir/reports/7_final_worst.rpt
 report_checks -path_delay min -digits 3 > $flow_dir/reports/7_final_hold.rpt
-if {$extracted} {
-    write_spef $flow_dir/7_final.spef
-}

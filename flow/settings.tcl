@@ -80,6 +80,12 @@ set scan_chains 8
 set scan_bus_chain 7
 set synchronizer_first {*.first_stage*}
 
+# extraction: the kit's rules for each corner, and its cut resistances in ohms
+set extraction_rules [list \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # routing
 set signal_layer_range met1-met4
 set clock_layer_range met3-met4

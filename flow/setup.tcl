@@ -70,3 +70,18 @@ proc find_macro {role} {
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
 }
+
+# parasitics of the routed design, extracted with the kit's rules for each corner
+proc extract_corners {stage} {
+    foreach {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    foreach {corner rules} $::extraction_rules {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $::flow_dir/${stage}_$corner.spef
+    }
+    foreach {corner rules} $::extraction_rules {
+        read_spef -corner $corner $::flow_dir/${stage}_$corner.spef
+    }
+}
