@@ -60,19 +60,20 @@ switch $arrangement {
     }
     F {
         # Arrangement D with the channel between the middle row's heap macros wide enough for the edges that turn
-        # away from the north-east region.
+        # away from the north-east region, an 80 um channel east of the middle row, and the host, result and event
+        # pins beside the north-east region, where their queues are.
         set macro_places {
             context0 R0 {west 24} {south 16}
             context1 R0 {after context0 44} {south 16}
             heap9 MX {after context1 24} {south 16}
-            heap8 MX {east 30} {middle}
+            heap8 MX {east 80} {middle}
             heap7 MX {before heap8 66} {middle}
             context3 MX {before heap7 30} {middle}
             context2 MX {west 24} {north 12}
             position R0 {after context2 14} {north 12}
         }
         set west_pin_span {{bottom {context2 position} -10} {top {context0 context1 heap9} 10}}
-        set east_pin_span {{top {context0 context1 heap9} 10} {core 0.5 -10}}
+        set east_pin_span {{top {heap7 heap8} 10} {core 1 -310}}
         set south_gaps {
             context0 {clk rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
                 apb_pready apb_pslverr}

@@ -23,6 +23,8 @@ ROW_HEIGHT = 2.72
 # nets with more pins than this (clocks, resets, scan enable) are built as trees and left out
 FANOUT_LIMIT = 40
 GRID = 20.0
+# a span against the core edge narrower than this is a channel along the edge
+EDGE_CHANNEL = 100.0
 
 
 def fail(message):
@@ -253,11 +255,13 @@ def main():
         members = set()
         labels = set()
         macro_pins = []
+        ports = []
         for inst, pin in terms:
             if inst == "PIN":
                 if pin not in io_pins:
                     fail(f"net {net} reaches unknown port {pin}")
                 points.append(io_pins[pin])
+                ports.append(io_pins[pin])
                 labels.add("port " + re.sub(r"\[\d+\]$", "", pin))
             elif (inst, pin) in pin_place:
                 place = pin_place[(inst, pin)]
@@ -272,7 +276,7 @@ def main():
         labels |= members
         if len(points) + len(members) >= 2:
             net_ends.append({"points": points, "members": sorted(members), "macro_pins": macro_pins,
-                             "kind": " - ".join(sorted(labels))})
+                             "ports": ports, "kind": " - ".join(sorted(labels))})
 
     # Room for logic on a grid: the rows at the placement density. Each group stands in the square window of its
     # own area, nearest the mean of what its nets reach, among the windows whose rows can hold it; its cells fill
@@ -396,6 +400,21 @@ def main():
                 if span is not None:
                     span["local"] += chance
                     break
+            else:
+                # A port that lies beside a macro the cut runs through, in the channel between that macro and
+                # the core's edge, can only leave along that channel.
+                for place in end["ports"]:
+                    along = min(max(place[1 - axis], core[1 - axis]), core[3 - axis])
+                    span = next((s for s in free if s["from"] <= along <= s["to"]), None)
+                    if span is None or span["to"] - span["from"] >= EDGE_CHANNEL or not \
+                            (span["from"] <= core[1 - axis] + 1.0 or span["to"] >= core[3 - axis] - 1.0):
+                        continue
+                    beside = [box for box in macros.values() if box[axis] < position < box[axis + 2]
+                              and (abs(box[3 - axis] - span["from"]) < 1.0 or abs(box[1 - axis] - span["to"]) < 1.0)
+                              and box[axis] <= place[axis] <= box[axis + 2]]
+                    if beside:
+                        span["local"] += chance
+                        break
         # The nets free to take any span fill the spans to one level of use, as a router would even them out.
         capacity = sum(span["tracks"] for span in free)
         rest = max(0.0, demand - sum(span["local"] for span in free))
