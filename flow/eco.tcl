@@ -26,9 +26,9 @@ foreach inst [$block getInsts] {
 # new and resized cells move in the legalization.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.0
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 
 set changed {}
@@ -75,6 +75,7 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/6_eco_co
 if {[dict size $touched]} {
     detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1
+    reroute_detours $flow_dir/reports/6_eco_drc.rpt
     for {set round 1} {$round <= 3} {incr round} {
         set faults [check_antennas]
         puts "antenna round $round: $faults nets"

@@ -54,6 +54,8 @@ detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -bottom_routing_lay
     -verbose 1
 puts "detailed route: [detailed_route_num_drvs] violations"
 
+reroute_detours $flow_dir/reports/6_route_drc.rpt
+
 # The side-area rule is broken mostly by long met3 wires of the long nets between the regions, which the estimate
 # on global routes misses. Each round repairs the antennas found on the detailed routes and routes the changed
 # nets again.

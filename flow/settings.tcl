@@ -44,7 +44,7 @@ source flow/arrangements.tcl
 set macro_halo 3.0
 set min_row_length 14.0
 # channels beside a macro narrower than this carry wires only
-set channel_rows_min 70.0
+set channel_rows_min 90.0
 
 # a reserved track left open this far beyond a macro edge for the pin beside it, within the rule report's margin
 set pin_access 1.2
@@ -85,6 +85,10 @@ set extraction_rules [list \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# wire estimates before routing, per um (kilohm, pF)
+set signal_wire_resistance 5.25e-4
+set signal_wire_capacitance 2.21e-4
 
 # routing
 set signal_layer_range met1-met4

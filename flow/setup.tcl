@@ -27,7 +27,9 @@ read_sdc constraints/func.sdc
 
 # wires
 source $::env(PLATFORM)/setRC.tcl
-set_wire_rc -signal -layers {met2 met3}
+# The routed signal nets extract at 0.221 fF per um with the kit's slow-corner rules, where the layer table's met2
+# and met3 give 0.176, so placement and the tree repair take the extracted figure with the layers' mean resistance.
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_wire_rc -clock -layers {met3 met4}
 set_dont_use $::env(DONT_USE)
 
@@ -84,4 +86,48 @@ proc extract_corners {stage} {
     foreach {corner rules} $::extraction_rules {
         read_spef -corner $corner $::flow_dir/${stage}_$corner.spef
     }
+}
+
+# Signal nets whose routes run more than three times their pins' span and 300 um longer: the detailed router
+# takes such detours round a crowded spot, and they break the slew and load limits.
+proc detoured_nets {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[[$net getWire] getLength] > 3 * $span + [dbu 300]} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# The detoured nets are routed again once the rest stands, which finds them shorter ways.
+proc reroute_detours {report} {
+    set nets [detoured_nets]
+    puts "detoured nets routed again: [llength $nets]"
+    if {![llength $nets]} return
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    puts "detailed route: [detailed_route_num_drvs] violations, [llength [detoured_nets]] nets detoured"
 }
