@@ -190,7 +190,7 @@ check-floorplan-bad: $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
 	grep -q "^FAIL the die is .* not the .* that the cells entering placement give" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL .* cells in the keep-out" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL context2 is N, not MX" $(FLOW_DIR)/reports/bad_floorplan.txt
-	grep -q "^FAIL .* rows lie in channels narrower than .* beside a macro" $(FLOW_DIR)/reports/bad_floorplan.txt
+	grep -q "^FAIL .* bands narrower than .* beside a macro hold one to five rows" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL .* row pieces hold no tap" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL port hdr_rx0_valid is on the east edge" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL chain 0 does not reach" $(FLOW_DIR)/reports/bad_floorplan.txt

@@ -26,6 +26,7 @@ set logic_groups {
 # Macro places: each macro's orientation, then across (from the west or east core edge, or after or before a macro
 # already placed) and up (from the south or north core edge, in the middle between them, or above or below a
 # macro), with distances in um. Pin spans run from the first height to the second.
+set capture_bands {}
 switch $arrangement {
     D {
         # Three rows. The south and north rows start at the west edge, the middle row at the east edge, and the
@@ -70,8 +71,11 @@ switch $arrangement {
             heap7 MX {before heap8 66} {middle}
             context3 MX {before heap7 30} {middle}
             context2 MX {west 24} {north 12}
-            position R0 {after context2 14} {north 12}
+            position MX {after context2 14} {north 12}
         }
+        # heap9 reads through both ports, so one of them faces the south edge, and the band there keeps six tapped
+        # rows for its capture registers
+        set capture_bands {heap9 south}
         set west_pin_span {{bottom {context2 position} -10} {top {context0 context1 heap9} 10}}
         set east_pin_span {{top {heap7 heap8} 10} {core 1 -310}}
         set south_gaps {

@@ -13,68 +13,23 @@ proc extracted_timing {title} {
     report_worst_slack -min -digits 3
     report_tns -digits 3
 }
-extracted_timing "routed"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
 
-# cells and places before the repair
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repairs on the routed database: slew and load, then setup, then hold with the chains' shift paths free. Only
-# new and resized cells move in the legalization.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.02
-set_case_analysis 0 [get_ports scan_en]
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# The wires of every net whose pins changed or moved are routed anew.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+proc route_changed {nets} {
+    global flow_dir
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed anew"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/6_eco_congestion.rpt
-if {[dict size $touched]} {
+    global_route -end_incremental -congestion_report_file $flow_dir/reports/6_eco_congestion.rpt
     detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1
+    finish_routes
+}
+
+# detours routed again, then the antennas repaired in rounds
+proc finish_routes {} {
+    global flow_dir
     reroute_detours $flow_dir/reports/6_eco_drc.rpt
     for {set round 1} {$round <= 3} {incr round} {
         set faults [check_antennas]
@@ -86,9 +41,96 @@ if {[dict size $touched]} {
     }
     puts "detailed route: [detailed_route_num_drvs] violations"
 }
+
+# One round of repairs on the extracted routed design: slew and load, then setup, then hold, each with the scan
+# enable free so that the chains' shift paths and the scan ports are repaired too. Only new and resized cells move
+# in the legalization, and every net whose pins changed or moved is routed again.
+proc repair_round {round hold} {
+    global block
+    extracted_timing "round $round, routed"
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    if {$hold} {
+        repair_timing -hold -hold_margin 0.02
+    }
+    set_case_analysis 0 [get_ports scan_en]
+
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts "eco round $round: $changed cells new or resized, [dict size $touched] nets routed anew"
+    route_changed [dict values $touched]
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
+repair_round 1 1
+repair_round 2 0
+
+# The rerouted nets push some clock trunk wires down to met1 and met2 again, so the trunks are routed once more
+# with met3 as the lowest layer, as in the route stage.
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![regexp $clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+        }
+    }
+    if {$loads && !$leaf} {
+        lappend trunk_nets $net
+    }
+}
+puts "clock trunks routed again: [llength $trunk_nets]"
+global_route -start_incremental
+foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -verbose 1
+finish_routes
 check_antennas -report_file $flow_dir/reports/6_eco_antennas.rpt
 
-extracted_timing "after the repair"
+extracted_timing "after the repairs"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_after.rpt
 
 write_db $flow_dir/6_eco.odb

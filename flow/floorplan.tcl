@@ -229,9 +229,15 @@ foreach inst [$block getInsts] {
 }
 
 # Channels between macros side by side, and between a macro and the core's edge, narrower than channel_rows_min
-# carry wires only.
+# carry wires only, but for the bands that hold the capture registers of a read port facing the core's edge.
+set capture_boxes {}
+foreach {role side} $capture_bands {
+    set box [$macro($role) getBBox]
+    dict set capture_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] $side
+}
 foreach left $boxes {
     lassign $left lx1 ly1 lx2 ly2
+    set kept [expr {[dict exists $capture_boxes $left] ? [dict get $capture_boxes $left] : ""}]
     foreach right [concat $boxes [list [list $core_x2 $ly1 $core_x2 $ly2]]] {
         lassign $right rx1 ry1 rx2 ry2
         if {$rx1 < $lx2 || $rx1 - $lx2 >= $channel_rows_min} continue
@@ -244,10 +250,10 @@ foreach left $boxes {
     if {$lx1 - $core_x1 < $channel_rows_min} {
         lappend obstacles [list $core_x1 $ly1 $lx1 $ly2]
     }
-    if {$ly1 - $core_y1 < $channel_rows_min} {
+    if {$ly1 - $core_y1 < $channel_rows_min && $kept ne "south"} {
         lappend obstacles [list $lx1 $core_y1 $lx2 $ly1]
     }
-    if {$core_y2 - $ly2 < $channel_rows_min} {
+    if {$core_y2 - $ly2 < $channel_rows_min && $kept ne "north"} {
         lappend obstacles [list $lx1 $ly2 $lx2 $core_y2]
     }
 }

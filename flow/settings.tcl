@@ -3,6 +3,9 @@ set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
+# The repair's smallest AND gate breaks npc.2 beside some cells (two markers in routed layouts), and synthesis
+# never uses it.
+set layout_dont_use {sky130_fd_sc_hd__and2_0}
 
 # outline
 # Utilization counts standard cells over the core less the macros and the keep-out, so the core is the macros,

@@ -32,6 +32,7 @@ source $::env(PLATFORM)/setRC.tcl
 set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_wire_rc -clock -layers {met3 met4}
 set_dont_use $::env(DONT_USE)
+set_dont_use $layout_dont_use
 
 # padding, before every legalization
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites

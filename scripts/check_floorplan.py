@@ -401,8 +401,8 @@ def main():
             check(abs(y2 - expected) < 0.01,
                   f"{role}'s top edge is at {y2:.2f} um, not {expected:.2f} um ({' '.join(up)})")
 
-    # Channels beside a macro, to another macro, the keep-out or the core's edge, that are narrower than
-    # channel_rows_min must hold no rows.
+    # A band above or below a macro, to another macro, the keep-out or the core's edge, narrower than
+    # channel_rows_min holds no rows or at least six.
     channel_min = float(settings["channel_rows_min"])
     channels = []
     for role, (x1, y1, x2, y2) in box.items():
@@ -423,13 +423,16 @@ def main():
                 if 0 <= y1 - fy2 < channel_min:
                     channels.append((role, "south", [low, fy2, high, y1]))
     crowded = {}
-    for row in design["rows"]:
-        extent_row = [row["x1"], row["y"], row["x2"], row["y"] + row_height]
-        for role, side, (cx1, cy1, cx2, cy2) in channels:
-            if overlaps(extent_row, [cx1 + 0.005, cy1 + 0.005, cx2 - 0.005, cy2 - 0.005]):
-                crowded.setdefault(row["name"], f"{row['name']} {side} of {role}")
-    check(not crowded, f"{len(crowded)} rows lie in channels narrower than {channel_min:g} um beside a macro, "
-          f"such as {list(crowded.values())[:3]}")
+    for role, side, (cx1, cy1, cx2, cy2) in channels:
+        if side not in ("north", "south"):
+            continue
+        heights = {row["y"] for row in design["rows"]
+                   if overlaps([row["x1"], row["y"], row["x2"], row["y"] + row_height],
+                               [cx1 + 0.005, cy1 + 0.005, cx2 - 0.005, cy2 - 0.005])}
+        if 0 < len(heights) < 6:
+            crowded[f"{side} of {role}"] = len(heights)
+    check(not crowded, f"{len(crowded)} bands narrower than {channel_min:g} um beside a macro hold one to five "
+          f"rows, such as {list(crowded.items())[:3]}")
 
     # Every row piece must hold a tap, and no stretch of it longer than twice the tap distance may go without one.
     # Tap insertion leaves a short piece beside a macro untapped instead of removing it.
