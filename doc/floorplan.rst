@@ -1,18 +1,21 @@
 Floorplan
 =========
 
-The ``xcm`` block is laid out flat on sky130hd with eight SRAM macros, which take three quarters of the core. The
-header queues, the arbiter and the context pipeline sit in one region at the west end of a band between two macro
-rows, under and over the context macros that they read, and the timer heap sits in a second region beside and under
-the north-east keep-out, surrounded by the heap's own macros. This document gives the outline, the arrangement,
-the channels, the pins, the power grid and the clock tree as the flow builds them (``flow/settings.tcl``,
-``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl`` and ``flow/cts.tcl``).
+The ``xcm`` block is laid out flat on sky130hd with eight SRAM macros in three rows. The header queues, the arbiter,
+the context pipeline and the register file sit in a west region between the south and north rows, beside the
+context macros that they read, and the timer heap sits in a north-east region beside and under the keep-out,
+surrounded by the heap's own macros. The arrangement was chosen with a band budget that counts, before placement,
+the nets that must cross each band and channel against the tracks that it offers. This document gives the outline,
+the budget, the arrangement, the pins, the power grid and the clock tree as the flow builds them
+(``flow/settings.tcl``, ``flow/arrangements.tcl``, ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl``,
+``flow/cts.tcl`` and ``flow/route.tcl``). The figures are those of the flow at the commit that the README names.
 
 Outline
 -------
 
-Utilization is the standard-cell area over the core less the macros and the keep-out, and the outline starts at
-45%. The core is therefore the macros, the keep-out and the synthesized cells at 45%:
+Utilization is the standard-cell area over the core less the macros and the keep-out, taken on the cells that enter
+placement: the synthesized netlist with its flip-flops swapped for scan flip-flops of the same drive, before any
+buffer or repair. At 45% the core is the macros, the keep-out and those cells:
 
 .. list-table::
    :header-rows: 1
@@ -23,26 +26,44 @@ Utilization is the standard-cell area over the core less the macros and the keep
      - 2,088,656
    * - keep-out, 400 by 300 um
      - 120,000
-   * - synthesized standard cells (24,360 cells, header queue depth 3), over 0.45
-     - 632,400
-   * - core
-     - 2,841,056
+   * - cells entering placement (24,360 synthesized cells with 8,585 scan flip-flops, 338,318 um2), over 0.45
+     - 751,818
+   * - core at 45%
+     - 2,960,474
 
 The die is 1.6 times as wide as tall and adds a margin of 12 sites (5.52 um) east and west and two rows (5.44 um)
-north and south to the core. After snapping to sites and rows the die is 2,146.36 by 1,340.96 um and the core
-2,135.32 by 1,330.08 um, which gives the synthesized cells 45.06% of the free core. Scan flip-flops, port buffers and
-repair bring the placed cells to 62.04%, and the clock tree and its repairs to 64.65%. Sign-off's reading, which
-counts the macros and taps as well, is 88.2% and 88.3%. The rows cover only 533,000 um2 of the 632,000 um2 of free
-core, because the tap insertion drops the rows of the outer channels, which are under 14 um tall beside the halo,
-so the placed cells fill 74% of the rows.
+north and south. At 45% it would be 2,190.52 by 1,368.16 um, the 3.0 mm2 of the goal. No arrangement fits the band
+budget on that outline (see the run record of the arrangements), so the core is grown by the smallest step of 0.01
+of its area at which the chosen arrangement fits, 1.16, with the aspect ratio, the keep-out and the pin sides kept.
+The die is then 2,358.42 by 1,474.24 um (3,476,877 um2) and the core 2,347.38 by 1,463.36 um. The cells entering
+placement take 27.6% of the free core, and sign-off's reading, which counts the macros and taps, is about 73%.
+The floorplan check (``make check-floorplan``) prints both readings and derives the expected outline the same way.
+
+Band budget
+-----------
+
+Every macro here uses both of its ports, so its north and south edges both carry heavy pin groups (port 1's read
+data, and port 0's write data and, for the heap macros, its read data), and both need a band. Two rows of
+2,347 um cannot hold the 5,058 um of macros, and east of x = 1,953 um the keep-out leaves room for two rows only, so
+a third row is needed, and where all three overlap (the stretch) every net between the west and north-east regions
+crosses the bands between them.
+
+``scripts/band_budget.py`` runs after the floorplan and before placement (``make budget``). It places each logic
+group of ``flow/arrangements.tcl`` in its region, gives the unnamed cells to the regions by a minimum cut of the
+netlist, and for every vertical and horizontal cut 10 um apart counts the nets that must cross it. A net from a
+macro edge takes the band that the edge faces, or the channel at the macro's nearer end where the cut runs through
+the macro itself, and a port beside such a macro starts in the channel between the macro and the core's edge; the
+other nets fill the cut's free spans to one level of use. Tracks are counted on met1 and
+met3 across vertical cuts and on met2 and met4 across horizontal ones, less rails and pin access over rows, the
+reserved met4 tracks and the stripes. The budget fails if any span is used above 70%, or if a region's rows cannot
+hold its logic at 60% density. It prints the stretch's worst cut first.
+
+On the chosen outline the stretch runs from x = 532 to 1,405 um, and its worst cut carries 588 nets on 845
+tracks (70%): the heap operations and results between the two regions, the commands, and the data of context1,
+context3 and position, whose pins lie in the stretch.
 
 Arrangement
 -----------
-
-The macros stand in three rows. The south row lies along the core's south edge and the north row along its north
-edge, each with a channel of at least 12 um to the edge, because every edge of these macros carries pins. The middle
-row is centred between them and holds three macros only, flush with the east side, so that the west end of the band
-between the outer rows is free for logic. Every macro's top edge lies 0.8 um above a line of the 6.9 um gcell grid.
 
 .. list-table::
    :header-rows: 1
@@ -55,55 +76,52 @@ between the outer rows is free for logic. Every macro's top edge lies 0.8 um abo
    * - south
      - context0
      - R0
-     - 25.30, 18.96
+     - 32.20, 25.86
      - read port up to the west region
    * - south
      - context1
      - R0
-     - 752.56, 18.96
-     - read port up to the south channel
+     - 760.84, 25.86
+     - read port up to the south band
    * - south
      - heap9
      - MX
-     - 1,449.46, 18.96
-     - port 0 up to the south channel
+     - 1,471.08, 25.86
+     - port 0 up to the south band
    * - middle
      - context3
      - MX
-     - 438.38, 460.56
+     - 529.00, 536.46
      - west edge on the west region
    * - middle
      - heap7
      - MX
-     - 1,135.28, 465.80
+     - 1,242.00, 534.80
      - port 0 up to the heap region
    * - middle
      - heap8
      - MX
-     - 1,628.86, 465.80
+     - 1,790.32, 534.80
      - port 0 up under the keep-out
    * - north
      - context2
      - MX
-     - 25.30, 902.16
+     - 32.20, 1,040.16
      - read port down to the west region
    * - north
      - position
      - R0
-     - 722.20, 902.16
+     - 731.40, 1,040.16
      - east edge on the heap region
 
-The rows follow from the macros' widths. Three 512x32 macros take 2,049 um of the 2,133 um width, and next to the
-keep-out the north row has room for two, so the eight macros need three rows over at least 792 um of the width.
-Putting only three macros into the middle row leaves a band 467 um tall, whose west end (430 by 461 um) is the
-only large region that can face both the west pins and two context macros' read ports. The heap's region is what is
-left beside and under the keep-out, and the heap macros are turned so that their port 0, which carries the write
-data and one read port, faces it or the channel that leads to it. The outer rows start 20 um from the west edge, so
-that the write data of context0 and context2, on their far edges, can reach the west region around their ends. The
-middle row ends 30 um short of the east edge, where the host, result and event pins are.
-
-Regions
--------
+The south and north rows lie along the core's edges, and the middle row is centred between them and stands against
+80 um from the east edge, so that the west end of the middle band (about 520 by 590 um) holds the header queues
+and the pipeline. The heap macros turn their port 0 to the heap region or to the band that leads to it. The channel
+between heap7 and heap8 is 66 um wide, because the port 1 edges of both turn away from the heap region and their
+wires come round through it, the channel between context1 and heap9 is 24 um, and the channel east of heap8
+is 80 um. Each macro's top edge lies
+0.8 um above a line of the 6.9 um gcell grid, and its x place is shifted, within one period of the reserved
+tracks, to leave the fewest connected met4 pins on or beside a reserved track.
 
 .. list-table::
    :header-rows: 1
@@ -112,121 +130,68 @@ Regions
      - Extent (um)
      - Logic
    * - west
-     - x 5 to 435, y 439 to 899
-     - header queues, arbiter, context pipeline, command queue, most of the register file
+     - x 5 to 526, y 445 to 1,037
+     - header queues, arbiter, context pipeline, register file and APB bridge
    * - north-east
-     - x 1,408 to 1,738 above y 905, and x 1,738 to 2,138 from y 866 to 1,035
-     - heap register levels, sift engine, operation queue, timebase
-   * - bus gap
-     - x 708 to 753, south row
-     - APB bridge and part of the register file
-   * - channels
-     - between the rows
-     - SRAM capture and write registers, buffers
+     - x 1,418 to 2,353, y 956 to 1,469, and the band under the keep-out
+     - heap register levels, sift engine, operation queue, timebase, result and command queues
 
-No region is fenced. The placer places every cell by its wires, and soft blockages keep logic out of the channels
-wherever a middle row macro has a south or north row macro beside it, since those channels carry the wires between
-the two regions. Registers that capture an SRAM's read data are moved to the macro's pins before the final
-placement.
-
-Channel budget
---------------
-
-Every net between the west region and the heap region or the east pins crosses the stretch where all three rows
-overlap, from x 438 to 1,405 um. There the channels are 13.5, 25.1, 25.1 and 16.8 um high from south to north,
-80.5 um in all.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cut
-     - Nets across it (placed design)
-     - met1 tracks
-     - met3 tracks
-   * - x = 500 um
-     - 723
-     - 236
-     - 118
-   * - x = 800 um
-     - 555
-     - 236
-     - 118
-   * - x = 1,100 um
-     - 454
-     - 236
-     - 118
-   * - x = 1,380 um
-     - 528
-     - 236
-     - 118
-   * - edge of the west region
-     - 867
-     - 344 tracks of all layers, as the router counts them
-     -
-
-The met1 count is before the rails of the channel rows and the SRAM pins' own escapes. The cuts carry 1.3 to 2
-times as many nets as tracks, and global routing ends with 50,670 tracks of overflow at placement and 53,999 behind
-the clock tree, as the run record of arrangement D gives. A split that left only the header queues and the arbiter
-west of the stretch would cross it with about 230 nets (the registered header fields and the host commands), but
-the east side would then have to hold the pipeline, the register file and the heap, about 310,000 um2 of cells, in
-the 350,000 um2 that it has with its channels.
+No region is fenced: the placer places each cell by its wires. Bands between stacked macros up to 130 um high
+carry soft blockages, so that they keep their tracks for the wires that cross the stretch, and only the capture
+registers of the SRAM read data, which are moved to the macro pins, stand in them. A band either holds no rows or
+at least six tapped rows: every channel beside a macro narrower than 70 um, the outer channels included, holds no
+rows, and a row piece that the tap insertion leaves without a tap or shorter than 14 um is removed with its taps.
 
 Pins
 ----
 
-The header streams take the west edge between the south row's top and the north row's bottom, from y 892.5 down to
-445.6 um. From north to south they are the valid and ready of ``hdr_rx0``, ``hdr_tx0``, ``hdr_rx1`` and ``hdr_tx1``,
-then the data from bit 191 down to bit 0, the four streams' bits of one weight side by side in that order. The pins
-lie on met3 and met1 in turn, 0.576 um apart, so that each layer's pins are 1.15 um apart, because the 776 pins need
-528 um of edge on met3 alone. The link layer's bus must arrive in this order. Each bit slice of the four queues and
-the arbiter's multiplexer then lies beside its own pins.
+The header streams take the west edge between the south row's top and the north row's bottom, from y 1,030.2 down
+to 452.4 um. From north to south they are the valid and ready of ``hdr_rx0``, ``hdr_tx0``, ``hdr_rx1`` and
+``hdr_tx1``, then the data from bit 191 down to bit 0, the four streams' bits of one weight side by side in that
+order, on met3 and met1 in turn. The link layer's bus must arrive in this order. The host, result and event links
+take the east edge on met3 beside the north-east region, from y 942.3 to 1,158.8 um, between the middle row's top
+and the keep-out, from south to north ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[127]``, then the result
+and event links in the same pattern. Their queues stand in that region, so the pins need no channel. The south edge carries ``clk``,
+``rst_n`` and the APB ports in the gap after context0, and ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out`` in the gap after context1, on met2.
 
-The host, result and event links take the east edge beside the middle row, in the southern half, on met3 from y
-445.7 to 660.6 um. From south to north they are ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[127]``, then
-the result and event links in the same pattern.
-
-The south edge carries ``clk``, ``rst_n`` and the APB ports in the gap after context0, on met2 from x 709.6 to 751.4
-um, and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` in the gap after context1, from x 1,436.8 to
-1,448.8 um.
-
-Power grid
-----------
+Power grid and reserved tracks
+------------------------------
 
 The supplies are ``vccd1`` and ``vssd1``. Every row has met1 rails of 0.48 um. Met4 stripes 1.6 um wide repeat every
-58.88 um, 2.30 um from the origin, halfway between two reserved met4 tracks. The reserved tracks lie every 3.68 um
-from 0.46 um, and the stripe pitch is 16 of their periods, so no stripe touches one. Met5 straps 3.0 um wide every
-100 um stand for the chip's straps and are the block's supply pins. The SRAMs' met4 rings join the met5 straps
-through a macro grid with the 3 um halo. No supply shape on met1 to met4 enters the keep-out.
+58.88 um, halfway between two reserved met4 tracks, and met5 straps 3.0 um wide every 100 um stand for the chip's
+straps and are the block's supply pins. The SRAMs' met4 rings join the met5 straps through a macro grid. No supply
+shape on met1 to met4 enters the keep-out.
+
+One met4 track in four, every 3.68 um from x = 0.46 um, is kept for chip routing, and each is a routing obstruction
+from the floorplan on, up to the macros and the keep-out. A macro closes met3 within 0.3 um of its edge, so a met4
+pin that lies within spacing of a reserved track can only be reached by a short met4 stub; there, and only there,
+the obstruction stops 1.2 um short of the macro edge (229 places). The rule report allows block metal within
+1.5 um of a macro edge on a reserved track and nowhere else.
 
 Clock tree
 ----------
 
 ``clk`` and ``apb_pclk`` enter on the south edge in the bus gap. Both trees are built after placement from
-``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, with ``clkbuf_16`` at the root and a skew limit of 0.15 ns. The
-clock nets keep the default width and spacing and route on met3 and met4 only, apart from pin access, which the
-router's clock layer range enforces and the rule report checks.
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a skew limit of 0.15 ns. The router takes the trunks, the clock
+nets whose loads are all clock buffers, inverters and gates, to met3 and met4 first and then routes them again
+with met3 as its lowest layer, since with guides alone it left a third of them partly on met1 and met2.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Sinks
      - Buffers
      - Latency at ss (ns)
-     - Skew (ns)
+     - Skew, as the tree builder counts it (ns)
    * - ``clk``
-     - 8,514
-     - 1,018
-     - 4.28 to 4.60
-     - 0.319
+     - 748
+     - 3.67 to 3.90
+     - 0.227
    * - ``apb_pclk``
-     - 87
-     - 7
-     - 0.85
-     - 0.002
-
-The tree builder reports 0.32 ns of skew on ``clk`` and still takes its 0.15 ns limit as met. Sign-off's clock
-check, which judges the arrivals at the port registers and the slew at every register, passes on this tree.
+     - 18
+     - 1.34 to 1.35
+     - 0.009
 
 The constraints are read again once the tree stands, so that the port budgets count from the mean arrival at the
 registers. Setup is then repaired with 0.1 ns of margin, and hold with 0.1 ns at the fast corner with ``scan_en``

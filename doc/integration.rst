@@ -37,13 +37,13 @@ the run record "Hand-off views" gives, and ``make handoff`` writes them anew for
 Outline and obstructions
 ------------------------
 
-The die is 2,146.36 by 1,340.96 um. The abstract obstructs li1 and met1 to met4 over the whole die but the
+The die is 2,358.42 by 1,474.24 um. The abstract obstructs li1 and met1 to met4 over the whole die but the
 keep-out and the reserved met4 tracks. Met5 carries only the supply straps, which are the block's supply pins, and
 has no obstruction. The block is placed with its origin on a multiple of 0.92 um in x and of 0.68 um in y, so that
 every pin and every reserved track lies on the chip's routing tracks.
 
-The keep-out holds the chip's fuse bank with the port World Wide Names. It runs from x 1,740.84 um and y
-1,035.52 um to the die's north-east corner: 400 by 300 um of core, widened to the die's edge by the core margin.
+The keep-out holds the chip's fuse bank with the port World Wide Names. It runs from x 1,952.90 um and y
+1,168.80 um to the die's north-east corner: 400 by 300 um of core, widened to the die's edge by the core margin.
 The block places no cell there and routes nothing on met1 to met4, and the abstract leaves it open on those layers
 and marks it in the property ``fuse_bank_keepout``. The supply straps on met5 do cross it. The abstract's outline is
 still the whole rectangle, because the kit's technology LEF has no overlap layer that could cut the corner out, so
@@ -61,7 +61,7 @@ Pins
 Every signal pin is 1 um deep from the die's edge and lies on a track of its layer. ``xcm_pins.txt`` gives each
 shape.
 
-The header streams take the west edge from y 892.65 um down to 445.50 um, and the link layer must follow this
+The header streams take the west edge from y 1,029.86 um down to 452.37 um, and the link layer must follow this
 order from north to south:
 
 .. list-table::
@@ -82,15 +82,16 @@ The four streams' bits of one weight therefore lie side by side, bit 191 at the 
 end (position 776 is ``hdr_tx1_data[0]``). The pitch is not uniform, since each pin sits on a track of its own
 layer.
 
-The east edge carries the host, result and event links on met3, from y 445.59 um to 660.77 um. From south to north
+The east edge carries the host, result and event links on met3, from y 942.14 um to 1,159.06 um, beside the
+region that holds their queues. From south to north
 they are ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``cmd_data[127]``, then ``res_valid``, ``res_ready``,
 ``res_data[0]`` to ``res_data[63]``, then ``evt_valid``, ``evt_ready``, ``evt_data[0]`` to ``evt_data[31]``.
 
 The south edge carries the rest on met2. ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``
-lie in that order from west to east between x 709.48 um and 751.48 um, each bus from bit 0. ``test_mode``,
-``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]`` follow between x 1,436.74 um
-and 1,448.84 um. The north edge has no pin.
+lie in that order from west to east between x 716.45 um and 759.69 um, each bus from bit 0. ``test_mode``,
+``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]`` follow between x 1,445.09 um
+and 1,469.93 um. The north edge has no pin.
 
 Port budgets
 ------------

@@ -623,7 +623,7 @@ synthesized count.
 ``HDR_QUEUE_DEPTH`` is a parameter of ``xcm`` with a range of 1 to 4. It is set to 3, which comes nearest the
 planned 34,000 placed cells. Throughput does not depend on it (see Queues and arbiter).
 
-The floorplan, the power grid and the channel budget are given in the Floorplan document.
+The floorplan, the band budget, the power grid and the clock tree are given in the Floorplan document.
 
 Model checking
 --------------

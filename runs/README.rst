@@ -193,3 +193,67 @@ markers. Area is the placed standard-cell area without taps.
      - the fourth run's
      - not run
      - the fourth run's
+   * - `arrangement D on the goal outline <arrangements.rst>`_
+     - global route
+     - -1.72
+     - -25.26
+     - 0.111
+     - 34,661
+     - not routed
+     - not recorded
+   * - `arrangement E on the goal outline <arrangements.rst>`_
+     - global route
+     - -1.53
+     - -39.62
+     - 0.167
+     - 35,492
+     - not routed
+     - not recorded
+   * - `arrangement V on the goal outline <arrangements.rst>`_
+     - global route
+     - -1.20
+     - -58.36
+     - 0.166
+     - 52,951
+     - not routed
+     - not recorded
+   * - `arrangement F on the goal outline <arrangements.rst>`_
+     - global route
+     - -2.07
+     - -48.83
+     - 0.146
+     - 36,722
+     - not routed
+     - not recorded
+   * - `sixth sign-off, arrangement F at 1.16 times the core <closure.rst>`_
+     - GDS, sign-off (FAIL)
+     - -3.09 (ports), -1.48 (registers)
+     - not recorded
+     - 0.067
+     - 33 at placement
+     - 1 marker
+     - 404,243
+   * - `part7: east pins beside the heap region, first ECO <closure.rst>`_
+     - GDS, sign-off's layout classes
+     - -1.71
+     - -17.04
+     - 0.113
+     - 0 at placement
+     - 0 markers
+     - not recorded
+   * - `part8: wire estimates at the extracted capacitance <closure.rst>`_
+     - GDS, sign-off's layout classes
+     - +0.07
+     - 0
+     - 0.070
+     - 0 at placement
+     - 1 marker
+     - not recorded
+   * - `part9: capture rows under heap9, position turned <closure.rst>`_
+     - GDS, sign-off's layout classes
+     - -0.14
+     - -0.45
+     - 0.091
+     - 0 at placement
+     - 1 marker
+     - not recorded

@@ -30,49 +30,51 @@ Arrangements tried
      - Principle
      - Stretch cut (nets on tracks)
      - Worst cut
-     - Regions
+     - Rows and regions
      - Overflow at placement
      - Setup at placement (ns)
    * - D
      - three rows; headers and pipeline in the west region, heap in the north-east region
      - 596 on 440, 136%
      - 221% (channel between heap7 and heap8)
-     - both over full
-     - 36,654
-     - -0.777
+     - both regions over full
+     - 34,661
+     - -1.718
    * - E
      - contexts in the stretch; only the header queues west of it, all other logic in one region east of it
      - 825 on 513, 161%
      - 161%
-     - both over full
-     - 33,490
-     - -0.087
+     - both regions over full
+     - 35,492
+     - -1.527
    * - V
      - two columns of three macros and one of two under the keep-out, with logic columns between them
      - 540 on 441, 122%
      - 140%
      - middle column holds 108,498 of 242,859 um2
-     - 52,326
-     - -0.105
+     - 52,951
+     - -1.200
    * - F
-     - D with a 66 um channel between the middle row's heap macros, wider channels beside heap9, and row-free
-       channels
-     - 606 on 445, 136%
-     - 136%
-     - rows hold 316,198 of 337,905 um2
-     - 21,562
-     - -0.317
+     - D with wide channels beside the middle row's heap macros and east of it, row-free channels, capture rows
+       under heap9, and the east pins beside the heap region
+     - 614 on 445, 138%
+     - 138%
+     - rows hold 311,499 of 337,905 um2
+     - 36,722
+     - -2.072
 
-D is the arrangement of the earlier layouts on the new outline. In E the logic shares one region and meets timing,
-but every macro in the stretch sends its data across it, and the headers' grant crosses it too. In V the three
-stacks leave each logic column too little room. F keeps D's regions and opens the channels that the budget showed
-over-full; on the goal outline its stretch and its rows are still short.
+D is the arrangement of the earlier layouts on the new outline. In E the logic shares one region, but every macro
+in the stretch sends its data across it, and the headers' grant crosses it too. In V the three stacks leave each
+logic column too little room. F keeps D's regions and opens the channels that the budget showed over-full, which on
+the goal outline leaves its rows too short for the logic. None routes: D, the best at global route, still overflows
+by 34,661 tracks.
 
-Two more levers were tried on F through the budget alone. With the register file in the north-east region the
-stretch cut rose from 590 to 620 nets, and with the command queue in the west region it fell to 588, so the
-partition of D and F stands. Turning heap7 and heap8 on end (R90), so that their read and write edges face channels
-into the heap region, failed at the power grid: their met4 rings then run parallel to the met5 straps and have no
-via to them (PDN-0233).
+Two more levers were tried on an earlier F through the budget alone. With the register file in the north-east
+region the stretch cut rose from 590 to 620 nets, and with the command queue in the west region it fell to 588, so
+the partition of D and F stands. Turning heap7 and heap8 on end (R90), so that their read and write edges face
+channels into the heap region, failed at the power grid: their met4 rings then run parallel to the met5 straps and
+have no via to them (PDN-0233). Swapping heap9 and position, so that heap9 faces the heap region from the north
+row, made the extracted setup slack worse (-1.951 against -1.765 ns).
 
 Outline
 -------
@@ -89,24 +91,24 @@ of 0.01 in the core's area:
      - Spans over 70%
    * - 1.14
      - 2,338.18 x 1,460.64
-     - 584 nets on 793 tracks, 74%
-     - 16
+     - 592 nets on 793 tracks, 75%
+     - 21
    * - 1.15
      - 2,348.30 x 1,468.80
-     - 582 on 826, 70%
-     - 13
+     - 590 on 826, 71%
+     - 14
    * - 1.16
      - 2,358.42 x 1,474.24
-     - 582 on 845, 69%
+     - 588 on 845, 70%
      - 0
    * - 1.17
      - 2,368.54 x 1,479.68
-     - 582 on 869, 67%
+     - 586 on 869, 67%
      - 0
 
 At 1.16 the budget first fits, and the flow uses that outline: a die of 3,476,877 um2, 15.9% over the goal. The
-stretch cut limits it, in the bands of the three-row stretch between x = 582 and 1,405 um. The global route at the
-end of placement then overflows by 12 tracks, and the placement's setup slack with ideal clocks is -0.551 ns.
+stretch cut limits it, in the bands of the three-row stretch between x = 532 and 1,405 um. The global route at the
+end of placement then has no overflow.
 
 Pictures
 --------
