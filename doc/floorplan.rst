@@ -87,7 +87,7 @@ Arrangement
      - heap9
      - MX
      - 1,471.08, 25.86
-     - port 0 up to the south band
+     - port 0 up to the south band, port 1 down to its capture rows
    * - middle
      - context3
      - MX
@@ -110,9 +110,9 @@ Arrangement
      - read port down to the west region
    * - north
      - position
-     - R0
+     - MX
      - 731.40, 1,040.16
-     - east edge on the heap region
+     - read port down to the north band, east edge on the heap region
 
 The south and north rows lie along the core's edges, and the middle row is centred between them and stands against
 80 um from the east edge, so that the west end of the middle band (about 520 by 590 um) holds the header queues
@@ -139,8 +139,11 @@ tracks, to leave the fewest connected met4 pins on or beside a reserved track.
 No region is fenced: the placer places each cell by its wires. Bands between stacked macros up to 130 um high
 carry soft blockages, so that they keep their tracks for the wires that cross the stretch, and only the capture
 registers of the SRAM read data, which are moved to the macro pins, stand in them. A band either holds no rows or
-at least six tapped rows: every channel beside a macro narrower than 70 um, the outer channels included, holds no
+at least six tapped rows: every channel beside a macro narrower than 90 um, the outer channels included, holds no
 rows, and a row piece that the tap insertion leaves without a tap or shorter than 14 um is removed with its taps.
+The one exception is the band under heap9: heap9 reads through both ports, so one of them faces the core's south
+edge, and that band keeps its six tapped rows for the capture registers of that port. position reads through
+port 1 only and turns it to the north band.
 
 Pins
 ----

@@ -14,6 +14,16 @@ proc extracted_timing {title} {
     report_tns -digits 3
 }
 
+# The router is called again while violations remain, since extraction refuses a layout with shorts.
+proc close_route {} {
+    global flow_dir
+    for {set call 1} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+        detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 \
+            -top_routing_layer met4 -verbose 1
+    }
+    puts "detailed route: [detailed_route_num_drvs] violations"
+}
+
 proc route_changed {nets} {
     global flow_dir
     foreach net $nets {
@@ -39,7 +49,7 @@ proc finish_routes {} {
         detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 \
             -top_routing_layer met4 -verbose 1
     }
-    puts "detailed route: [detailed_route_num_drvs] violations"
+    close_route
 }
 
 # One round of repairs on the extracted routed design: slew and load, then setup, then hold, each with the scan
@@ -57,8 +67,10 @@ proc repair_round {round hold} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     repair_timing -setup -setup_margin 0.0
+    # Hold is repaired to no margin, with at most 1% more cells: at 0.02 ns of margin one round put 1,071 buffers
+    # on 14 endpoints, and their wires crowded the route.
     if {$hold} {
-        repair_timing -hold -hold_margin 0.02
+        repair_timing -hold -hold_margin 0.0 -max_buffer_percent 1 -warn_on_max_buffer_count
     }
     set_case_analysis 0 [get_ports scan_en]
 
@@ -96,7 +108,6 @@ proc repair_round {round hold} {
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
 repair_round 1 1
-repair_round 2 0
 
 # The rerouted nets push some clock trunk wires down to met1 and met2 again, so the trunks are routed once more
 # with met3 as the lowest layer, as in the route stage.
