@@ -19,9 +19,12 @@ repair_timing -setup -setup_margin 0.1
 detailed_placement
 
 # The chains' shift paths are timed only with scan_en free, and they are the shortest paths into the registers.
+# The scan enable tree is repaired here too, since it is held constant otherwise and its routed slew reached 2.2 ns.
+# Hold takes 0.15 ns of margin, because the routed shift paths lost up to 0.13 ns against the estimates.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+repair_design
+repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

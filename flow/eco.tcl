@@ -107,38 +107,45 @@ proc repair_round {round hold} {
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
-repair_round 1 1
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    repair_round $round 1
+}
+if {!$eco_rounds} {
+    extracted_timing "routed, no repair"
+}
 
 # The rerouted nets push some clock trunk wires down to met1 and met2 again, so the trunks are routed once more
 # with met3 as the lowest layer, as in the route stage.
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads 0
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        if {![regexp $clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
+if {$eco_rounds} {
+    set trunk_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads 0
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {![regexp $clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {$loads && !$leaf} {
+            lappend trunk_nets $net
         }
     }
-    if {$loads && !$leaf} {
-        lappend trunk_nets $net
+    puts "clock trunks routed again: [llength $trunk_nets]"
+    global_route -start_incremental
+    foreach net $trunk_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex [split $clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
+    detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1
+    finish_routes
 }
-puts "clock trunks routed again: [llength $trunk_nets]"
-global_route -start_incremental
-foreach net $trunk_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
-detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -verbose 1
-finish_routes
 check_antennas -report_file $flow_dir/reports/6_eco_antennas.rpt
 
 extracted_timing "after the repairs"

@@ -93,6 +93,11 @@ set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set signal_wire_resistance 5.25e-4
 set signal_wire_capacitance 2.21e-4
 
+# Rounds of repair on the routed database. Each round so far left the extracted setup slack worse than it found it
+# (-0.320 ns to -0.884 ns, or -1.963 ns with the trunks routed again), since its reroutes lengthen the wires round
+# the repaired nets, so the stage only measures, and the repairs are made ahead of routing.
+set eco_rounds 0
+
 # routing
 set signal_layer_range met1-met4
 set clock_layer_range met3-met4
