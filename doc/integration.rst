@@ -3,9 +3,10 @@ Integration notes
 
 The ``xcm`` block is delivered to the adapter's chip as a hard macro. ``make handoff`` writes its views into
 ``build/handoff`` from the routed database that the flow holds, with the parasitics of the last whole sign-off run
-(``HANDOFF_PARASITICS`` names their folder). The block is not signed off, and its routing is not clean (see the
-README). Figures that depend on the layout are those of the hand-off run on the fourth sign-off run's layout, which
-the run record "Hand-off views" gives, and ``make handoff`` writes them anew for any later layout.
+(``HANDOFF_PARASITICS`` names their folder). The block is not signed off (see the README); its routing, DRC and
+LVS are clean. Figures that depend on the layout are those of the hand-off run on the final layout (the seventh
+sign-off run's), which the run record "Hand-off views" gives, and ``make handoff`` writes them anew for any later
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ One met4 track in four belongs to the chip: the tracks at x = 0.46 + 3.68 k um, 
 each of them open with 0.30 um of spacing on either side, so a gap of 0.90 um, and marks them in the property
 ``chip_reserved_tracks``. They are open from the south edge to the north edge except over the SRAMs with 1.5 um
 around each, where the macros' own met4 and pins lie on them, and in the keep-out, which is open anyway. In this
-layout 584 tracks are open in 1,964 pieces.
+layout the reserved tracks are open in 2,017 pieces.
 
 Pins
 ----
@@ -194,58 +195,59 @@ clock's registers.
    * - ``clk``
      - ss_100C_1v60
      - 2,320
-     - 4.589
-     - 5.003
-     - 5.532
-     - 0.438
+     - 4.613
+     - 4.958
+     - 5.372
+     - 0.260
    * - ``clk``
      - tt_025C_1v80
      - 2,320
-     - 2.560
-     - 2.800
-     - 3.081
-     - 0.240
+     - 2.591
+     - 2.789
+     - 3.024
+     - 0.153
    * - ``clk``
      - ff_n40C_1v95
      - 2,320
-     - 1.662
-     - 1.814
+     - 1.712
+     - 1.842
      - 1.988
-     - 0.145
+     - 0.091
    * - ``apb_pclk``
      - ss_100C_1v60
      - 80
-     - 0.581
-     - 0.616
-     - 0.652
-     - 0.010
+     - 2.435
+     - 2.580
+     - 2.784
+     - 0.088
    * - ``apb_pclk``
      - tt_025C_1v80
      - 80
-     - 0.335
-     - 0.356
-     - 0.377
-     - 0.006
+     - 1.390
+     - 1.478
+     - 1.601
+     - 0.061
    * - ``apb_pclk``
      - ff_n40C_1v95
      - 80
-     - 0.229
-     - 0.243
-     - 0.257
-     - 0.004
+     - 0.915
+     - 0.973
+     - 1.055
+     - 0.041
 
 Power
 -----
 
 The supplies are ``vccd1`` and ``vssd1`` at 1.8 V nominal. Their pins are the block's met5 straps, 3.0 um wide,
-which run east and west across the block, each supply every 100 um and the two 50 um apart (``vssd1`` at y 53.94 +
-100 k um, ``vccd1`` at y 103.94 + 100 k um, from x 5.2 um to 2,140.84 um). A few shorter straps lie at y 442.2,
-884.2, 891.0, 1,322.8 and 1,329.6 um. The chip's met5 straps must run on the block's own, with the same width,
-pitch and offset, since met5 of the block holds nothing else.
+which run east and west across the block, each supply every 100 um and the two 50 um apart (``vssd1`` centred at
+y 55.44 + 100 k um, ``vccd1`` at y 105.44 + 100 k um, from x 5.2 um to 2,352.9 um). A few shorter straps join the
+SRAMs' rings, such as those at y 11.9 and 18.7 um under heap9, and ``xcm_pins.txt`` lists every strap. The chip's
+met5 straps must run on the block's own, with the same width, pitch and offset, since met5 of the block holds
+nothing else.
 
 Static drop within the block is limited to 3% of the supply per rail, from its met5 pins to every cell, at
-ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The fourth sign-off run measured 0.155% on the
-worse rail at 104.5 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
+ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The seventh sign-off run measured 0.154% on the
+worse rail at 104.6 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
 grid must keep within what the chip's budget leaves.
 
 Resets

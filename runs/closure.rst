@@ -74,12 +74,52 @@ ECO's own repairs whose nets its reroute made long.
 ECO
 ---
 
-``flow/eco.tcl`` repairs slew, load, setup and hold on the extracted routed design, moves only new and resized cells,
-and routes the touched nets again. With the old wire estimates it made setup worse (from -1.765 to -1.959 ns) while
-it mended the slew and load misses, and the 1,060 hold buffers of a later trial, inserted for 66 endpoints at up to
--0.036 ns with a 0.05 ns margin, came with new detours; the hold margin is now 0.02 ns and the setup margin 0. It
-now runs two rounds, the second on the first's routes, and routes the clock trunks again at its end, since its
-reroutes had pushed 20 trunk nets down to met1 and met2.
+``flow/eco.tcl`` holds a repair round on the routed database: it extracts with the kit's rules, repairs slew, load,
+setup and hold with the scan enable free, moves only new and resized cells, routes the touched nets again with the
+detour and antenna rounds, and can route the clock trunks again at its end. On ``part7``'s layout it mended the slew
+and load misses but took setup from -1.765 to -1.959 ns. On the final floorplan every trial left setup worse than it
+found it, the extracted routed design's -0.320 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells new or resized
+     - Setup after (ns, flow's extraction)
+     - Hold after (ns)
+     - Route
+   * - setup and hold at 0.02 ns, two rounds, trunks again
+     - 1,376 and more
+     - stopped: three shorts left, extraction refused
+     - not reached
+     - 3 violations
+   * - setup and hold at 0 with at most 1% more cells, trunks again
+     - 743
+     - -1.963
+     - +0.077
+     - clean
+   * - setup only, trunks again
+     - 186
+     - -0.784
+     - +0.005
+     - clean
+   * - setup only
+     - 186
+     - -0.884 (sign-off: -0.716 on 72 endpoints)
+     - -0.021
+     - clean
+   * - none
+     - 0
+     - -0.320 (sign-off: -0.277 on 16 endpoints)
+     - -0.019 (sign-off: -0.033 on 8)
+     - clean
+
+The hold repair put 487 to 1,071 buffers on 6 to 14 endpoints, and each round's reroutes went round the new cells
+and lengthened the wires of the paths that it had repaired. The stage therefore runs no round (``eco_rounds`` 0)
+and only extracts and reports. The repairs moved ahead of routing instead: the tree stage repairs the scan enable
+tree, which the functional mode holds constant and which the repair had therefore never buffered (343 slew misses
+at ss, 2.2 ns at most), and repairs hold with 0.15 ns of margin, since the routed shift paths lost up to 0.13 ns
+against the estimates.
 
 DRC
 ---

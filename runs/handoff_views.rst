@@ -135,3 +135,25 @@ The SRAMs' timing at the slow and fast corners, for which the kit has no view, t
 route with the abstract, a model of the ``shift`` mode and the netlists were not checked. The GDS also carries the
 DEF's routing blockages on datatype 10 of met1 to met4 and the placement blockages on layer 14, which are no mask
 layers.
+
+On the final layout
+-------------------
+
+The views were built again from the seventh sign-off run's layout, in the clean checkout of commit 4a21a73, with
+that run's parasitics::
+
+    make handoff HANDOFF_PARASITICS=build/signoff/final/parasitics THREADS=4
+
+It took 43 s. The abstract check passes, and ``check-abstract-bad`` fails the copy with ``hdr_rx0_valid`` moved
+one track with 4 failures, as it must. The reserved tracks are open in 2,017 pieces, none closed by metal of the
+block. The models differ from flat timing of the routed netlist by at most 0.007 ns at ss_100C_1v60 on the fourteen
+ports compared (worst input ``res_ready``, worst output ``res_data[18]``), and paths through the SRAMs remain
+estimates, since their Liberty is typical only. Clock latency at the port registers of ``clk``, mean and spread:
+4.958 and 0.260 ns at ss, 2.789 and 0.153 ns at tt, 1.842 and 0.091 ns at ff. The rule report on this layout::
+
+    clock trunks: 486 nets, 35 with wire below met3 beyond pin access
+    padding: 2951 padded cells
+    reserved tracks: 67615 met4 shapes
+
+so the reserved-track and padding rules hold, and 35 clock trunk nets keep wire on met1 or met2 beyond pin access,
+pushed there by the antenna and detour rounds that follow the trunks' own route.

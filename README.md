@@ -9,47 +9,51 @@ for the lower heap levels and one position table) at 12.55 ns (79.69 MHz).
 
 ![routed layout](runs/routed_layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit 4dddb08, and the testbench is final. The design is full
-size and goes through the whole flow to GDS, but the macro arrangement leaves a global-route overflow of about
-54,000 tracks that seven arrangements and placements did not remove, so the detailed routing is not clean and the
-last whole sign-off run gives SIGNOFF FAIL. Every failing item stands in `signoff/pending` with its figure and
-cause, and `runs/overflow_causes.rst` gives the cause of the overflow. The figures below come from the fourth whole
-sign-off run (`runs/signoff_freeze.rst`, commit 924a0cb), whose layout the flow at commit c9a7da1 rebuilds
-exactly, unless the table says otherwise.
+**Status: not signed off.** The whole sign-off run on the final layout (`make signoff` from a clean checkout at
+commit 4a21a73) gives SIGNOFF OPEN: 25 classes pass, and three items remain open, each listed in `signoff/pending`
+with its figure and cause:
+
+- the die area goal: 3,476,877 um2 against 3,000,000. On the 3.0 mm2 outline no macro arrangement fits the band
+  budget, and the best leaves 34,661 tracks of global-route overflow, so the outline grew by the smallest step that
+  the budget admits (1.16 times the core), keeping the aspect ratio, the keep-out and the pin sides;
+- setup at ss_100C_1v60: -0.434 ns on 16 of 17,714 endpoints, in the heap's sift step;
+- electrical: 101 slew misses at ss (2.43 ns at most), 21 at tt and 11 at ff, on long routed nets.
+
+Two of the project's own checks stay open as well: 35 of 486 clock trunk nets keep wire below met3 beyond pin
+access, and the global route before the detailed route overflows by 9 tracks, so `make signoff` ends in failure at
+its rule report. Routing, antennas, DRC and LVS are clean, hold passes at every corner, and the port budgets,
+clocks and IR drop pass. The ECO stage runs no repair round, because its reroutes made setup worse in each of four trials
+(`runs/closure.rst`). The RTL is frozen at commit 4dddb08, and the testbench is final. Unless the table says
+otherwise, the figures below come from that whole run (`runs/signoff.csv`) and its post-checks.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed cells | about 34,000 | 33,693 (24,360 synthesized) at header queue depth 3 | fourth sign-off run |
+| Placed cells | about 34,000 | 35,900 (24,360 synthesized, 8,585 registers) at header queue depth 3 | seventh sign-off run |
 | Header queue depth | 1 to 4, nearest 34,000 | 3 (depths 1 to 4 give 19,713 / 21,851 / 24,055 / 27,314 synthesized cells) | `make size-sweep`, before the last two RTL changes |
-| Outline | 1.6 : 1, 45% starting utilization | 2,146.36 x 1,340.96 um; 45.06% synthesized, 62.04% placed (88.3% with macros, as sign-off counts it) | `make check-floorplan` on the fourth run's placement |
-| Setup at ss_100C_1v60, 0.38 ns uncertainty | slack >= 0 | -1.104 ns on 57 endpoints (open) | fourth sign-off run |
-| Placed setup, ideal clocks | >= -0.63 ns (5% of the period) | -0.294 ns | fourth run's placement |
-| Hold at ss and ff, 0.05 ns uncertainty | slack >= 0 | +0.036 ns | fourth sign-off run |
-| Port budgets (5.0 / 6.3 / 8.0 ns) | constrained and met | constrained; res_data misses by 0.233 ns on 8 outputs (open); port skew passes | fourth sign-off run |
-| Static IR drop per rail, 5 mW added per SRAM | <= 3% | 0.155% on the worse rail (power 104.5 mW) | fourth sign-off run |
-| Headers per cycle | >= 0.99 | 1.0013 | bench `+test=workload`, fourth sign-off run |
-| Header latency | <= 8 cycles | 7 | bench `+test=latency`, fourth sign-off run |
-| Expiry latency | <= 3 cycles | 2 | bench `+test=latency`, fourth sign-off run |
-| Coverage | 90% of lines and branches | 98.05% and 98.33% | fourth sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 85% | fourth sign-off run |
-| Rule report: clock trunk on met3 and met4 | none below met3 | 183 of 495 trunk nets below met3 (open) | `make rule-report` on the fourth run's layout |
-| Rule report: padding of 4:1 muxes and 5-input cells | none missing | 0 of 2,960 missing | `make rule-report`, same layout |
-| Rule report: reserved met4 tracks | no block wire | 33 nets (open) | `make rule-report`, same layout |
-| Global-route overflow | 0 | 54,327 tracks (open) | fourth run's layout |
-| DRC and LVS | clean | 26,461 DRC markers, 485 shorts (open) | fourth sign-off run |
+| Outline | 1.6 : 1, 45% starting utilization, at most 3,000,000 um2 | 2,358.42 x 1,474.24 um, 3,476,877 um2 (open); the cells entering placement take 27.6% of the free core, as the outline is 1.16 times the goal's core | seventh sign-off run, `make check-floorplan` |
+| Band budget | no cut above 70% | worst cut 70% (stretch: 588 nets on 845 tracks); none fits on the goal outline | `make budget`, seventh run |
+| Global-route overflow | 0 | 2,022 tracks at placement, 12 behind the clock tree, 9 at the route stage (open); the detailed route leaves no violation | seventh run's flow |
+| Setup at ss_100C_1v60, 0.38 ns uncertainty | slack >= 0 | -0.434 ns on 16 endpoints (open) | seventh sign-off run |
+| Hold at ss, tt and ff, 0.05 ns uncertainty | slack >= 0 | +0.036 ns (ff), +0.084 ns (tt) | seventh sign-off run |
+| Port budgets (5.0 / 6.3 / 8.0 ns) | constrained and met | met; port skew passes | seventh sign-off run |
+| Electrical (slew, capacitance, fanout) | within the limits | 101 / 21 / 11 slew misses at ss / tt / ff (open); capacitance and fanout pass | seventh sign-off run |
+| Clock slew, skew and latency | within the limits | pass; latency 5.20 ns at ss, skew 0.48 ns over all registers (0.26 ns at the port registers), slew 122 ps at tt | seventh sign-off run |
+| Static IR drop per rail, 5 mW added per SRAM | <= 3% | 0.154% on the worse rail (power 104.6 mW) | seventh sign-off run |
+| Routing, antennas, DRC, LVS | clean | clean | seventh sign-off run |
+| Headers per cycle | >= 0.99 | 1.0013 | bench `+test=workload`, seventh sign-off run |
+| Header latency | <= 8 cycles | 7 | bench `+test=latency`, seventh sign-off run |
+| Expiry latency | <= 3 cycles | 2 | bench `+test=latency`, seventh sign-off run |
+| Coverage | 90% of lines and branches | 98.05% and 98.33% | seventh sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 85% | seventh sign-off run |
+| Rule report: clock trunk on met3 and met4 | none below met3 | 35 of 486 trunk nets keep wire below met3 beyond pin access (open) | `make rule-report` on the final layout |
+| Rule report: padding of 4:1 muxes and 5-input cells | none missing | 0 of 2,951 missing | `make rule-report`, same layout |
+| Rule report: reserved met4 tracks | no block wire | none | `make rule-report`, same layout |
 
-Closed in the fourth run: lock, design, bench, coverage, mutants, gate-level simulation of the synthesized and the
-final netlist, size, equivalence, rtl, structure, crossings, placement, macros, grid, power, ir, corners,
-parasitics, clocks, sdc, constrained, exceptions and goals, and 40 of 42 slack items. The project's own floorplan
-check, scan shift simulation through all eight chains and four-state reset simulation pass on the same layout.
-Open: one setup group in the heap's sift step, the output budget of the result link, electrical, routing,
-antennas, DRC, LVS, the global-route overflow and two of the three routing rules. The fifth run, on the flow
-without the buffers beside the macro outputs, also failed the clock slew at the typical corner (186 ps against
-150), so that margin depends on the routing. No ECO stage has been run on the routed database, because its routing
-is far from closing. Since the RTL freeze, a change to the RTL needs a reason from a report, a review or a failing
-test.
+The project's own floorplan check, scan shift simulation through all eight chains and four-state reset simulation
+pass on the same layout. Since the RTL freeze, a change to the RTL needs a reason from a report, a review or a
+failing test; none was made.
 
 ## Use
 
