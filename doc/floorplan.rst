@@ -188,14 +188,16 @@ with met3 as its lowest layer, since with guides alone it left a third of them p
      - Latency at ss (ns)
      - Skew, as the tree builder counts it (ns)
    * - ``clk``
-     - 748
-     - 3.67 to 3.90
-     - 0.227
+     - 1,088
+     - 4.42 to 4.58
+     - 0.162
    * - ``apb_pclk``
-     - 18
-     - 1.34 to 1.35
-     - 0.009
+     - 21
+     - 2.62 to 2.63
+     - 0.006
 
 The constraints are read again once the tree stands, so that the port budgets count from the mean arrival at the
-registers. Setup is then repaired with 0.1 ns of margin, and hold with 0.1 ns at the fast corner with ``scan_en``
-free, so that the chains' shift paths are repaired too.
+registers. Setup is then repaired with 0.1 ns of margin, and the scan enable tree and hold, with 0.15 ns of margin
+at the fast corner, with ``scan_en`` free, so that the enable's own nets and the chains' shift paths are repaired
+too. Sign-off counts 5.20 ns of latency at ss and 0.26 ns of spread at the port registers of ``clk`` on the routed
+trees, and the rule report finds 35 of 486 trunk nets with wire on met1 or met2 beyond pin access.

@@ -66,12 +66,14 @@ The test command, which CI runs on every landing, is
     bash .ci/run
 
 It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the
-placement, floorplan and scan checks (each also on a bad input), the equivalence proof of the placed netlist and
-sign-off's early checks of the placed design, in about 7 minutes on 6 threads. Other targets:
+band budget, the placement, floorplan and scan checks (each also on a bad input), the equivalence proof of the
+placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 4a21a73 with an empty
+HOME it passed in 7 minutes on 6 threads. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `gds` | the flow stage by stage, each redone when its inputs' content changes |
+| `make synth`, `floorplan`, `budget`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stage by stage, each redone when its inputs' content changes |
+| `make budget-bad` | the band budget on arrangement D at the goal outline, which must fail |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off, the rule report, the floorplan check, the scan shift simulation of the routed netlist and the four-state reset simulation |
 | `make model` | both Murphi models (outside CI) |
 | `make -C tests/unit` | the unit benches of the heap, the pipeline and the front end |
@@ -83,7 +85,7 @@ sign-off's early checks of the placed design, in about 7 minutes on 6 threads. O
 
 - `doc/specification.rst`: the design at the logic level, the model checking and the verification plan
 - `doc/interface.rst`: ports, formats, registers and the outcome wherever requests meet
-- `doc/floorplan.rst`: outline, macro arrangement, channel budget, pins, power grid and clock tree, and the west-edge
+- `doc/floorplan.rst`: outline, band budget, macro arrangement, pins, power grid and clock tree, and the west-edge
   pin order for the link layer
 - `doc/integration.rst`: the hand-off views, pins, budgets, power, resets and scan as the chip sees them
 - `doc/design_review.rst`: the review findings with their fixes and the tests or runs that cover them
