@@ -257,3 +257,19 @@ markers. Area is the placed standard-cell area without taps.
      - 0 at placement
      - 1 marker
      - not recorded
+   * - `seventh sign-off, final layout <closure.rst>`_
+     - GDS, sign-off (OPEN), commit 4a21a73 from a clean checkout
+     - -0.43
+     - -3.01
+     - 0.036
+     - 2,022 at placement, 9 at routing
+     - 0 markers
+     - 425,274
+   * - `release run on the final layout <closure.rst>`_
+     - sign-off with the release bars (FAIL: slack, electrical, goals)
+     - -0.43
+     - -3.01
+     - 0.036
+     - the seventh run's
+     - 0 markers
+     - 425,274

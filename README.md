@@ -26,6 +26,14 @@ clocks and IR drop pass. The ECO stage runs no repair round, because its reroute
 (`runs/closure.rst`). The RTL is frozen at commit 4dddb08, and the testbench is final. Unless the table says
 otherwise, the figures below come from that whole run (`runs/signoff.csv`) and its post-checks.
 
+## Release 1.0
+
+Release 1.0 is the design as laid out at commit 4a21a73, with the records and documents of the commit that tags it
+`v1.0`. The release run, `signoff run signoff/xcm.toml --release` on that layout from the clean checkout, gives
+SIGNOFF FAIL: 26 classes pass, the record among them, and slack, electrical and goals fail, because a release admits
+no open item and those three are open. `make handoff` built every hand-off view from the same routed database
+(`runs/handoff_views.rst`, `doc/integration.rst`).
+
 ## Targets
 
 | Target | Limit | Measured | Run |
