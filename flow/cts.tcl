@@ -13,9 +13,11 @@ report_cts > $flow_dir/reports/5_cts_tree.rpt
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# timing repair behind the tree
+# timing repair behind the tree, then slew and wire length again on the nets that its buffering lengthened
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
+repair_electrical
+join_fences
 detailed_placement
 
 # The chains' shift paths are timed only with scan_en free, and they are the shortest paths into the registers.
@@ -26,6 +28,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
+join_fences
 detailed_placement
 check_placement -verbose
 

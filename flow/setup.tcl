@@ -132,3 +132,37 @@ proc reroute_detours {report} {
     detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
     puts "detailed route: [detailed_route_num_drvs] violations, [llength [detoured_nets]] nets detoured"
 }
+
+# slew, load and wire length, with the static inputs free so that their nets are repaired too
+proc repair_electrical {} {
+    foreach port $::static_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $::slew_margin -max_wire_length $::max_wire_length
+    foreach port $::static_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
+
+# Fenced cells join no group once a repair or the tree adds them, so a new cell that stands inside a fence joins
+# it before the next legalization.
+proc join_fences {} {
+    foreach group [$::block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set boxes [$region getBoundaries]
+        set joined 0
+        foreach inst [$::block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            lassign [$inst getLocation] x y
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "fence [$group getName]: $joined new cells joined"
+    }
+}
