@@ -1,34 +1,294 @@
 set from_db $::env(FLOW_DIR)/4_place.odb
 source flow/setup.tcl
 
-# Trees for clk and apb_pclk. The clock nets keep the default width and spacing, because every track in the
-# channels is needed.
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -max_skew 0.15 -apply_ndr none
-report_cts > $flow_dir/reports/5_cts_tree.rpt
+# The clock trees are built here level by level rather than by the tree builder, whose tree for clk passed
+# thirteen stages (5.4 ns at ss), many of them repeaters that drive a few fF.
 
-# Port budgets are counted from the mean arrival at the registers, which the constraints can only find once the
-# tree stands, so they are read again.
+# a sink of a tree: place, input capacitance in pF and the input pin
+proc sink_of {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+    }
+    list [um $x] [um $y] [pin_capacitance $iterm] $iterm
+}
+
+proc pin_capacitance {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property [get_property $pin liberty_port] capacitance
+}
+
+# the net's load: the pins and a wire over their box, estimated from its half perimeter and spread
+proc group_load {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [expr {0.5 * ($width + $height) + 0.5 * sqrt([llength $sinks] * $width * $height)}]
+    set load [expr {$wire * $::clock_wire_capacitance}]
+    foreach sink $sinks {
+        set load [expr {$load + [lindex $sink 2]}]
+    }
+    return $load
+}
+
+# Groups of sinks that a buffer can drive within the load limit, of even loads: the set is cut across its longer
+# side into as many parts as the load asks for, half of them on each side, until each part fits.
+proc split_sinks {sinks limit {parts 0}} {
+    if {$parts == 0} {
+        set parts [expr {int(ceil([group_load $sinks] / $limit))}]
+    }
+    if {[llength $sinks] == 1 || $parts <= 1} {
+        if {[llength $sinks] > 1 && [group_load $sinks] > $limit} {
+            return [split_sinks $sinks $limit 2]
+        }
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $index $sinks]
+    set low_parts [expr {$parts / 2}]
+    set cut [expr {max(1, round([llength $sorted] * double($low_parts) / $parts))}]
+    concat [split_sinks [lrange $sorted 0 $cut-1] $limit $low_parts] \
+        [split_sinks [lrange $sorted $cut end] $limit [expr {$parts - $low_parts}]]
+}
+
+# One buffer for each group, at the mean place of its sinks, driving a new net; returns the buffers' inputs
+# as the sinks of the level above.
+proc drive_groups {groups master prefix} {
+    set made {}
+    foreach group $groups {
+        set name [format "%s_%d" $prefix [incr ::tree_count($prefix)]]
+        set x 0.0
+        set y 0.0
+        foreach sink $group {
+            set x [expr {$x + [lindex $sink 0] / [llength $group]}]
+            set y [expr {$y + [lindex $sink 1] / [llength $group]}]
+        }
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block $name]
+        $net setSigType CLOCK
+        foreach sink $group {
+            set iterm [lindex $sink 3]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm X] connect $net
+        lappend made [list $x $y [pin_capacitance [$buffer findITerm A]] [$buffer findITerm A]]
+    }
+    return $made
+}
+
+# a clock's sinks, with the clock gates and their own sinks apart
+proc clock_sinks {net} {
+    set direct {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+        } else {
+            lappend direct [sink_of $iterm]
+        }
+    }
+    list $direct $gates
+}
+
+# clock regions of the three-row arrangement: the west logic, the north-east logic, the channel east of the
+# middle row with the corner east of heap9, and the bands between the rows
+proc clock_region {x y} {
+    if {$x < $::west_edge} {
+        return west
+    }
+    if {$x > $::east_edge} {
+        return east
+    }
+    if {$y > $::north_edge} {
+        return north
+    }
+    return middle
+}
+
+# Levels from the port: root, spine, one trunk for each region, branch, mid and leaf for clk, root and leaf for
+# apb_pclk. A clock gate stands at the mid level and drives leaves of its own, so that every register of clk sees
+# the same number of stages.
+proc build_tree {clock_port levels} {
+    set port [$::block findBTerm $clock_port]
+    lassign [clock_sinks [$port getNet]] direct gates
+    # Each clock gate is sized up and moved to the middle of its leaves, which are placed among its registers.
+    foreach gate $gates {
+        set gate_inst [$gate getInst]
+        set gated_net [[$gate_inst findITerm GCLK] getNet]
+        set gated [lindex [clock_sinks $gated_net] 0]
+        set leaves [drive_groups [split_sinks $gated $::clock_leaf_load] $::clock_buffer clkbuf_${clock_port}_gated]
+        foreach leaf $leaves {
+            [lindex $leaf 3] connect $gated_net
+        }
+        $gate_inst swapMaster [[ord::get_db] findMaster $::clock_gate_master]
+        set x [expr {[::tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves]}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
+        $gate_inst setLocation [dbu $x] [dbu $y]
+    }
+
+    # the levels up to the trunks stay within a region
+    set sinks {}
+    foreach sink $direct {
+        dict lappend sinks [clock_region {*}[lrange $sink 0 1]] $sink
+    }
+    set upper {}
+    foreach region [lsort [dict keys $sinks]] {
+        set level_sinks [dict get $sinks $region]
+        foreach level $levels {
+            if {$level in {spine root}} break
+            if {$level eq "branch"} {
+                foreach gate $gates {
+                    set sink [sink_of $gate]
+                    if {[clock_region {*}[lrange $sink 0 1]] eq $region} {
+                        lappend level_sinks $sink
+                    }
+                }
+            }
+            set limit [expr {$level eq "leaf" ? $::clock_leaf_load : $::clock_net_load}]
+            set level_sinks [drive_groups [split_sinks $level_sinks $limit] $::clock_buffer \
+                clkbuf_${clock_port}_${level}]
+        }
+        lappend upper {*}$level_sinks
+    }
+
+    # The root stands at the port and drives one wire to the middle of the trunks, where a spine buffer for each
+    # trunk starts its wire.
+    if {"spine" in $levels} {
+        set upper [drive_groups [lmap sink $upper { list $sink }] $::clock_buffer clkbuf_${clock_port}_spine]
+        set x [expr {[::tcl::mathop::+ {*}[lmap sink $upper { lindex $sink 0 }]] / [llength $upper]}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap sink $upper { lindex $sink 1 }]] / [llength $upper]}]
+        foreach sink $upper {
+            [[lindex $sink 3] getInst] setLocation [dbu $x] [dbu $y]
+        }
+    }
+    set root [drive_groups [list $upper] $::clock_buffer clkbuf_${clock_port}_root]
+    set root_inst [[lindex $root 0 3] getInst]
+    set pin_box [$port getBBox]
+    set core [$::block getCoreArea]
+    set master [$root_inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xCenter]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yCenter]))}]
+    $root_inst setLocation $x $y
+    [lindex $root 0 3] disconnect
+    [lindex $root 0 3] connect [$port getNet]
+}
+
+set west_edge [um [[[find_macro context3] getBBox] xMin]]
+set east_edge [um [[[find_macro heap8] getBBox] xMax]]
+set north_edge [um [[[find_macro heap7] getBBox] yMax]]
+build_tree clk {leaf mid branch trunk spine root}
+build_tree apb_pclk {leaf root}
+
+# The tree's buffers are legalized. Port budgets count from the mean arrival at the registers, which the
+# constraints can only find once the tree stands, so they are read again.
+detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-
-# timing repair behind the tree, then slew and wire length again on the nets that its buffering lengthened
 estimate_parasitics -placement
+
+# insertion delay at ss by region, over the registers' and macros' clock pins
+proc tree_report {clock_port file} {
+    set stream [open $file w]
+    set arrivals {}
+    foreach pin [concat [get_pins */CLK] [get_pins */clk0] [get_pins */clk1]] {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [lsearch [get_property $clocks full_name] $clock_port] < 0} continue
+        if {[regexp {dlclkp} [get_full_name [get_property [get_property $pin liberty_port] lib_cell]]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+        lassign [$inst getLocation] x y
+        dict lappend arrivals [clock_region [um $x] [um $y]] $arrival
+    }
+    foreach region [lsort [dict keys $arrivals]] {
+        set values [dict get $arrivals $region]
+        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+        puts $stream [format "%s %s: %d pins, insertion %.3f to %.3f ns, mean %.3f" $clock_port $region \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    }
+    close $stream
+}
+
+# Leaves whose registers the clock reaches early get a delay cell ahead of them, the one nearest to the
+# shortfall, so that their registers come within a quarter of a nanosecond of the leaves' 90th percentile.
+proc leaf_arrival {leaf} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$leaf getName]/X]] -filter "direction == input"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "-INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    expr {$count ? $total / $count : ""}
+}
+
+set arrivals {}
+foreach leaf [$block getInsts] {
+    if {[regexp {^clkbuf_clk_(leaf|gated)_} [$leaf getName]]} {
+        set arrival [leaf_arrival $leaf]
+        if {$arrival ne ""} {
+            lappend arrivals [list $leaf $arrival]
+        }
+    }
+}
+set target [lindex [lsort -real -index 1 $arrivals] [expr {[llength $arrivals] * 9 / 10}] 1]
+set padded 0
+foreach entry $arrivals {
+    lassign $entry leaf arrival
+    set shortfall [expr {$target - $arrival}]
+    if {$shortfall < $clock_balance_tolerance} continue
+    set best ""
+    foreach {master delay} $clock_delay_cells {
+        if {$best eq "" || abs($delay - $shortfall) < abs($best_delay - $shortfall)} {
+            set best $master
+            set best_delay $delay
+        }
+    }
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    set name [format "clkbuf_clk_delay_%d" [incr padded]]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $best] $name]
+    $cell setLocation {*}[$leaf getLocation]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$cell findITerm A] connect $parent
+    [$cell findITerm X] connect $net
+}
+puts "clock leaves delayed toward [format %.3f $target] ns: $padded"
+detailed_placement
+estimate_parasitics -placement
+tree_report clk $flow_dir/reports/5_cts_tree.rpt
+
+# Slew with margin and the longest unbuffered wire first, then timing repair behind the tree, and slew again on
+# the nets that its buffering changed.
+estimate_parasitics -placement
+repair_electrical -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.1
 repair_electrical
-join_fences
 detailed_placement
 
 # The chains' shift paths are timed only with scan_en free, and they are the shortest paths into the registers.
 # The scan enable tree is repaired here too, since it is held constant otherwise and its routed slew reached 2.2 ns.
 # Hold takes 0.15 ns of margin, because the routed shift paths lost up to 0.13 ns against the estimates.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_electrical
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
-join_fences
 detailed_placement
 check_placement -verbose
 

@@ -28,65 +28,6 @@ foreach low $boxes {
 }
 puts "soft blockages over $channels channel stretches"
 
-# The heap's register levels, their clock gates and the read multiplexer into the read registers keep to one
-# fence beside the sift logic, between position and the keep-out. Spread over the north-east region and the
-# corner east of heap9, one read bit's multiplexer had crossed the macro rows twice (12 ns of data path at ss).
-proc fanin_cone {insts} {
-    set cone {}
-    set queue $insts
-    while {[llength $queue]} {
-        set queue [lassign $queue inst]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set source [$driver getInst]
-                set name [[$source getMaster] getName]
-                if {[dict exists $cone [$source getName]] || [[$source getMaster] isBlock]
-                    || [regexp {__(s?e?df|s?dl|conb)} $name]} continue
-                dict set cone [$source getName] $source
-                lappend queue $source
-            }
-        }
-    }
-    dict values $cone
-}
-
-set fenced {}
-set read_registers {}
-foreach inst [$block getInsts] {
-    set name [plain_name $inst]
-    if {[string match u_heap.u_registers.* $name]} {
-        lappend fenced $inst
-    } elseif {[regexp {^u_heap\.(even|odd)_read\[} $name]} {
-        lappend read_registers $inst
-    }
-}
-set fenced [concat $fenced $read_registers [fanin_cone $read_registers]]
-set fenced_area 0
-foreach inst $fenced {
-    set master [$inst getMaster]
-    set fenced_area [expr {$fenced_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set core [$block getCoreArea]
-set position [[find_macro position] getBBox]
-set fence_x1 [expr {[um [$position xMax]] + $macro_halo}]
-set fence_x2 [expr {[um [$core xMax]] - $keepout_width - $macro_halo}]
-set fence_y2 [um [$core yMax]]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set fence_height [expr {ceil($fenced_area / $fence_density / ($fence_x2 - $fence_x1) / $row_height) * $row_height}]
-set fence_y1 [expr {$fence_y2 - $fence_height}]
-set region [odb::dbRegion_create $block heap_levels]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu $fence_x1] [dbu $fence_y1] [dbu $fence_x2] [dbu $fence_y2]
-set group [odb::dbGroup_create $region heap_levels]
-foreach inst $fenced {
-    $group addInst $inst
-}
-puts [format "fence heap_levels: %d cells, %.0f um2, %.1f %.1f to %.1f %.1f um" [llength $fenced] $fenced_area \
-    $fence_x1 $fence_y1 $fence_x2 $fence_y2]
-
 # A first placement gives the chains and the repair of long nets their places; the reset and scan enable
 # trees are built there, ahead of the timing-driven placement, which would otherwise string buffers along them.
 global_placement -density $place_density
@@ -176,7 +117,6 @@ repair_tie_fanout -separation 1 ${tie_master}/HI
 estimate_parasitics -placement
 buffer_ports
 repair_electrical
-join_fences
 
 global_placement -timing_driven -routability_driven -density $place_density -incremental
 
@@ -210,7 +150,6 @@ puts "buffered $pin_buffers macro outputs beside their pins"
 # spreads their loads and a leaf of the scan enable's tree had come to drive 320 scan enables at 4.2 ns of slew
 estimate_parasitics -placement
 repair_electrical
-join_fences
 detailed_placement
 check_placement -verbose
 

@@ -98,10 +98,33 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains $bus_regs
 
-# stitch, keeping every chain's end off a synchronizer's first stage
+# the register of a chain nearest to a port
+proc nearest_to {chain name} {
+    set box [[port_term $name] getBBox]
+    set best 0
+    set best_distance Inf
+    for {set position 0} {$position < [llength $chain]} {incr position} {
+        lassign [[lindex $chain $position] getLocation] x y
+        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+        if {$distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# The scan ports keep budgets in the functional mode too, so each chain starts and ends at its registers nearest
+# to its ports, and only those two links leave the chain's band.
 set order [open $flow_dir/reports/scan_chains.txt w]
 set index 0
 foreach chain $chains {
+    set head [nearest_to $chain "scan_in\[$index\]"]
+    set chain [concat [list [lindex $chain $head]] [lreplace $chain $head $head]]
+    set tail [nearest_to [lrange $chain 1 end] "scan_out\[$index\]"]
+    set chain [concat [lreplace $chain $tail+1 $tail+1] [list [lindex $chain $tail+1]]]
+
+    # no chain ends on a synchronizer's first stage
     set end [expr {[llength $chain] - 1}]
     for {set back $end} {$back > 0 && [is_first_stage [lindex $chain $back]]} {incr back -1} {}
     if {$back != $end} {

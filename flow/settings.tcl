@@ -4,8 +4,9 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
 # The repair's smallest AND gate breaks npc.2 beside some cells (two markers in routed layouts), and synthesis
-# never uses it. The repairs place no buffer weaker than buf_2, from which the longest unbuffered wire follows.
-set layout_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+# never uses it. The repairs place no buffer weaker than buf_4, from which the longest unbuffered wire follows.
+set layout_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2}
 
 # outline
 # Utilization counts standard cells over the core less the macros and the keep-out, so the core is the macros,
@@ -77,8 +78,6 @@ set strap_pitch 100.0
 
 # placement
 set place_density 0.60
-# a fence is sized for its cells at this density
-set fence_density 0.55
 # bands between stacked macros up to this height are kept for wires
 set routing_band_max 130.0
 set scan_chains 8
@@ -96,18 +95,32 @@ set signal_wire_resistance 5.25e-4
 set signal_wire_capacitance 2.21e-4
 
 # repairs before routing
-# The routes of the long nets ran up to twice their estimated length, so the repairs keep a fifth of the slew
-# limit in hand, and no wire runs longer unbuffered than the one that buf_2, the weakest buffer the repairs
-# place, drives to 0.8 ns at ss (0.105 pF at 0.221 fF/um).
-set slew_margin 0
-set max_wire_length 0
+# The routes of the long nets ran up to twice their estimated length. Behind the tree's timing repair, the
+# repair of slew keeps a tenth of the limit in hand, and no wire runs longer unbuffered than the one that buf_4,
+# the weakest buffer the repairs place, drives to nine tenths of the limit at ss (0.21 pF at 0.221 fF/um).
+set slew_margin 10
+set max_wire_length 900
 # inputs held constant by the case analysis of the mode, whose nets the repairs would pass over
 set static_ports {scan_en test_mode}
 
-# Rounds of repair on the routed database. Each round so far left the extracted setup slack worse than it found it
-# (-0.320 ns to -0.884 ns, or -1.963 ns with the trunks routed again), since its reroutes lengthen the wires round
-# the repaired nets, so the stage only measures, and the repairs are made ahead of routing.
-set eco_rounds 0
+# Rounds of repair on the routed database. Each round changes only the misses, and is kept only if the
+# extracted timing and limits gain.
+set eco_rounds 1
+
+# clock trees
+# A leaf's load keeps the register clock pins within 150 ps at tt (clkbuf_16 at 0.11 ns for 90 fF), and the
+# other levels stay within 0.4 ns at ss (250 fF), so that each stage costs about 0.4 ns.
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_leaf_load 0.090
+set clock_net_load 0.250
+set clock_wire_capacitance 2.21e-4
+# delay cells that bring early leaves toward the median, with their delay at ss in ns
+set clock_balance_tolerance 0.25
+set clock_delay_cells {
+    sky130_fd_sc_hd__clkbuf_2 0.29 sky130_fd_sc_hd__clkdlybuf4s15_1 0.48 sky130_fd_sc_hd__clkdlybuf4s25_1 0.62
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
+}
 
 # routing
 set signal_layer_range met1-met4

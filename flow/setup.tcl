@@ -134,35 +134,12 @@ proc reroute_detours {report} {
 }
 
 # slew, load and wire length, with the static inputs free so that their nets are repaired too
-proc repair_electrical {} {
+proc repair_electrical {args} {
     foreach port $::static_ports {
         unset_case_analysis [get_ports $port]
     }
-    repair_design -slew_margin $::slew_margin -max_wire_length $::max_wire_length
+    repair_design {*}$args
     foreach port $::static_ports {
         set_case_analysis 0 [get_ports $port]
-    }
-}
-
-# Fenced cells join no group once a repair or the tree adds them, so a new cell that stands inside a fence joins
-# it before the next legalization.
-proc join_fences {} {
-    foreach group [$::block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL"} continue
-        set boxes [$region getBoundaries]
-        set joined 0
-        foreach inst [$::block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-            lassign [$inst getLocation] x y
-            foreach box $boxes {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    $group addInst $inst
-                    incr joined
-                    break
-                }
-            }
-        }
-        puts "fence [$group getName]: $joined new cells joined"
     }
 }
