@@ -88,6 +88,11 @@ command sits in stage W (2 for a command that fails, 1 for an open that arms one
 credit for every operation that leaves its queue. Headers take no credits. At most four commands can therefore hold
 operations between the grant and the heap, and the queue cannot overflow however long a sift runs.
 
+The heap's credit return is a register loaded from the dequeue in IDLE. A core reset puts the heap in INIT at once,
+where nothing is dequeued, and every core reset lasts for at least two ``clk`` edges (its minimum length is 16
+cycles, and its release passes through a two-register synchronizer). The register is therefore loaded with 0 during
+every reset, and whether it also has a reset of its own cannot be seen at the ports.
+
 Context pipeline
 ----------------
 
@@ -440,6 +445,10 @@ check bits and deletes both timers, so one upset never strands an exchange. Ever
 counted. The log takes one entry for the operation, which names the uncorrectable codeword when there is one, and
 codeword 1 when both codewords have errors of the same kind.
 
+The correction and error flags registered in D are the decoder's flags gated by a used read, so they are 0 whenever
+M holds no operation. A core reset clears M at once and lasts for at least two ``clk`` edges, so these edges load 0
+into the flags, and whether the flags also have a reset of their own cannot be seen at the ports.
+
 Heap and position words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -509,6 +518,11 @@ Resets
 Both resets assert asynchronously and are released through two-register synchronizers in their own domains. The APB
 side has a third synchronizer that sees the core reset, and a single register behind it (the core-down flag), which
 has no reset so that it already holds the core's state when the APB reset is released.
+
+The second register of the request synchronizer in the core is loaded from the first, which the core reset clears
+at once. Every core reset lasts for at least two ``clk`` edges, because its release passes through the core's own
+synchronizer, so the second register is loaded with 0 during every reset. Whether it also has a reset of its own
+therefore cannot be seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -727,8 +741,8 @@ Verification
 
 The testbench checks every result and event against the reference model and the rules of the Interface document.
 Besides its general runs, it covers the cases below, which come from the model counterexamples and from the rules
-for damaged positions, the timebase hold, event deadlines and equal deadlines. Each case uses ``TICK_DIV`` of 0
-unless it says otherwise.
+for damaged positions, the timebase hold, event deadlines, equal deadlines, the early enables of a sift step and
+the initialization sweep. Each case uses ``TICK_DIV`` of 0 unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -795,6 +809,15 @@ unless it says otherwise.
      - Class 0 raised so that new deadlines have bit 17 set, which no earlier deadline of the run has, then rearms
        of 72 exchanges fill level 7 with 144 such entries, and closes read them back through both ports of its
        macro. ``ERR_COUNT`` shows no heap error.
+   * - E11
+     - An open of X with timer 0 at class 1, with ``res_ready`` held low for 2^17 + 600 cycles, so that X.0 is due
+       but waits for the open's result. Two reads of ``TIMEBASE`` 300 cycles apart give the same value, which is
+       exactly 2^17 ticks after the deadline of the event of X.0 that follows the result.
+   * - S1
+     - Exchanges opened in order with both timers at the largest class, which fills nodes 1 to 200 in insertion
+       order. Closes of the exchanges whose timers sit in nodes 65 to 80 delete entries of level 6, and the last
+       entry moved into each hole turns down into children in level 7. The remaining exchanges are then closed, and
+       the heap ends empty with ``ERR_COUNT`` and ``HEAP_ERR_LOG`` unchanged.
    * - C1
      - An open exchange receives one frame for each of the 128 bits of its two codewords, with ``INJ_CTX0`` to
        ``INJ_CTX3`` upsetting that bit of the frame's context write. Every next frame passes with ECC field 1, and
@@ -802,6 +825,10 @@ unless it says otherwise.
    * - R1
      - Timers of 16 exchanges armed, then a core reset of 16 cycles. Opens of the same exchanges without timers and
        their closes find no armed timer, so ``ERR_COUNT`` and ``HEAP_ERR_LOG`` stay 0.
+   * - R2
+     - A core reset of 16 cycles, a second one 300 cycles after its release, and ``INJ_ARM`` bit 2 written 300 cycles
+       after the second release. The sweep starts again from the first word at the second release, so it takes the
+       position mask at once. ``INJ_ARM`` bit 2 then reads 0 while ``STATUS[0]`` still reads 0.
    * - H1
      - Exchange 5 opened as originator holding the sequence initiative, and a sent frame of SEQ_ID 7 that passes.
        A received frame of that sequence with SEQ_CNT 1, end of sequence and the initiative bit gets
