@@ -1,6 +1,81 @@
 set from_db $::env(FLOW_DIR)/5_cts.odb
 source flow/setup.tcl
 
+# clock nets that drive a cell of the tree
+proc trunk_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp $::clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# trunks with wire below the clock layers farther than 2 um from every cell that they connect
+proc stray_trunks {} {
+    set bottom [[[ord::get_db_tech] findLayer [lindex [split $::clock_layer_range -] 0]] getRoutingLevel]
+    set margin [dbu 2.0]
+    set strays {}
+    foreach net [trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set zones [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $bottom} continue
+            set inside 0
+            foreach zone $zones {
+                if {[$shape xMin] >= [$zone xMin] - $margin && [$shape yMin] >= [$zone yMin] - $margin
+                    && [$shape xMax] <= [$zone xMax] + $margin && [$shape yMax] <= [$zone yMax] + $margin} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                lappend strays $net
+                break
+            }
+        }
+    }
+    return $strays
+}
+
+proc reroute_trunks {nets} {
+    puts "clock trunks routed again: [llength $nets]"
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex [split $::clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
+    if {[detailed_route_num_drvs] > 0} {
+        detailed_route -output_drc $::flow_dir/reports/6_route_drc.rpt -bottom_routing_layer met1 \
+            -top_routing_layer met4 -verbose 1
+    }
+    puts "detailed route: [detailed_route_num_drvs] violations"
+}
+
+proc antenna_rounds {rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set faults [check_antennas]
+        puts "antenna round $round: $faults nets"
+        if {$faults == 0} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+        detailed_route -output_drc $::flow_dir/reports/6_route_drc.rpt -bottom_routing_layer met1 \
+            -top_routing_layer met4 -verbose 1
+        puts "detailed route: [detailed_route_num_drvs] violations"
+    }
+}
+
 # A few tracks of overflow may remain after the tree and the repairs, and the detailed router mends them.
 global_route -allow_congestion -congestion_report_file $flow_dir/reports/6_route_congestion.rpt -verbose
 
@@ -22,52 +97,27 @@ detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -bottom_routing_lay
 puts "detailed route: [detailed_route_num_drvs] violations"
 
 # The router reaches short clock trunks, and the nets into clock gates, on met1 and met2, whatever their guides
-# say. The trunks, the clock nets whose loads are all clock buffers, inverters and gates, are therefore routed
-# again with met3 as the lowest routing layer, so that only their pin access lies below it, and a second pass
-# mends what that leaves among the other nets.
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads 0
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        if {![regexp $clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-        }
-    }
-    if {$loads && !$leaf} {
-        lappend trunk_nets $net
-    }
-}
-puts "clock trunks routed again: [llength $trunk_nets]"
-global_route -start_incremental
-foreach net $trunk_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
-detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -verbose 1
-puts "detailed route: [detailed_route_num_drvs] violations"
+# say. The trunks are therefore routed again with met3 as the lowest routing layer, so that only their pin access
+# lies below it, and a second pass mends what that leaves among the other nets.
+reroute_trunks [trunk_nets]
 
 reroute_detours $flow_dir/reports/6_route_drc.rpt
 
 # The side-area rule is broken mostly by long met3 wires of the long nets between the regions, which the estimate
 # on global routes misses. Each round repairs the antennas found on the detailed routes and routes the changed
 # nets again.
-for {set round 1} {$round <= 3} {incr round} {
-    set faults [check_antennas]
-    puts "antenna round $round: $faults nets"
-    if {$faults == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
-    detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -bottom_routing_layer met1 \
-        -top_routing_layer met4 -verbose 1
-    puts "detailed route: [detailed_route_num_drvs] violations"
+antenna_rounds 3
+
+# The trunks that the antenna rounds pushed below met3 again are counted. Routing them again with met3 as the
+# lowest layer did not converge (41 of 44 and 40 of 41 came back below met3), so they are reported only.
+puts "clock trunks with wire below met3 beyond pin access: [llength [stray_trunks]]"
+
+# Extraction refuses a layout with shorts, so the router is called again while violations remain.
+for {set call 1} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+    detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1
 }
+puts "detailed route: [detailed_route_num_drvs] violations"
 check_antennas -report_file $flow_dir/reports/6_route_antennas.rpt
 
 write_db $flow_dir/6_route.odb
