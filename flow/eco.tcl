@@ -5,77 +5,45 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# timing on the routes extracted with the kit's rules
-proc extracted_timing {title} {
+# timing and limits on the routes extracted with the kit's rules
+proc extracted_state {title} {
     extract_corners 6_eco
-    puts $title
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
+    set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+    set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $title $setup $hold $slew \
+        $capacitance]
+    list $setup $hold $slew $capacitance
 }
 
-# The router is called again while violations remain, since extraction refuses a layout with shorts.
-proc close_route {} {
-    global flow_dir
-    for {set call 1} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
-        detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 \
-            -top_routing_layer met4 -verbose 1
+# every cell's master and place, to find what a repair changed
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    puts "detailed route: [detailed_route_num_drvs] violations"
+    return $states
 }
 
-proc route_changed {nets} {
-    global flow_dir
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file $flow_dir/reports/6_eco_congestion.rpt
-    detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-        -verbose 1
-    finish_routes
-}
-
-# detours routed again, then the antennas repaired in rounds
-proc finish_routes {} {
-    global flow_dir
-    reroute_detours $flow_dir/reports/6_eco_drc.rpt
-    for {set round 1} {$round <= 3} {incr round} {
-        set faults [check_antennas]
-        puts "antenna round $round: $faults nets"
-        if {$faults == 0} break
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
-        detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 \
-            -top_routing_layer met4 -verbose 1
-    }
-    close_route
-}
-
-# One round of repairs on the extracted routed design: slew and load, then setup, then hold, each with the scan
-# enable free so that the chains' shift paths and the scan ports are repaired too. Only new and resized cells move
-# in the legalization, and every net whose pins changed or moved is routed again.
-proc repair_round {round hold} {
-    global block
-    extracted_timing "round $round, routed"
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-
+# One round of repairs of slew and load on the extracted routed design. Only the misses are repaired. Every cell
+# that was there stays where it is, so the new and resized cells take free sites beside their nets, and only the
+# nets whose pins changed or moved are routed again. The tree stays as it is, and hold keeps the margin that it
+# got ahead of routing. A round that also sized and buffered for setup took the extracted setup from -0.136 to
+# -1.143 ns, so setup is left to the repairs ahead of routing.
+proc repair_round {} {
+    set before [cell_states]
     global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    repair_timing -setup -setup_margin 0.0
-    # Hold is repaired to no margin, with at most 1% more cells: at 0.02 ns of margin one round put 1,071 buffers
-    # on 14 endpoints, and their wires crowded the route.
-    if {$hold} {
-        repair_timing -hold -hold_margin 0.0 -max_buffer_percent 1 -warn_on_max_buffer_count
+    foreach port $::static_ports {
+        unset_case_analysis [get_ports $port]
     }
-    set_case_analysis 0 [get_ports scan_en]
+    repair_design
+    foreach port $::static_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
 
     set changed 0
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             incr changed
@@ -84,14 +52,14 @@ proc repair_round {round hold} {
         }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus PLACED
         }
     }
 
     set touched {}
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
@@ -102,54 +70,60 @@ proc repair_round {round hold} {
             }
         }
     }
-    puts "eco round $round: $changed cells new or resized, [dict size $touched] nets routed anew"
-    route_changed [dict values $touched]
-}
-
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    repair_round $round 1
-}
-if {!$eco_rounds} {
-    extracted_timing "routed, no repair"
-}
-
-# The rerouted nets push some clock trunk wires down to met1 and met2 again, so the trunks are routed once more
-# with met3 as the lowest layer, as in the route stage.
-if {$eco_rounds} {
-    set trunk_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set loads 0
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            if {![regexp $clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 1
-            }
-        }
-        if {$loads && !$leaf} {
-            lappend trunk_nets $net
-        }
-    }
-    puts "clock trunks routed again: [llength $trunk_nets]"
-    global_route -start_incremental
-    foreach net $trunk_nets {
+    puts "eco: $changed cells new or resized, [dict size $touched] nets routed again"
+    foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer [lindex [split $clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
-    detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    global_route -end_incremental -congestion_report_file $::flow_dir/reports/6_eco_congestion.rpt
+    detailed_route -output_drc $::flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1
-    finish_routes
-}
-check_antennas -report_file $flow_dir/reports/6_eco_antennas.rpt
 
-extracted_timing "after the repairs"
+    # antennas of the nets routed again
+    for {set round 1} {$round <= 3} {incr round} {
+        set faults [check_antennas]
+        puts "antenna round $round: $faults nets"
+        if {$faults == 0} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+        detailed_route -output_drc $::flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 \
+            -top_routing_layer met4 -verbose 1
+    }
+
+    # Extraction refuses a layout with shorts, so the router is called again while violations remain.
+    for {set call 1} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+        detailed_route -output_drc $::flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 \
+            -top_routing_layer met4 -verbose 1
+    }
+    puts "detailed route: [detailed_route_num_drvs] violations"
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
+set routed [extracted_state "routed"]
+write_db $flow_dir/6_eco_routed.odb
+set kept 0
+if {$eco_rounds} {
+    repair_round
+    # A round is kept only where it gains and loses nothing: no open short or antenna fault, and no worse setup,
+    # hold or limit.
+    if {[detailed_route_num_drvs] == 0 && [check_antennas] == 0} {
+        set repaired [extracted_state "repaired"]
+        lassign $routed setup hold slew capacitance
+        lassign $repaired new_setup new_hold new_slew new_capacitance
+        if {$new_setup >= $setup && $new_hold >= min($hold, 0.0) && $new_slew <= $slew
+            && $new_capacitance <= $capacitance
+            && ($new_setup > $setup || $new_slew < $slew || $new_capacitance < $capacitance)} {
+            set kept 1
+        }
+    }
+}
+puts "eco round kept: $kept"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_after.rpt
 
-write_db $flow_dir/6_eco.odb
-write_def $flow_dir/6_eco.def
+if {$kept} {
+    write_db $flow_dir/6_eco.odb
+    write_def $flow_dir/6_eco.def
+} else {
+    file copy -force $flow_dir/6_eco_routed.odb $flow_dir/6_eco.odb
+    file copy -force $flow_dir/6_route.def $flow_dir/6_eco.def
+}
