@@ -100,41 +100,82 @@ proc clock_sinks {net} {
     list $direct $gates
 }
 
-# clock regions of the three-row arrangement: the west logic, the north-east logic, the channel east of the
-# middle row with the corner east of heap9, and the bands between the rows
+# Clock regions of the three-row arrangement, each compact, so that no trunk runs through the narrow channel east
+# of the middle row: the west logic, the north-east logic with the channel's upper half, the corner east of heap9
+# with the channel's lower half, and the bands between the rows.
 proc clock_region {x y} {
     if {$x < $::west_edge} {
         return west
     }
-    if {$x > $::east_edge} {
-        return east
+    if {$x > $::heap_side && $y > $::channel_middle} {
+        return north-east
     }
-    if {$y > $::north_edge} {
-        return north
+    if {$x > $::corner_edge && $y <= $::channel_middle} {
+        return south-east
     }
-    return middle
+    return bands
 }
 
 # Levels from the port: root, spine, one trunk for each region, branch, mid and leaf for clk, root and leaf for
-# apb_pclk. A clock gate stands at the mid level and drives leaves of its own, so that every register of clk sees
-# the same number of stages.
+# apb_pclk. A clock gate stands at the branch level and drives mids and leaves of its own, so that every register
+# of clk sees the same number of stages.
 proc build_tree {clock_port levels} {
     set port [$::block findBTerm $clock_port]
     lassign [clock_sinks [$port getNet]] direct gates
-    # Each clock gate is sized up and moved to the middle of its leaves, which are placed among its registers.
+    # A clock gate's registers lie spread over the heap's bank, one bit beside each bit's logic, and may fall in two
+    # regions. The gate gets a copy in each further region, on the same enables, so that no gated clock runs
+    # through the channel between them. Each gate drives mids and leaves of its own, stays where placement put it,
+    # beside its enable, and stands at the branch level; it is sized up for the wire to its mids.
+    set gate_master [[ord::get_db] findMaster $::clock_gate_master]
+    set all_gates {}
     foreach gate $gates {
         set gate_inst [$gate getInst]
+        $gate_inst swapMaster $gate_master
         set gated_net [[$gate_inst findITerm GCLK] getNet]
-        set gated [lindex [clock_sinks $gated_net] 0]
-        set leaves [drive_groups [split_sinks $gated $::clock_leaf_load] $::clock_buffer clkbuf_${clock_port}_gated]
-        foreach leaf $leaves {
-            [lindex $leaf 3] connect $gated_net
+        set parts {}
+        foreach sink [lindex [clock_sinks $gated_net] 0] {
+            dict lappend parts [clock_region {*}[lrange $sink 0 1]] $sink
         }
-        $gate_inst swapMaster [[ord::get_db] findMaster $::clock_gate_master]
-        set x [expr {[::tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves]}]
-        set y [expr {[::tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
-        $gate_inst setLocation [dbu $x] [dbu $y]
+        set home [clock_region {*}[lrange [sink_of $gate] 0 1]]
+        if {![dict exists $parts $home]} {
+            set most 0
+            dict for {region sinks} $parts {
+                if {[llength $sinks] > $most} {
+                    set home $region
+                    set most [llength $sinks]
+                }
+            }
+        }
+        foreach region [dict keys $parts] {
+            set sinks [dict get $parts $region]
+            if {$region eq $home} {
+                set net $gated_net
+                lappend all_gates $gate
+            } else {
+                set name "[$gate_inst getName]_$region"
+                set copy [odb::dbInst_create $::block $gate_master $name]
+                set x [expr {[::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}]
+                set y [expr {[::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+                $copy setLocation [dbu $x] [dbu $y]
+                $copy setPlacementStatus PLACED
+                foreach pin {GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate_inst findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $::block $name]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                lappend all_gates [$copy findITerm CLK]
+                incr ::gate_copies
+            }
+            set leaves [drive_groups [split_sinks $sinks $::clock_leaf_load] $::clock_buffer \
+                clkbuf_${clock_port}_gated]
+            foreach mid [drive_groups [split_sinks $leaves $::clock_net_load] $::clock_buffer \
+                clkbuf_${clock_port}_gated_mid] {
+                [lindex $mid 3] connect $net
+            }
+        }
     }
+    set gates $all_gates
 
     # the levels up to the trunks stay within a region
     set sinks {}
@@ -146,7 +187,7 @@ proc build_tree {clock_port levels} {
         set level_sinks [dict get $sinks $region]
         foreach level $levels {
             if {$level in {spine root}} break
-            if {$level eq "branch"} {
+            if {$level eq "trunk"} {
                 foreach gate $gates {
                     set sink [sink_of $gate]
                     if {[clock_region {*}[lrange $sink 0 1]] eq $region} {
@@ -184,10 +225,13 @@ proc build_tree {clock_port levels} {
 }
 
 set west_edge [um [[[find_macro context3] getBBox] xMin]]
-set east_edge [um [[[find_macro heap8] getBBox] xMax]]
-set north_edge [um [[[find_macro heap7] getBBox] yMax]]
+set heap_side [um [[[find_macro heap7] getBBox] xMin]]
+set channel_middle [um [[[find_macro heap8] getBBox] yCenter]]
+set corner_edge [um [[[find_macro heap9] getBBox] xMax]]
+set gate_copies 0
 build_tree clk {leaf mid branch trunk spine root}
 build_tree apb_pclk {leaf root}
+puts "clock gates copied into a second region: $gate_copies"
 
 # The tree's buffers are legalized. Port budgets count from the mean arrival at the registers, which the
 # constraints can only find once the tree stands, so they are read again.
@@ -235,7 +279,7 @@ proc leaf_arrival {leaf} {
 
 set arrivals {}
 foreach leaf [$block getInsts] {
-    if {[regexp {^clkbuf_clk_(leaf|gated)_} [$leaf getName]]} {
+    if {[regexp {^clkbuf_clk_(leaf|gated)_[0-9]+$} [$leaf getName]]} {
         set arrival [leaf_arrival $leaf]
         if {$arrival ne ""} {
             lappend arrivals [list $leaf $arrival]
@@ -283,11 +327,10 @@ detailed_placement
 
 # The chains' shift paths are timed only with scan_en free, and they are the shortest paths into the registers.
 # The scan enable tree is repaired here too, since it is held constant otherwise and its routed slew reached 2.2 ns.
-# Hold takes 0.15 ns of margin, because the routed shift paths lost up to 0.13 ns against the estimates.
 estimate_parasitics -placement
 repair_electrical
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

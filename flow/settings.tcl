@@ -107,6 +107,10 @@ set static_ports {scan_en test_mode}
 # extracted timing and limits gain.
 set eco_rounds 1
 
+# Hold is repaired behind the tree with this margin, because the routed shift paths between gated registers lost
+# up to 0.46 ns against the estimates.
+set hold_margin 0.4
+
 # clock trees
 # A leaf's load keeps the register clock pins within 150 ps at tt (clkbuf_16 at 0.11 ns for 90 fF), and the
 # other levels stay within 0.4 ns at ss (250 fF), so that each stage costs about 0.4 ns.
