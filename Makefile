@@ -35,8 +35,8 @@ include tools/tools.mk
 include model/model.mk
 include mk/scan.mk
 
-.PHONY: kit rules synth floorplan pdn place cts route eco final gds maps rule-report rule-report-bad check-floorplan \
-  check-floorplan-bad clean-flow FORCE
+.PHONY: kit rules synth floorplan pdn place cts route eco final gds picture maps rule-report rule-report-bad \
+  check-floorplan check-floorplan-bad clean-flow FORCE
 kit: $(KIT_DIR)/views.done
 rules: $(FLOW_DIR)/rules.tcl
 synth: $(FLOW_DIR)/1_synth.v
@@ -144,6 +144,12 @@ $(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_final.odb scripts/def_to_gds.py
 	  --gds $(CELL_GDS) $(SRAM_GDS) --layers $(PLATFORM)/sky130hd.lyt --top $(TOP) --out $@.tmp \
 	  --picture $(FLOW_DIR)/reports/7_final.png --colors $(PLATFORM)/sky130hd.lyp
 	mv $@.tmp $@
+
+# picture of the final layout for the README: macros by role, keep-out, cell density, clock tree and pins
+picture: $(FLOW_DIR)/reports/7_final_layout.png
+$(FLOW_DIR)/reports/7_final_layout.png: $(FLOW_DIR)/7_final.odb scripts/layout_picture.py scripts/layout_maps.py
+	python3 scripts/layout_picture.py --def $(FLOW_DIR)/7_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --out $@
 
 # rule report on the routed database: clock trunks, padding, reserved tracks
 RULE_REPORT = python3 scripts/rule_report.py --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
