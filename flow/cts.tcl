@@ -264,7 +264,9 @@ proc tree_report {clock_port file} {
 }
 
 # Leaves whose registers the clock reaches early get a delay cell ahead of them, the one nearest to the
-# shortfall, so that their registers come within a quarter of a nanosecond of the leaves' 90th percentile.
+# shortfall, so that their registers come within 0.15 ns of the leaves' 95th percentile. The gated leaves are the
+# late ones, since a gate is slower than the branch buffer beside it, and the port registers of the result queue
+# among them stood 0.57 ns after the ports' mean with a target at the 90th percentile and 0.25 ns.
 proc leaf_arrival {leaf} {
     set total 0.0
     set count 0
@@ -286,7 +288,7 @@ foreach leaf [$block getInsts] {
         }
     }
 }
-set target [lindex [lsort -real -index 1 $arrivals] [expr {[llength $arrivals] * 9 / 10}] 1]
+set target [lindex [lsort -real -index 1 $arrivals] [expr {[llength $arrivals] * 19 / 20}] 1]
 set padded 0
 foreach entry $arrivals {
     lassign $entry leaf arrival

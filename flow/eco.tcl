@@ -34,6 +34,29 @@ proc cell_states {} {
 proc repair_round {} {
     set before [cell_states]
     global_route -start_incremental
+
+    # The antenna diodes of the nets to be repaired come off first: a net that the repair splits keeps its diodes
+    # on the driver's side, and its wire still ran to all of them (0.53 pF from an inverter to its new buffer).
+    # The antenna rounds below put back what the new routes need.
+    set stripped {}
+    with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+    foreach line [split $violators "\n"] {
+        set name [lindex $line 0]
+        if {[string first / $name] < 0 || ![llength [get_pins -quiet $name]]} continue
+        set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        if {$net eq "NULL"} continue
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[regexp {__diode_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+            dict set stripped [$net getName] $net
+        }
+    }
+    puts "eco: antenna diodes taken off [dict size $stripped] nets"
     foreach port $::static_ports {
         unset_case_analysis [get_ports $port]
     }
@@ -58,7 +81,7 @@ proc repair_round {} {
         }
     }
 
-    set touched {}
+    set touched $stripped
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -80,6 +103,10 @@ proc repair_round {} {
     detailed_route -output_drc $::flow_dir/reports/6_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1
 
+    # The nets routed again can take long detours round the crowded spots, as in the route stage: one from an
+    # inverter to a new buffer ran to 0.53 pF and took setup to -1.3 ns.
+    reroute_detours $::flow_dir/reports/6_eco_drc.rpt
+
     # antennas of the nets routed again
     for {set round 1} {$round <= 3} {incr round} {
         set faults [check_antennas]
@@ -98,32 +125,32 @@ proc repair_round {} {
     puts "detailed route: [detailed_route_num_drvs] violations"
 }
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
-set routed [extracted_state "routed"]
-write_db $flow_dir/6_eco_routed.odb
-set kept 0
-if {$eco_rounds} {
-    repair_round
-    # A round is kept only where it gains and loses nothing: no open short or antenna fault, and no worse setup,
-    # hold or limit.
-    if {[detailed_route_num_drvs] == 0 && [check_antennas] == 0} {
-        set repaired [extracted_state "repaired"]
-        lassign $routed setup hold slew capacitance
-        lassign $repaired new_setup new_hold new_slew new_capacitance
-        if {$new_setup >= $setup && $new_hold >= min($hold, 0.0) && $new_slew <= $slew
-            && $new_capacitance <= $capacitance
-            && ($new_setup > $setup || $new_slew < $slew || $new_capacitance < $capacitance)} {
-            set kept 1
-        }
-    }
+# A round is kept only where it gains and loses nothing: no open short or antenna fault, no worse setup, hold,
+# slew or load, and one of them better. The rounds stop at the first that is not kept, and the last kept layout
+# is the stage's result.
+proc gains {before after} {
+    lassign $before setup hold slew capacitance
+    lassign $after new_setup new_hold new_slew new_capacitance
+    expr {$new_setup >= $setup && $new_hold >= min($hold, 0.0) && $new_slew <= $slew && $new_capacitance <= $capacitance
+        && ($new_setup > $setup || $new_slew < $slew || $new_capacitance < $capacitance)}
 }
-puts "eco round kept: $kept"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_after.rpt
 
-if {$kept} {
-    write_db $flow_dir/6_eco.odb
-    write_def $flow_dir/6_eco.def
-} else {
-    file copy -force $flow_dir/6_eco_routed.odb $flow_dir/6_eco.odb
-    file copy -force $flow_dir/6_route.def $flow_dir/6_eco.def
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_before.rpt
+set state [extracted_state "routed"]
+write_db $flow_dir/6_eco_kept.odb
+write_def $flow_dir/6_eco_kept.def
+set kept 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    repair_round
+    if {[detailed_route_num_drvs] > 0 || [check_antennas] > 0} break
+    set after [extracted_state "round $round"]
+    if {![gains $state $after]} break
+    set state $after
+    incr kept
+    write_db $flow_dir/6_eco_kept.odb
+    write_def $flow_dir/6_eco_kept.def
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/6_eco_after.rpt
 }
+puts "eco rounds kept: $kept"
+file copy -force $flow_dir/6_eco_kept.odb $flow_dir/6_eco.odb
+file copy -force $flow_dir/6_eco_kept.def $flow_dir/6_eco.def

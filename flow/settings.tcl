@@ -105,11 +105,12 @@ set static_ports {scan_en test_mode}
 
 # Rounds of repair on the routed database. Each round changes only the misses, and is kept only if the
 # extracted timing and limits gain.
-set eco_rounds 1
+set eco_rounds 2
 
 # Hold is repaired behind the tree with this margin, because the routed shift paths between gated registers lost
-# up to 0.46 ns against the estimates.
-set hold_margin 0.4
+# up to 0.46 ns against the estimates with 0.15 ns. At 0.4 ns the repair put in 8,715 buffers, at 0.25 ns 5,934,
+# and both met hold on the routed layout.
+set hold_margin 0.25
 
 # clock trees
 # A leaf's load keeps the register clock pins within 150 ps at tt (clkbuf_16 at 0.11 ns for 90 fF), and the
@@ -119,8 +120,8 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_leaf_load 0.090
 set clock_net_load 0.250
 set clock_wire_capacitance 2.21e-4
-# delay cells that bring early leaves toward the median, with their delay at ss in ns
-set clock_balance_tolerance 0.25
+# delay cells that bring early leaves toward the late ones, with their delay at ss in ns
+set clock_balance_tolerance 0.15
 set clock_delay_cells {
     sky130_fd_sc_hd__clkbuf_2 0.29 sky130_fd_sc_hd__clkdlybuf4s15_1 0.48 sky130_fd_sc_hd__clkdlybuf4s25_1 0.62
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
