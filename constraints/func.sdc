@@ -41,11 +41,10 @@ set_input_delay {*}$core -min 0.1 [get_ports {cmd_valid cmd_data[*] res_ready ev
 set_output_delay {*}$core -max 6.3 [get_ports {cmd_ready res_valid res_data[*] evt_valid evt_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {cmd_ready res_valid res_data[*] evt_valid evt_data[*]}]
 
-# Scan chains 0 to 6. Outside the shift mode the scan ports carry nothing, and they keep the share of the
-# period that the shift mode gives them, a quarter.
-set_input_delay {*}$core -max 3.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# scan chains 0 to 6
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -min 0.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core -max 3.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # APB
@@ -56,9 +55,9 @@ set_output_delay {*}$bus -max 8.0 [get_ports {apb_prdata[*] apb_pready apb_pslve
 set_output_delay {*}$bus -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan chain 7
-set_input_delay {*}$bus -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$bus -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$bus -min 0.1 [get_ports {scan_in[7]}]
-set_output_delay {*}$bus -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[7]}]
 
 # rst_n and apb_presetn assert at any time and release through two-register synchronizers, so they are bounded

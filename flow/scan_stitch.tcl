@@ -98,31 +98,46 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains $bus_regs
 
-# the register of a chain nearest to a port
-proc nearest_to {chain name} {
+# the register of a clock nearest to a port, among those not yet taken
+proc nearest_to {registers name taken} {
     set box [[port_term $name] getBBox]
-    set best 0
+    set best ""
     set best_distance Inf
-    for {set position 0} {$position < [llength $chain]} {incr position} {
-        lassign [[lindex $chain $position] getLocation] x y
+    foreach inst $registers {
+        if {[dict exists $taken [$inst getName]]} continue
+        lassign [$inst getLocation] x y
         set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
         if {$distance < $best_distance} {
-            set best $position
+            set best $inst
             set best_distance $distance
         }
     }
     return $best
 }
 
-# The scan ports keep budgets in the functional mode too, so each chain starts and ends at its registers nearest
-# to its ports, and only those two links leave the chain's band.
+# The scan ports keep budgets of 10 ns in the functional mode too, so every chain starts and ends at the registers
+# of its clock nearest to its ports, taken from any chain, and only those two links leave the chain's band.
+set taken {}
+set heads {}
+set tails {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set registers [expr {$index < $core_chains ? $core_regs : $bus_regs}]
+    set head [nearest_to $registers "scan_in\[$index\]" $taken]
+    dict set taken [$head getName] 1
+    set candidates [lmap inst $registers { expr {[is_first_stage $inst] ? [continue] : $inst} }]
+    set tail [nearest_to $candidates "scan_out\[$index\]" $taken]
+    dict set taken [$tail getName] 1
+    lappend heads $head
+    lappend tails $tail
+}
+set chains [lmap chain $chains {
+    lmap inst $chain { expr {[dict exists $taken [$inst getName]] ? [continue] : $inst} }
+}]
+
 set order [open $flow_dir/reports/scan_chains.txt w]
 set index 0
 foreach chain $chains {
-    set head [nearest_to $chain "scan_in\[$index\]"]
-    set chain [concat [list [lindex $chain $head]] [lreplace $chain $head $head]]
-    set tail [nearest_to [lrange $chain 1 end] "scan_out\[$index\]"]
-    set chain [concat [lreplace $chain $tail+1 $tail+1] [list [lindex $chain $tail+1]]]
+    set chain [concat [list [lindex $heads $index]] $chain [list [lindex $tails $index]]]
 
     # no chain ends on a synchronizer's first stage
     set end [expr {[llength $chain] - 1}]
