@@ -89,14 +89,6 @@ foreach inst [$block getInsts] {
 set core_regs [serpentine [dict get $domains clk]]
 set bus_regs [serpentine [dict get $domains apb_pclk]]
 set core_chains [expr {$scan_chains - 1}]
-set chains {}
-set count [llength $core_regs]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [lrange $core_regs $first $last]
-}
-lappend chains $bus_regs
 
 # the register of a clock nearest to a port, among those not yet taken
 proc nearest_to {registers name taken} {
@@ -130,9 +122,18 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lappend heads $head
     lappend tails $tail
 }
-set chains [lmap chain $chains {
-    lmap inst $chain { expr {[dict exists $taken [$inst getName]] ? [continue] : $inst} }
-}]
+
+# the other registers of each clock, in even shares along the serpentine
+set core_regs [lmap inst $core_regs { expr {[dict exists $taken [$inst getName]] ? [continue] : $inst} }]
+set bus_regs [lmap inst $bus_regs { expr {[dict exists $taken [$inst getName]] ? [continue] : $inst} }]
+set chains {}
+set count [llength $core_regs]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [lrange $core_regs $first $last]
+}
+lappend chains $bus_regs
 
 set order [open $flow_dir/reports/scan_chains.txt w]
 set index 0
