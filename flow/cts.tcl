@@ -72,7 +72,7 @@ proc drive_groups {groups master prefix} {
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
         $buffer setLocation [dbu $x] [dbu $y]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [regsub {^clkbuf_} $name clknet_]]
         $net setSigType CLOCK
         foreach sink $group {
             set iterm [lindex $sink 3]
@@ -152,7 +152,7 @@ proc build_tree {clock_port levels} {
                 set net $gated_net
                 lappend all_gates $gate
             } else {
-                set name "[$gate_inst getName]_$region"
+                set name "[$gate_inst getName]_[string map {- _} $region]"
                 set copy [odb::dbInst_create $::block $gate_master $name]
                 set x [expr {[::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}]
                 set y [expr {[::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
@@ -161,11 +161,10 @@ proc build_tree {clock_port levels} {
                 foreach pin {GATE SCE} {
                     [$copy findITerm $pin] connect [[$gate_inst findITerm $pin] getNet]
                 }
-                set net [odb::dbNet_create $::block $name]
+                set net [odb::dbNet_create $::block "clknet_${clock_port}_gate_copy_[incr ::gate_copies]"]
                 $net setSigType CLOCK
                 [$copy findITerm GCLK] connect $net
                 lappend all_gates [$copy findITerm CLK]
-                incr ::gate_copies
             }
             set leaves [drive_groups [split_sinks $sinks $::clock_leaf_load] $::clock_buffer \
                 clkbuf_${clock_port}_gated]
@@ -307,7 +306,7 @@ foreach entry $arrivals {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $best] $name]
     $cell setLocation {*}[$leaf getLocation]
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_]]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
