@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed three times, each time by a reviewer or reviewers who had only the requirements and the plan
+The plan was reviewed four times, each time by a reviewer or reviewers who had only the requirements and the plan
 and who worked concrete cases through it. The first review took the first plan. The second took the plan as changed
 for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
 two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
 as amended after the first layout overflowed: the outline on the cells that enter placement, the band budget and
-the fallback outline. Cases raised while the plan was read, outside those reviews, are listed in a last table.
+the fallback outline. The fourth took the built clock tree and the closure changes of release 1.1. Cases raised
+while the plan was read, outside those reviews, are listed in a last table.
 Bench runs are named by their ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the
 specification's Verification section.
 
@@ -211,6 +212,160 @@ the band budget admits at the goal outline have been laid out and judged at glob
      - minor
      - Figure and reason corrected in the plan and in the Floorplan document
      - none beyond the band budget
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow logs were read path by path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The worst setup path (``read_pair[5]`` to ``odd_read[8]``, -0.434 ns) left the heap's region for the corner
+       east of heap9 and came back: a third of the register levels stood there, 900 um from the read registers
+     - serious
+     - A fence for the register levels was tried and taken out (it cost the heap's macro paths 1.1 ns); the
+       placement repairs and the built tree brought every register path to +0.287 ns; three scan inputs remain
+       open at -0.069 ns
+     - release 1.1 run (setup at ss), trials in the release 1.1 record
+   * - L2
+     - The tool-built tree passed up to 13 stages (5.4 ns at ss), several of them repeaters driving a few fF, and
+       clocked the gates 1.4 ns before their registers
+     - serious
+     - The flow builds the tree level by level from the floorplan (Floorplan document, Clock tree): six stages,
+       4.10 ns at ss; two capture registers of position stay at 299 ps of clock slew at tt (open)
+     - release 1.1 run (clocks), tree report of the flow
+   * - L3
+     - The slew misses came from nets that no repair saw: test_mode under case analysis, a tie cell with 25 loads,
+       and the long nets that the setup repair made after the last slew repair
+     - serious
+     - Static inputs freed during every slew repair, a tie cell beside each load, slew repair with margin and a
+       longest wire ahead of the setup repair, and an ECO round on the failing nets; 2 misses remain (open)
+     - release 1.1 run (electrical), class table in the release 1.1 record
+   * - L4
+     - 35 clock trunks were pushed below met3 by the antenna and detour rounds that ran after the trunks' own route
+     - moderate
+     - The trunk pass runs before those rounds, the regions are compact and gates are copied so that no gated
+       clock runs along the channel east of heap8; 31 of 888 trunks remain (open)
+     - rule report on the release 1.1 layout
+   * - L5
+     - Each ECO trial rerouted widely and put hundreds of hold buffers on a few endpoints
+     - moderate
+     - A round changes only the failing nets, locks every other cell, routes only the changed nets and is kept
+       only if it gains; hold margin is taken behind the tree
+     - ECO log of the release 1.1 flow (one round kept)
+   * - L6
+     - Six mutants survived, two of them in the control logic
+     - moderate
+     - Cases E11, S1 and R2 kill the three control survivors; the specification says why the other three cannot
+       be told apart at the ports
+     - release 1.1 run (mutants)
+   * - L7
+     - The README named a release by a tag that is not in the repository, and the layout picture was a flat fill
+       of routing shapes
+     - minor
+     - Releases are named by their commits; ``make picture`` draws the macros, the keep-out, cell density and
+       clock cells
+     - README, ``runs/layout.png``
+
+Clock tree and closure changes
+------------------------------
+
+The plan of the built clock tree, the placement repairs, the scan chain ends, the routing order of the trunks and
+the repair round on the routed database was reviewed once more by a reviewer who had only the requirements and the
+plan, before the tree was taken into the release. No RTL change was planned. The cases refer to the plan's first
+tree, which balanced toward the median arrival and put the clock gates at the mid level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - Balancing delays only leaves that are early against the median, so leaves up to 1.2 ns late stay late. The
+       host, result and event registers in the north-east then stand about 1.2 ns from the mean arrival of the
+       port registers, against a window of 0.5 ns, and a register on the median launching into a late leaf misses
+       hold by more than any short data path
+     - serious
+     - Leaves are delayed to within 0.15 ns of the 95th percentile of the leaf arrivals instead of the median.
+       Behind the tree the spread at ss is 0.61 ns on placement parasitics, but the balance does not hold after
+       routing (1.65 to 3.00 ns on the routed layout, see the release 1.1 record); the port registers pass
+     - tree report of the flow (``5_cts_tree.rpt``), sign-off classes clocks and slack
+   * - T2
+     - A clock gate moved to the middle of its leaves leaves its enable and its scan enable behind: the gate's
+       ``SCE`` net reached 2.1 mm and 2.8 ns of slew, and its ``GCLK`` 1.4 mm and 445 fF, because a gate's 30
+       registers lie spread over the bank, one beside each bit's logic
+     - serious
+     - Gates stay where placement puts them, beside their enables, and drive mids and leaves of their own; a gate
+       stands at the branch level, so gated and ungated registers still see the same number of stages, and a
+       gate whose registers fall in two regions gets a copy on the same enables in the second
+     - sign-off class electrical (slew and capacitance at the gates' pins), clocks
+   * - T3
+     - A chain that joins registers of both clocks, or ends on a synchronizer's first stage after the new chain
+       ends are chosen, breaks shift-mode hold or the crossing check
+     - moderate
+     - No chain mixes clocks (chain 7 holds the ``apb_pclk`` registers alone), and the rule for synchronizers is
+       applied after the new ends are chosen
+     - sign-off classes crossings and slack (shift mode), scan shift simulation (``make scan-sim``)
+   * - T4
+     - The longest unbuffered wire of 1,000 um is already 221 fF, over the 0.21 pF that buf_4 drives within the
+       slew limit less its 10% margin
+     - moderate
+     - The longest unbuffered wire is 900 um, derived from nine tenths of buf_4's load at the limit at ss
+     - sign-off class electrical
+   * - T5
+     - A leaf load of 110 fF leaves 13 ps against the 150 ps limit at tt, and routed leaves run longer than their
+       estimate
+     - moderate
+     - The leaf limit is 90 fF (0.11 ns at tt)
+     - sign-off class clocks (clock-pin slew at tt)
+   * - T6
+     - The trunk pass ran after the antenna rounds, so the long met3 and met4 runs that it makes into buffer inputs
+       were never checked for antennas again
+     - moderate
+     - The trunk pass runs before the detours and the antenna rounds, which then find the faults that it makes.
+       Routing the remaining trunks again did not converge, so they are counted and listed (31 of 888)
+     - route log, sign-off class antenna, rule report
+   * - T7
+     - With a spine for each trunk, paths between regions share only the root and pay about 0.3 ns of derate at ss
+     - moderate
+     - Kept: a trial with one spine for the west and one for the rest shared more of the tree, but its spine drove
+       0.71 ns of slew and setup behind the tree fell from -0.75 to -1.55 ns. The loss is in the timing
+     - tree trial on placement, sign-off class slack
+   * - T8
+     - The root net runs about 1.3 mm from the pin to the spines and takes more than the 250 fF of the other levels
+     - minor
+     - Measured: the root drives 0.57 ns of slew at ss, within the limit of 1 ns
+     - sign-off class electrical
+   * - T9
+     - The delay cells' delays depend on their load and input slew, and the balance is taken at ss on placement
+       parasitics only
+     - minor
+     - Each delay cell stands beside its leaf, and the tree is timed again after they go in; the spread on the
+       routed layout at every corner is taken from sign-off
+     - sign-off class clocks
+   * - T10
+     - A leaf that drives only SRAM clock pins has no register arrival to balance
+     - minor
+     - The SRAM clock pins are ordinary sinks of leaves and are counted in their leaf's mean arrival
+     - tree report of the flow
+   * - T11
+     - A repair round kept because setup gained can break hold or leave shorts or antennas
+     - moderate
+     - A round is kept only if the route has no violation and no antenna fault, and neither setup, hold, slew nor
+       capacitance is worse
+     - ECO log (``eco round kept``)
 
 Cases raised while reading the plan
 -----------------------------------

@@ -175,29 +175,86 @@ the obstruction stops 1.2 um short of the macro edge (229 places). The rule repo
 Clock tree
 ----------
 
-``clk`` and ``apb_pclk`` enter on the south edge in the bus gap. Both trees are built after placement from
-``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a skew limit of 0.15 ns. The router takes the trunks, the clock
-nets whose loads are all clock buffers, inverters and gates, to met3 and met4 first and then routes them again
-with met3 as its lowest layer, since with guides alone it left a third of them partly on met1 and met2.
+``clk`` and ``apb_pclk`` enter on the south edge in the gap between context0 and context1. The flow builds both
+trees itself after placement (``flow/cts.tcl``), level by level from the floorplan, because the tree-building tool
+gave ``clk`` thirteen stages and 5.4 ns of insertion delay at ss, many of them repeaters that drove a few fF, and
+each stage adds on-chip variation to every path that it does not share.
+
+Every register of ``clk`` sees six stages of ``clkbuf_16``, or five and a clock gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Level
+     - Cell
+     - Placement and load
+   * - root
+     - ``clkbuf_16``
+     - At the ``clk`` pin. It drives one wire to the middle of the trunks, where the spine buffers stand.
+   * - spine
+     - ``clkbuf_16``
+     - One for each trunk, all at the mean place of the trunks, so each spine drives one wire to its trunk.
+   * - trunk
+     - ``clkbuf_16``
+     - One or more for each clock region: the west logic (west of context3), the north-east logic with the upper
+       half of the channel east of heap8, the corner east of heap9 with the channel's lower half, and the bands
+       between the rows. Each region is compact, so that no trunk runs along the 80 um channel, whose met4 the
+       reserved tracks and stripes thin out.
+   * - branch, mid
+     - ``clkbuf_16``
+     - Within a region, groups of at most 250 fF, which keeps each stage near 0.4 ns of slew at ss. A clock
+       gate stands at the branch level.
+   * - leaf
+     - ``clkbuf_16``
+     - Groups of at most 90 fF of registers and SRAM clock pins, which keeps the register clock pins under
+       0.11 ns of slew at tt (the limit is 150 ps).
+
+Groups are found by cutting a set of sinks across its longer side into as many parts of even load as the limit
+asks for, and each buffer stands at the mean place of its sinks. The load counts the pins and a wire of
+0.221 fF/um over half the group's box perimeter and half the square root of its pin count times its area. A clock
+gate's 30 registers lie spread over the heap's bank, one beside each bit's logic, so each gate gets mids and leaves
+of its own among its registers and stays where placement put it, beside its enable and the scan enable's tree. It
+is sized up from ``sdlclkp_1`` to ``sdlclkp_4`` for the wire to its mids, and a gated register sees trunk, gate, mid
+and leaf where an ungated one sees trunk, branch, mid and leaf. ``apb_pclk`` has a root at its pin and one level of
+leaves.
+
+The tree is then balanced at ss on placement parasitics: a leaf whose registers the clock reaches more than
+0.15 ns before the leaves' 95th percentile gets one delay cell ahead of it, the one of ``clkbuf_2``,
+``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1`` (0.29 to 0.95 ns at ss) nearest to the shortfall.
+The router keeps every clock net on met3 and met4. The trunks, the clock nets that drive a cell of the tree, are
+routed again with met3 as their lowest layer once the first detailed route stands, before the detour and antenna
+rounds.
+
+On the release 1.1 layout sign-off reads these arrivals at the register clock pins at ss (behind the tree, on
+placement parasitics, the flow read 3.42 to 4.03 ns):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Buffers
-     - Latency at ss (ns)
-     - Skew, as the tree builder counts it (ns)
-   * - ``clk``
-     - 1,088
-     - 4.42 to 4.58
-     - 0.162
-   * - ``apb_pclk``
-     - 21
-     - 2.62 to 2.63
-     - 0.006
+   * - Region
+     - Pins
+     - Insertion delay at ss (ns)
+     - At tt (ns)
+   * - west
+     - 3,024
+     - 4.07 to 4.30
+     - 2.30 to 2.45
+   * - north-east
+     - 4,404
+     - 3.79 to 4.19
+     - 2.11 to 2.36
+   * - corner east of heap9
+     - 966
+     - 3.97 to 4.36
+     - 2.21 to 2.47
+   * - bands
+     - 104
+     - 3.66 to 4.58
+     - 2.10 to 2.65
 
-The constraints are read again once the tree stands, so that the port budgets count from the mean arrival at the
-registers. Setup is then repaired with 0.1 ns of margin, and the scan enable tree and hold, with 0.15 ns of margin
-at the fast corner, with ``scan_en`` free, so that the enable's own nets and the chains' shift paths are repaired
-too. Sign-off counts 5.20 ns of latency at ss and 0.26 ns of spread at the port registers of ``clk`` on the routed
-trees, and the rule report finds 35 of 486 trunk nets with wire on met1 or met2 beyond pin access.
+The mean is 4.10 ns at ss (5.20 ns with the tool-built tree), the spread 0.92 ns, and the port registers stay
+within 0.42 ns of their mean. The tree has 845 buffers, 504 delay cells and 160 clock gates (25 of them copies),
+and 200.7 mm of routed clock wire. The widest spread is in the bands, whose few registers hang from leaves with far
+sinks: two capture registers of position reach 299 ps of clock slew at tt, over the 150 ps limit. The rule report
+finds 31 of 888 trunk nets with wire on met1 or met2 beyond pin access, along the channel east of heap8.

@@ -273,3 +273,51 @@ markers. Area is the placed standard-cell area without taps.
      - the seventh run's
      - 0 markers
      - 425,274
+   * - `heap register levels in a fence <release_1_1.rst>`_
+     - global route
+     - -2.01
+     - -80.03
+     - 0.167
+     - 4,995
+     - not routed
+     - not recorded
+   * - `tie cells beside their loads, static nets repaired, buf_4 the weakest buffer <release_1_1.rst>`_
+     - global route
+     - -0.90
+     - -15.81
+     - not recorded
+     - 10
+     - not routed
+     - not recorded
+   * - `flow3: built tree, compact regions, gates in place <release_1_1.rst>`_
+     - GDS, sign-off's slack, electrical, clocks, antenna and routing classes
+     - +0.00
+     - 0
+     - -0.307
+     - 924 at placement, 0 at routing
+     - not checked
+     - not recorded
+   * - `t1: gates copied into a second region, hold margin 0.25 ns <release_1_1.rst>`_
+     - GDS, sign-off's slack, electrical and clocks classes
+     - +0.13
+     - 0
+     - 0.078
+     - not recorded
+     - not checked
+     - not recorded
+   * - `release 1.1 run <release_1_1.rst>`_
+     - GDS, sign-off (OPEN: slack, clocks, electrical, goals), commit b89d0a2 from a clean checkout
+     - -0.07
+     - -0.11
+     - 0.201
+     - 5 at placement, 2 at routing
+     - 0 markers
+     - 487,187
+   * - `release 1.1 under the release bars <release_1_1.rst>`_
+     - sign-off with the release bars (FAIL: slack, clocks, electrical, goals)
+     - -0.07
+     - -0.11
+     - 0.201
+     - the release 1.1 run's
+     - 0 markers
+     - 487,187
