@@ -26,7 +26,7 @@ endef
 # a layout step: $(call layout,SCRIPT,STAGE); the step writes $(FLOW_DIR)/STAGE.odb itself
 define layout
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	FLOW_DIR=$(FLOW_DIR) FLOW_STAGE=$(2) $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+	FLOW_DIR=$(FLOW_DIR) FLOW_STAGE=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(THREADS) -no_splash -exit \
 	  -log $(FLOW_DIR)/logs/$(2).log -metrics $(FLOW_DIR)/reports/$(2).json $(1) > /dev/null \
 	  || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 endef

@@ -1,0 +1,7 @@
+# The layout tool's own commands that the flow's steps use where they are defined. A step calls a procedure of this
+# file only if it exists, so the steps run in OpenROAD as well, without these refinements.
+
+# Nets that keep to a range of routing layers in the global and the detailed route; ways into pins may leave it.
+proc keep_net_layers {nets range} {
+    set_net_routing -layers $range [lmap net $nets { $net getName }]
+}
