@@ -118,7 +118,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call layout,flow/cts.tcl,5_cts)
 
 # Routing leaves the detailed router's last violations in its report.
-$(FLOW_DIR)/6_route.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/route.tcl $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/6_route.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/route.tcl tools/layout_hooks.tcl $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(call layout,flow/route.tcl,6_route)

@@ -208,10 +208,14 @@ Every register of ``clk`` sees six stages of ``clkbuf_16``, or five and a clock 
    * - leaf
      - ``clkbuf_16``
      - Groups of at most 90 fF of registers and SRAM clock pins, which keeps the register clock pins under
-       0.11 ns of slew at tt (the limit is 150 ps).
+       0.11 ns of slew at tt (the limit is 150 ps), and within 250 um of half perimeter, which keeps the far
+       pin's wire, routed on met1 and met2 at about 0.9 ohm/um and up to 2.5 times the half perimeter round the
+       macros, near 85 ps of slew at tt.
 
 Groups are found by cutting a set of sinks across its longer side into as many parts of even load as the limit
-asks for, and each buffer stands at the mean place of its sinks. The load counts the pins and a wire of
+asks for, and a leaf group again while it spans more than its limit; each buffer stands at the mean place of its
+sinks. The span limit came in with the second release 1.1 run: grouped by load alone, a leaf in the sparse bands
+drove two registers 450 um apart through 1.2 mm of wire, 299 ps at tt. The load counts the pins and a wire of
 0.221 fF/um over half the group's box perimeter and half the square root of its pin count times its area. A clock
 gate's 30 registers lie spread over the heap's bank, one beside each bit's logic, so each gate gets mids and leaves
 of its own among its registers and stays where placement put it, beside its enable and the scan enable's tree. It
@@ -222,9 +226,11 @@ leaves.
 The tree is then balanced at ss on placement parasitics: a leaf whose registers the clock reaches more than
 0.15 ns before the leaves' 95th percentile gets one delay cell ahead of it, the one of ``clkbuf_2``,
 ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1`` (0.29 to 0.95 ns at ss) nearest to the shortfall.
-The router keeps every clock net on met3 and met4. The trunks, the clock nets that drive a cell of the tree, are
-routed again with met3 as their lowest layer once the first detailed route stands, before the detour and antenna
-rounds.
+The trunks, the clock nets that drive a cell of the tree (delay cells and clock gates among them), get met3 and
+met4 as their layer range in both routers, and only the ways into their pins leave it. The router's global layer
+setting alone had kept the global routes there, but the detailed router reached short trunks on met1 and met2
+inside their pins' gcells; a second pass over the trunks with met3 as the lowest layer of the whole design churned
+the route and pushed other trunks down, and is gone.
 
 On the release 1.1 layout sign-off reads these arrivals at the register clock pins at ss (behind the tree, on
 placement parasitics, the flow read 3.42 to 4.03 ns):

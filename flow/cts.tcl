@@ -34,27 +34,28 @@ proc group_load {sinks} {
     return $load
 }
 
-# Groups of sinks that a buffer can drive within the load limit, of even loads: the set is cut across its longer
-# side into as many parts as the load asks for, half of them on each side, until each part fits.
-proc split_sinks {sinks limit {parts 0}} {
+# Groups of sinks that a buffer can drive within the load limit, of even loads, each within the span: the set is cut
+# across its longer side into as many parts as the load asks for, half of them on each side, until each part fits.
+proc split_sinks {sinks limit {span 1e9} {parts 0}} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$parts == 0} {
         set parts [expr {int(ceil([group_load $sinks] / $limit))}]
     }
     if {[llength $sinks] == 1 || $parts <= 1} {
-        if {[llength $sinks] > 1 && [group_load $sinks] > $limit} {
-            return [split_sinks $sinks $limit 2]
+        if {[llength $sinks] > 1 && ([group_load $sinks] > $limit || $width + $height > $span)} {
+            return [split_sinks $sinks $limit $span 2]
         }
         return [list $sinks]
     }
-    set xs [lmap sink $sinks { lindex $sink 0 }]
-    set ys [lmap sink $sinks { lindex $sink 1 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set index [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -real -index $index $sinks]
     set low_parts [expr {$parts / 2}]
     set cut [expr {max(1, round([llength $sorted] * double($low_parts) / $parts))}]
-    concat [split_sinks [lrange $sorted 0 $cut-1] $limit $low_parts] \
-        [split_sinks [lrange $sorted $cut end] $limit [expr {$parts - $low_parts}]]
+    concat [split_sinks [lrange $sorted 0 $cut-1] $limit $span $low_parts] \
+        [split_sinks [lrange $sorted $cut end] $limit $span [expr {$parts - $low_parts}]]
 }
 
 # One buffer for each group, at the mean place of its sinks, driving a new net; returns the buffers' inputs
@@ -166,7 +167,7 @@ proc build_tree {clock_port levels} {
                 [$copy findITerm GCLK] connect $net
                 lappend all_gates [$copy findITerm CLK]
             }
-            set leaves [drive_groups [split_sinks $sinks $::clock_leaf_load] $::clock_buffer \
+            set leaves [drive_groups [split_sinks $sinks $::clock_leaf_load $::clock_leaf_span] $::clock_buffer \
                 clkbuf_${clock_port}_gated]
             foreach mid [drive_groups [split_sinks $leaves $::clock_net_load] $::clock_buffer \
                 clkbuf_${clock_port}_gated_mid] {
@@ -194,8 +195,12 @@ proc build_tree {clock_port levels} {
                     }
                 }
             }
-            set limit [expr {$level eq "leaf" ? $::clock_leaf_load : $::clock_net_load}]
-            set level_sinks [drive_groups [split_sinks $level_sinks $limit] $::clock_buffer \
+            if {$level eq "leaf"} {
+                set groups [split_sinks $level_sinks $::clock_leaf_load $::clock_leaf_span]
+            } else {
+                set groups [split_sinks $level_sinks $::clock_net_load]
+            }
+            set level_sinks [drive_groups $groups $::clock_buffer \
                 clkbuf_${clock_port}_${level}]
         }
         lappend upper {*}$level_sinks
@@ -319,24 +324,38 @@ estimate_parasitics -placement
 tree_report clk $flow_dir/reports/5_cts_tree.rpt
 
 # Slew with margin and the longest unbuffered wire first, then timing repair behind the tree, and slew again on
-# the nets that its buffering changed.
+# the nets that its buffering changed, with the margin but without the longest wire, which put 0.9 ns buffers on
+# the heap's critical nets.
 estimate_parasitics -placement
 repair_electrical -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.1
-repair_electrical
+repair_electrical -slew_margin $slew_margin
 detailed_placement
 
 # The chains' shift paths are timed only with scan_en free, and they are the shortest paths into the registers.
 # The scan enable tree is repaired here too, since it is held constant otherwise and its routed slew reached 2.2 ns.
 estimate_parasitics -placement
-repair_electrical
+repair_electrical -slew_margin $slew_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# timing with the tree
+# timing with the tree, and the slew limits with the static inputs free, since sign-off reads slew on constant nets
+# too. The nets are estimated again once free, because the estimate leaves out the wire of a net that case
+# analysis holds constant; the repairs above, which free the static inputs but keep the estimate, miss those nets
+# (a scan enable branch of 32 SCE pins over 700 um reads 0.42 ns without its wire and 1.37 ns with it), and the ECO
+# round on the routed layout repairs them.
+estimate_parasitics -placement
+foreach port $static_ports {
+    unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+puts "slew misses behind the tree, static inputs free: [sta::max_slew_violation_count]"
+foreach port $static_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

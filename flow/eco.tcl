@@ -10,8 +10,15 @@ proc extracted_state {title} {
     extract_corners 6_eco
     set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
     set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+    # Sign-off reads slew and load on the nets of the static inputs too, which case analysis holds constant here.
+    foreach port $::static_ports {
+        unset_case_analysis [get_ports $port]
+    }
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    foreach port $::static_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
     puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $title $setup $hold $slew \
         $capacitance]
     list $setup $hold $slew $capacitance
@@ -38,6 +45,9 @@ proc repair_round {} {
     # The antenna diodes of the nets to be repaired come off first: a net that the repair splits keeps its diodes
     # on the driver's side, and its wire still ran to all of them (0.53 pF from an inverter to its new buffer).
     # The antenna rounds below put back what the new routes need.
+    foreach port $::static_ports {
+        unset_case_analysis [get_ports $port]
+    }
     set stripped {}
     with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
     foreach line [split $violators "\n"] {
@@ -57,10 +67,7 @@ proc repair_round {} {
         }
     }
     puts "eco: antenna diodes taken off [dict size $stripped] nets"
-    foreach port $::static_ports {
-        unset_case_analysis [get_ports $port]
-    }
-    repair_design
+    repair_design -slew_margin $::eco_slew_margin
     foreach port $::static_ports {
         set_case_analysis 0 [get_ports $port]
     }
@@ -125,13 +132,16 @@ proc repair_round {} {
     puts "detailed route: [detailed_route_num_drvs] violations"
 }
 
-# A round is kept only where it gains and loses nothing: no open short or antenna fault, no worse setup, hold,
-# slew or load, and one of them better. The rounds stop at the first that is not kept, and the last kept layout
+# A round is kept only where it gains and loses nothing: no open short or antenna fault, setup and hold met where
+# they were met and no worse where they were not, no more slew or load misses, and one of them better. A round
+# that took the slew misses from 17 to 7 and left setup met at +0.051 ns against +0.052 was refused while setup
+# had to stay the same to the picosecond. The rounds stop at the first that is not kept, and the last kept layout
 # is the stage's result.
 proc gains {before after} {
     lassign $before setup hold slew capacitance
     lassign $after new_setup new_hold new_slew new_capacitance
-    expr {$new_setup >= $setup && $new_hold >= min($hold, 0.0) && $new_slew <= $slew && $new_capacitance <= $capacitance
+    expr {$new_setup >= min($setup, 0.0) && $new_hold >= min($hold, 0.0) && $new_slew <= $slew
+        && $new_capacitance <= $capacitance
         && ($new_setup > $setup || $new_slew < $slew || $new_capacitance < $capacitance)}
 }
 

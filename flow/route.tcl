@@ -47,23 +47,6 @@ proc stray_trunks {} {
     return $strays
 }
 
-proc reroute_trunks {nets} {
-    puts "clock trunks routed again: [llength $nets]"
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer [lindex [split $::clock_layer_range -] 0] -top_routing_layer met4 -verbose 1
-    if {[detailed_route_num_drvs] > 0} {
-        detailed_route -output_drc $::flow_dir/reports/6_route_drc.rpt -bottom_routing_layer met1 \
-            -top_routing_layer met4 -verbose 1
-    }
-    puts "detailed route: [detailed_route_num_drvs] violations"
-}
-
 proc antenna_rounds {rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set faults [check_antennas]
@@ -74,6 +57,20 @@ proc antenna_rounds {rounds} {
             -top_routing_layer met4 -verbose 1
         puts "detailed route: [detailed_route_num_drvs] violations"
     }
+}
+
+# The clock trunks keep to the clock layers in both routers, where the layout tool takes a layer range for a net:
+# without it the detailed router reached short trunks and the nets into clock gates and delay cells on met1 and
+# met2, inside their pins' gcells, whatever their guides said.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+if {[llength [info procs keep_net_layers]]} {
+    set trunks [trunk_nets]
+    keep_net_layers $trunks $clock_layer_range
+    puts "clock trunks kept to $clock_layer_range: [llength $trunks]"
+} else {
+    puts "clock trunks: the layout tool takes no layer range for a net"
 }
 
 # A few tracks of overflow may remain after the tree and the repairs, and the detailed router mends them.
@@ -96,10 +93,7 @@ detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -bottom_routing_lay
     -verbose 1
 puts "detailed route: [detailed_route_num_drvs] violations"
 
-# The router reaches short clock trunks, and the nets into clock gates, on met1 and met2, whatever their guides
-# say. The trunks are therefore routed again with met3 as the lowest routing layer, so that only their pin access
-# lies below it, and a second pass mends what that leaves among the other nets.
-reroute_trunks [trunk_nets]
+puts "clock trunks with wire below met3 beyond pin access: [llength [stray_trunks]]"
 
 reroute_detours $flow_dir/reports/6_route_drc.rpt
 
@@ -108,9 +102,9 @@ reroute_detours $flow_dir/reports/6_route_drc.rpt
 # nets again.
 antenna_rounds 3
 
-# The trunks that the antenna rounds pushed below met3 again are counted. Routing them again with met3 as the
-# lowest layer did not converge (41 of 44 and 40 of 41 came back below met3), so they are reported only.
-puts "clock trunks with wire below met3 beyond pin access: [llength [stray_trunks]]"
+# A second pass that routed the trunks again with met3 as the lowest layer for the whole design made the router
+# treat every lower-layer wire as a fault (190,000 violations on the way) and pushed other trunks down; it is gone.
+puts "clock trunks with wire below met3 beyond pin access after the antenna rounds: [llength [stray_trunks]]"
 
 # Extraction refuses a layout with shorts, so the router is called again while violations remain.
 for {set call 1} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {

@@ -100,6 +100,11 @@ set signal_wire_capacitance 2.21e-4
 # the weakest buffer the repairs place, drives to nine tenths of the limit at ss (0.21 pF at 0.221 fF/um).
 set slew_margin 10
 set max_wire_length 900
+# The ECO rounds repair slew with 5% in hand. The extraction that they read keeps no coupling and reads less
+# capacitance than sign-off's on long nets (0.361 against 0.422 pF on a net that spans 630 um), so a net that they
+# meet can still read 1.02 ns at sign-off. Rounds judged on OpenROAD's extraction, as sign-off's, were tried: the
+# first lost 0.69 ns of setup and was refused, so the rounds keep the layout tool's extraction.
+set eco_slew_margin 5
 # inputs held constant by the case analysis of the mode, whose nets the repairs would pass over
 set static_ports {scan_en test_mode}
 
@@ -120,6 +125,11 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_leaf_load 0.090
 set clock_net_load 0.250
 set clock_wire_capacitance 2.21e-4
+# A leaf's sinks also lie within 250 um of half perimeter: its wire runs on met1 and met2 at about 0.9 ohm/um, and
+# once routed around the macros up to 2.5 times the half perimeter, so that the far sink's wire adds about 85 ps
+# of slew at tt (1.1 r c l^2 for 625 um). Grouped by load alone, a leaf in the bands drove two registers 450 um
+# apart through 1.2 mm of wire, 299 ps at tt.
+set clock_leaf_span 250.0
 # delay cells that bring early leaves toward the late ones, with their delay at ss in ns
 set clock_balance_tolerance 0.15
 set clock_delay_cells {
@@ -130,5 +140,5 @@ set clock_delay_cells {
 # routing
 set signal_layer_range met1-met4
 set clock_layer_range met3-met4
-# cells of the clock trees that the trunks feed
-set clock_cell_pattern {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|sdlclkp|dlclkp)_}
+# cells of the clock trees that the trunks feed, the delay cells (clkdlybuf4s50, dlygate4sd3) among them
+set clock_cell_pattern {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|sdlclkp|dlclkp)}
