@@ -232,35 +232,38 @@ Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow 
        east of heap9 and came back: a third of the register levels stood there, 900 um from the read registers
      - serious
      - A fence for the register levels was tried and taken out (it cost the heap's macro paths 1.1 ns); the
-       placement repairs and the built tree brought every register path to +0.287 ns; three scan inputs remain
-       open at -0.069 ns
-     - release 1.1 run (setup at ss), trials in the release 1.1 record
+       placement repairs and the built tree brought every register path to +0.287 ns in the first release 1.1 run
+       and +0.645 ns in the second; three scan inputs remain open at -0.013 ns
+     - second release 1.1 run (setup at ss), trials in the release 1.1 record
    * - L2
      - The tool-built tree passed up to 13 stages (5.4 ns at ss), several of them repeaters driving a few fF, and
        clocked the gates 1.4 ns before their registers
      - serious
      - The flow builds the tree level by level from the floorplan (Floorplan document, Clock tree): six stages,
-       4.10 ns at ss; two capture registers of position stay at 299 ps of clock slew at tt (open)
-     - release 1.1 run (clocks), tree report of the flow
+       4.00 ns at ss; the 299 ps of clock slew at tt on two registers of the first release 1.1 run are gone
+       since leaves are also bounded in span (110 ps at most)
+     - second release 1.1 run (clocks), tree report of the flow
    * - L3
      - The slew misses came from nets that no repair saw: test_mode under case analysis, a tie cell with 25 loads,
        and the long nets that the setup repair made after the last slew repair
      - serious
      - Static inputs freed during every slew repair, a tie cell beside each load, slew repair with margin and a
-       longest wire ahead of the setup repair, and an ECO round on the failing nets; 2 misses remain (open)
-     - release 1.1 run (electrical), class table in the release 1.1 record
+       longest wire ahead of the setup repair, and ECO rounds on the failing nets that count the static nets and
+       keep a 5% margin; 2 misses remain on one net (open), which the rounds' extraction reads 17% light
+     - second release 1.1 run (electrical), class table in the release 1.1 record
    * - L4
      - 35 clock trunks were pushed below met3 by the antenna and detour rounds that ran after the trunks' own route
      - moderate
-     - The trunk pass runs before those rounds, the regions are compact and gates are copied so that no gated
-       clock runs along the channel east of heap8; 31 of 888 trunks remain (open)
-     - rule report on the release 1.1 layout
+     - The regions are compact and gates are copied so that no gated clock runs along the channel east of heap8
+       (31 of 888 remained); the trunks then got met3-met4 as their own layer range in both routers and the
+       separate trunk pass went: none of 898 remains
+     - rule report on the layout of the second release 1.1 run
    * - L5
      - Each ECO trial rerouted widely and put hundreds of hold buffers on a few endpoints
      - moderate
      - A round changes only the failing nets, locks every other cell, routes only the changed nets and is kept
        only if it gains; hold margin is taken behind the tree
-     - ECO log of the release 1.1 flow (one round kept)
+     - ECO log of the release 1.1 flow (two rounds kept in the second run)
    * - L6
      - Six mutants survived, two of them in the control logic
      - moderate
@@ -299,8 +302,8 @@ tree, which balanced toward the median arrival and put the clock gates at the mi
        hold by more than any short data path
      - serious
      - Leaves are delayed to within 0.15 ns of the 95th percentile of the leaf arrivals instead of the median.
-       Behind the tree the spread at ss is 0.61 ns on placement parasitics, but the balance does not hold after
-       routing (1.65 to 3.00 ns on the routed layout, see the release 1.1 record); the port registers pass
+       Behind the tree the spread at ss is 0.37 ns on placement parasitics; routed, sign-off reads a skew of
+       0.49 ns in the second release 1.1 run (0.92 ns in the first), and the port registers pass
      - tree report of the flow (``5_cts_tree.rpt``), sign-off classes clocks and slack
    * - T2
      - A clock gate moved to the middle of its leaves leaves its enable and its scan enable behind: the gate's
@@ -328,14 +331,16 @@ tree, which balanced toward the median arrival and put the clock gates at the mi
      - A leaf load of 110 fF leaves 13 ps against the 150 ps limit at tt, and routed leaves run longer than their
        estimate
      - moderate
-     - The leaf limit is 90 fF (0.11 ns at tt)
-     - sign-off class clocks (clock-pin slew at tt)
+     - The leaf limit is 90 fF (0.11 ns at tt). Routed, two registers of one leaf in the sparse bands, 450 um
+       apart, reached 299 ps in the first release 1.1 run, so leaves are also bounded to 250 um of half perimeter
+     - sign-off class clocks (clock-pin slew at tt), second release 1.1 run
    * - T6
      - The trunk pass ran after the antenna rounds, so the long met3 and met4 runs that it makes into buffer inputs
        were never checked for antennas again
      - moderate
-     - The trunk pass runs before the detours and the antenna rounds, which then find the faults that it makes.
-       Routing the remaining trunks again did not converge, so they are counted and listed (31 of 888)
+     - The trunk pass ran before the detours and the antenna rounds, which then found the faults that it made.
+       It is gone in the second release 1.1 run: the trunks keep their layer range in every route, the antenna
+       rounds included, and none of 898 is left below met3
      - route log, sign-off class antenna, rule report
    * - T7
      - With a spine for each trunk, paths between regions share only the root and pay about 0.3 ns of derate at ss
@@ -363,9 +368,9 @@ tree, which balanced toward the median arrival and put the clock gates at the mi
    * - T11
      - A repair round kept because setup gained can break hold or leave shorts or antennas
      - moderate
-     - A round is kept only if the route has no violation and no antenna fault, and neither setup, hold, slew nor
-       capacitance is worse
-     - ECO log (``eco round kept``)
+     - A round is kept only if the route has no violation and no antenna fault, setup and hold stay met where they
+       were met and get no worse where they were not, and slew and capacitance misses do not grow
+     - ECO log (``eco rounds kept``)
 
 Cases raised while reading the plan
 -----------------------------------

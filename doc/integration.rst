@@ -4,9 +4,9 @@ Integration notes
 The ``xcm`` block is delivered to the adapter's chip as a hard macro. ``make handoff`` writes its views into
 ``build/handoff`` from the routed database that the flow holds, with the parasitics of the last whole sign-off run
 (``HANDOFF_PARASITICS`` names their folder). The block is not signed off (see the README); its routing, DRC and
-LVS are clean. Figures that depend on the layout are those of the hand-off run on the final layout (the seventh
-sign-off run's), which the run record "Hand-off views" gives, and ``make handoff`` writes them anew for any later
-layout.
+LVS are clean. Figures that depend on the layout are those of the hand-off run on the release 1.1 layout (the
+layout of commit 69cfb3a, with the parasitics of the second release 1.1 run), which the run record "Hand-off
+views" gives, and ``make handoff`` writes them anew for any later layout.
 
 .. list-table::
    :header-rows: 1
@@ -149,28 +149,8 @@ models also carry it as a clock tree path. The delay arcs carry no derate, and t
 them as to any other cell. The setup and hold arcs already hold the block's derates, 5% and 10% on the SRAMs. The
 SRAMs have a typical Liberty view only, which every corner uses, so every figure that rests on a path through a
 macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
-corner, the models differ by 9 ps at most.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Minimum period in the models (ns)
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - ``clk``
-     - 13.66
-     - 7.36
-     - 6.04
-   * - ``apb_pclk``
-     - 4.32
-     - 2.38
-     - 1.59
-
-The period of ``clk`` at ss_100C_1v60 is above its 12.55 ns because the layout misses setup inside the heap's sift
-step by 1.10 ns, which the pending list holds. These periods are estimates, since the heap's paths run through the
-SRAMs.
+corner, the models differ by 8 ps at most. The models' minimum periods were worked out for an earlier layout and
+not again for release 1.1, whose register paths meet 12.55 ns at ss_100C_1v60 with 0.645 ns to spare.
 
 Clocks
 ------
@@ -195,45 +175,45 @@ clock's registers.
    * - ``clk``
      - ss_100C_1v60
      - 2,320
-     - 4.613
-     - 4.958
-     - 5.372
-     - 0.260
+     - 3.367
+     - 3.864
+     - 4.201
+     - 0.457
    * - ``clk``
      - tt_025C_1v80
      - 2,320
-     - 2.591
-     - 2.789
-     - 3.024
-     - 0.153
+     - 1.901
+     - 2.196
+     - 2.394
+     - 0.279
    * - ``clk``
      - ff_n40C_1v95
      - 2,320
-     - 1.712
-     - 1.842
-     - 1.988
-     - 0.091
+     - 1.252
+     - 1.429
+     - 1.552
+     - 0.160
    * - ``apb_pclk``
      - ss_100C_1v60
      - 80
-     - 2.435
-     - 2.580
-     - 2.784
-     - 0.088
+     - 1.115
+     - 1.215
+     - 1.314
+     - 0.078
    * - ``apb_pclk``
      - tt_025C_1v80
      - 80
-     - 1.390
-     - 1.478
-     - 1.601
-     - 0.061
+     - 0.630
+     - 0.690
+     - 0.750
+     - 0.051
    * - ``apb_pclk``
      - ff_n40C_1v95
      - 80
-     - 0.915
-     - 0.973
-     - 1.055
-     - 0.041
+     - 0.411
+     - 0.452
+     - 0.494
+     - 0.038
 
 Power
 -----
@@ -246,8 +226,8 @@ met5 straps must run on the block's own, with the same width, pitch and offset, 
 nothing else.
 
 Static drop within the block is limited to 3% of the supply per rail, from its met5 pins to every cell, at
-ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The seventh sign-off run measured 0.154% on the
-worse rail at 104.6 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
+ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The second release 1.1 run measured 0.154% on the
+worse rail at 105.2 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
 grid must keep within what the chip's budget leaves.
 
 Resets
@@ -313,14 +293,13 @@ What was run
    * - Check
      - Result in the hand-off run
    * - abstract against the GDS and the DEF: size, pins, layers, open tracks, keep-out
-     - pass (``make check-abstract``); a copy with one pin moved one met3 track fails (``make check-abstract-bad``)
+     - pass (``make check-abstract``); a copy with one pin moved one met3 track fails with 4 failures
+       (``make check-abstract-bad``)
    * - models against flat timing at each corner
-     - 9 ps at most, on the fourteen ports of the run record
+     - 8 ps at most, on the fourteen ports of the run record
    * - rule report on the routed database
-     - fails: 183 of 495 clock trunk nets have wire below met3 and 33 nets lie on reserved met4 tracks beside the
-       macros, where the abstract keeps the tracks closed; no padding is missing
+     - passes: no clock trunk net of 898 below met3, no padding missing, no block wire on a reserved met4 track
 
 Not checked: timing of the SRAMs at the slow and fast corners, for which the kit has no view; the kit's density
 rules, which the sign-off DRC deck does not run; the abstract in a chip-level router; a timing model of the
-``shift`` mode; and the antenna figures that the abstract carries for each pin, which come from the router. The
-layout itself still fails routing, DRC and LVS, as the pending list gives.
+``shift`` mode; and the antenna figures that the abstract carries for each pin, which come from the router.

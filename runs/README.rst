@@ -321,3 +321,51 @@ markers. Area is the placed standard-cell area without taps.
      - the release 1.1 run's
      - 0 markers
      - 487,187
+   * - `t3: clock leaves bounded in span, trunks kept on met3-met4 <release_1_1.rst>`_
+     - GDS, sign-off's slack, electrical and clocks classes, rule report
+     - +0.01
+     - 0
+     - 0.206
+     - 5 at placement, 0 at routing
+     - not checked
+     - not recorded
+   * - `t9: static nets estimated with their wire in every repair <release_1_1.rst>`_
+     - GDS, sign-off's slack and electrical classes
+     - -0.05
+     - -0.05
+     - 0.181
+     - 14 at routing
+     - not checked
+     - not recorded
+   * - `t11: ECO rounds with slew margin, static nets counted <release_1_1.rst>`_
+     - GDS, sign-off's slack and electrical classes
+     - -0.01
+     - -0.03
+     - 0.210
+     - 5 at placement, 0 at routing
+     - not checked
+     - not recorded
+   * - `t12: ECO rounds judged on OpenROAD's extraction <release_1_1.rst>`_
+     - ECO stage (first round refused, setup -0.689 ns on the flow's reading)
+     - not checked
+     - not checked
+     - not checked
+     - the t11 route's
+     - not checked
+     - not recorded
+   * - `second release 1.1 run <release_1_1.rst>`_
+     - GDS, sign-off (OPEN: slack, electrical, goals), commit f28ef8f from a clean checkout
+     - -0.01
+     - -0.03
+     - 0.210
+     - 5 at placement, 0 at routing
+     - 0 markers
+     - 491,129
+   * - `second release 1.1 run under the release bars <release_1_1.rst>`_
+     - sign-off with the release bars (FAIL: slack, electrical, goals)
+     - -0.01
+     - -0.03
+     - 0.210
+     - the second release 1.1 run's
+     - 0 markers
+     - 491,129

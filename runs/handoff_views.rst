@@ -157,3 +157,24 @@ estimates, since their Liberty is typical only. Clock latency at the port regist
 
 so the reserved-track and padding rules hold, and 35 clock trunk nets keep wire on met1 or met2 beyond pin access,
 pushed there by the antenna and detour rounds that follow the trunks' own route.
+
+On the release 1.1 layout
+-------------------------
+
+The views were built again from the second release 1.1 run's layout, in the clean checkout of commit f28ef8f, with
+that run's parasitics::
+
+    make handoff HANDOFF_PARASITICS=build/signoff/release12/parasitics THREADS=4
+
+It took 45 s. The abstract check passes (2,358.420 by 1,474.240 um, 1,111 pins in the abstract, the DEF and the
+GDS, 2,017 open pieces of the reserved tracks, none closed by metal of the block), and ``make check-abstract-bad``
+fails the copy with ``hdr_rx0_valid`` moved one track with 4 failures, as it must. The models differ from flat
+timing of the routed netlist by at most 0.008 ns at ss_100C_1v60, 0.004 ns at tt_025C_1v80 and 0.002 ns at
+ff_n40C_1v95 on the fourteen ports compared (worst input ``hdr_tx1_valid``, ``evt_ready`` at ff through an SRAM;
+worst output ``res_data[62]``). Clock latency at the port registers of ``clk``, mean and spread: 3.864 and
+0.457 ns at ss, 2.196 and 0.279 ns at tt, 1.429 and 0.160 ns at ff (4.958, 2.789 and 1.842 ns in release 1.0).
+The rule report on this layout passes::
+
+    clock trunks: 898 nets, 0 with wire below met3 beyond pin access
+    padding: 2952 padded cells
+    reserved tracks: 44727 met4 shapes

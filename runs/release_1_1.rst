@@ -326,10 +326,10 @@ return, the pipeline's correction flags and the request synchronizer's second re
 reset's own clock edges, and the specification says why no port sequence tells them apart. The release run catches
 90% of all mutants and 100% of the control mutants (85% before).
 
-Release run
------------
+First release run
+-----------------
 
-The release run is ``make signoff`` at commit b89d0a2 from a clean checkout, on the layout that commit 884722d's flow
+The first release run is ``make signoff`` at commit b89d0a2 from a clean checkout, on the layout that commit 884722d's flow
 builds: SIGNOFF OPEN, 24 classes passed, open slack, clocks, electrical and goals, each under its pending row.
 The target then fails at the project's rule report (31 of 888 trunks); the floorplan check, the scan shift
 simulation (8 chains, 1,278 shifts) and the four-state reset simulation pass. The release bars, ``signoff run signoff/xcm.toml --release`` on the same layout, give
@@ -365,12 +365,182 @@ The tree's summary from the flow (``5_cts_tree.rpt`` and the tree stage's log, p
     clock gates copied into a second region: 25
     clock leaves delayed toward 3.822 ns: 504
 
+Second release run
+------------------
+
+The first release run left the rule report failing on 31 clock trunks, clock slew at tt on two registers, setup on
+three scan inputs and two slew misses. The causes below were read from its reports and from trial layouts of scratch
+copies of the flow at commit 7428ae0 (runs ``t2`` to ``t12``), each judged on its routed layout with sign-off's slack,
+electrical and clocks checks (``signoff run --only``) and the rule report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Trunks below met3 (rule report)
+     - Clock slew at tt
+     - Slew misses at ss (sign-off)
+     - Setup at ss (sign-off)
+     - Kept
+   * - first release run
+     - (commit 884722d's flow)
+     - 31 of 888
+     - 299 ps on 2 registers
+     - 2
+     - -0.069 ns on 3 scan inputs
+     -
+   * - ``t4``
+     - the trunks' layer range in both routers, no second trunk pass (first release run's tree)
+     - 24 of 888
+     - not run
+     - not run
+     - not run
+     - yes
+   * - ``t3``
+     - leaf span of 250 um, the nets into delay cells counted as trunks
+     - 0 of 898
+     - met
+     - 345 (SCE pins); the ECO round lost setup and was refused
+     - +0.009 ns
+     - yes
+   * - ``t6``
+     - slew margin in the tree stage's later slew repairs
+     - not run
+     - not run
+     - 346
+     - -0.005 ns on 2 scan inputs
+     - yes, no effect on the SCE pins
+   * - ``t7``
+     - ECO rounds kept where setup and hold stay met
+     - not run
+     - not run
+     - 3
+     - -0.010 ns on 3 scan inputs
+     - yes
+   * - ``t8``
+     - scan_en's own paths left out of the hold repair
+     - not run
+     - met
+     - 3 (layout identical to ``t7``)
+     - -0.010 ns
+     - no, it changed nothing
+   * - ``t9``
+     - the static nets estimated with their wire before each repair, placement included
+     - not run
+     - not run
+     - 57, and ``apb_pwdata[0]`` without its port buffer; the ECO round lost setup and was refused
+     - -0.045 ns on 1 scan input
+     - no
+   * - ``t11``
+     - ECO rounds with 5% slew margin, counting slew with the static inputs free
+     - 0 of 898
+     - met (tree as ``t8``)
+     - 2
+     - -0.013 ns on 3 scan inputs
+     - yes: the release
+   * - ``t12``
+     - ECO rounds judged on OpenROAD's extraction, as sign-off extracts
+     - not run
+     - not run
+     - not run; the first round lost 0.69 ns of setup and was refused, leaving 346 misses in the flow's count
+     - not run
+     - no
+
+Clock trunks. The global route already kept the trunks on met3 and met4, but the detailed router reached the short
+trunks, and the nets from the gated mids into their delay cells, on met1 and met2 inside their pins' gcells, whatever
+the guides said. The trunks now get met3-met4 as their own layer range in both routers (``keep_net_layers`` of
+``tools/layout_hooks.tcl``), outside the ways into their pins. The second trunk pass, with met3 as the lowest
+layer of the whole design, made the router read every lower-layer wire as a fault (190,782 violations on its way)
+and is gone. The flow's own count of trunks was missing the nets into delay cells (``clkdlybuf4s50`` has no
+underscore after ``clkdlybuf``), which ``t4`` showed as the 24 that were left; its pattern now takes them. This
+is a fourth attempt at the class, made with a command of the layout tool that the first three did not use. The
+flow's count still reads 1 after routing: the ``apb_pclk`` net at its port, whose pin box the count leaves out and
+the rule report takes in.
+
+Clock slew at tt. The two registers hung on ``clknet_clk_leaf_15``, which drove one register at (752, 511) and one
+at (792, 957) through 1,200 um of wire: the bisection by load kept two registers of a sparse region together,
+since their load was small. Leaves are now also cut while they span more than 250 um of half perimeter.
+
+Slew. The 345 pins of ``t3`` were SCE pins of scan enable branches, such as 32 pins over 700 um behind one
+``clkbuf_4``. The repairs of the tree stage free the static inputs but keep the placement estimate, which leaves
+out the wire of a net that case analysis holds constant: that branch reads 0.42 ns without its wire and 1.37 ns
+with it. Estimating those nets again inside every repair (``t9``) is the direct fix, but it changed the placement
+and its routed layout came out worse, so the release leaves the repair to the ECO rounds, which now count the
+static nets as sign-off does and repair with a margin. The two misses left are one net of the setup repair from
+``rebuffer7407`` (``inv_8``) to ``max_length16111`` and ``antload55``, 630 um apart, which the rounds read at
+0.873 ns: the layout tool's extraction keeps no coupling and reads 0.361 pF on it where sign-off's reads 0.422.
+Judging the rounds on OpenROAD's extraction (``t12``) closes that gap, but its first round lost 0.69 ns of setup on
+a rerouted net and was refused.
+
+Setup. Every register path meets setup. The three misses are scan inputs into SCD pins of ``sdfrtp_2``, whose setup
+time at ss is 0.82 ns, behind the hold repair's delay cell (0.47 ns), with the capture register clocked 0.50 ns
+before the register that the budget counts from. This class had its three attempts in the first release run, and no
+fourth was made.
+
+The layout tool's routed-tree repair, ``repair_clock_tree -max_slew 0.15 -max_skew 0.4``, was also tried on the
+first release run's routed layout and changed no cell of the built tree.
+
+The second release run is ``make signoff`` at commit f28ef8f from a clean checkout, on the layout that commit
+69cfb3a's flow builds (the same DEF as ``t11``), in 23 minutes on 8 threads: SIGNOFF OPEN, 25 classes passed, open
+slack, electrical and goals, each under its pending row. The target exits 0: the rule report passes (0 of 898
+trunks), and so do the floorplan check, the scan shift simulation (8 chains, 1,278 shifts) and the four-state reset
+simulation. The release bars, ``signoff run signoff/xcm.toml --release`` on the same layout (21 minutes), give SIGNOFF FAIL:
+26 classes pass, the record among them, and slack, electrical and goals fail, because the release bars admit no
+open item. Excerpts, trimmed to the lines that matter.
+
+Worst setup path (``timing/func/ss_100C_1v60/setup.rpt``)::
+
+    Startpoint: scan_in[6] (input port clocked by clk)
+    Endpoint: u_regs.class_ticks[73]$_DFFE_PP0P_
+                        0.0812    0.0006    4.1979 ^ u_heap.u_registers.g_node[99].entry[0]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                 10.0000   14.1979 v input external delay
+         1   18.4787    0.1043    0.0976   14.2955 v scan_in[6] (in)
+         1   16.2081    0.0686    0.2970   14.5925 v rebuffer4766/X (sky130_fd_sc_hd__buf_4)
+         1    2.3894    0.0699    0.4732   15.0657 v hold25260/X (sky130_fd_sc_hd__clkdlybuf4s25_1)
+                        0.0699    0.0001   15.0658 v u_regs.class_ticks[73]$_DFFE_PP0P_/SCD (sky130_fd_sc_hd__sdfrtp_2)
+                        0.0888    0.0011   16.2496 ^ u_regs.class_ticks[73]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_2)
+                                 -0.3800   15.8696   clock uncertainty
+                                 -0.8171   15.0525   library setup time
+                                           -0.0133   slack (VIOLATED)
+
+The worst register path, from the slack list of the same run: ``u_heap.read_pair[5]`` to ``u_heap.odd_read[8]``,
++0.645 ns, the path that missed by 0.434 ns in release 1.0.
+
+Head of the slew list at ss (``max_slew.rpt``, the SRAM pins' own limits left out)::
+
+    max_length16111/A                       1.000000    1.023396   -0.023396 (VIOLATED)
+    antload55/A                             1.000000    1.023394   -0.023394 (VIOLATED)
+
+The tree's summary from the flow (``5_cts_tree.rpt`` and the tree stage's log, placement parasitics)::
+
+    clk bands: 116 pins, insertion 3.583 to 3.820 ns, mean 3.695
+    clk north-east: 4404 pins, insertion 3.566 to 3.931 ns, mean 3.731
+    clk south-east: 966 pins, insertion 3.602 to 3.934 ns, mean 3.682
+    clk west: 3028 pins, insertion 3.593 to 3.861 ns, mean 3.784
+    clock gates copied into a second region: 25
+    clock leaves delayed toward 3.804 ns: 512
+    slew misses behind the tree, static inputs free: 237
+
+Sign-off reads the clock at ss at 4.00 ns mean latency with 0.49 ns of skew (4.10 and 0.92 ns in the first release
+run), the port registers within 0.24 ns of their mean, and 110 ps of clock-pin slew. The ECO stage kept two rounds:
+344 slew misses on the routed layout (the flow's count, static inputs free), 5 after the first round, none after the
+second, with setup at +0.052, +0.046 and +0.047 ns on the flow's extraction. CI (``.ci/run``) passed on a fresh
+clone of commit f28ef8f with an empty HOME in 6.8 minutes on 6 threads.
+
 Not run or not closed
 ---------------------
 
-- The tree is balanced on placement parasitics and not again after routing, where the spread grew from 0.61 to
-  0.92 ns.
+- Setup at ss misses by 0.013 ns on three scan inputs and the slew limit by 0.023 ns on one net; both stay under
+  their pending rows with their attempts.
+- The tree is balanced on placement parasitics and not again after routing; the routed skew is 0.49 ns.
+- The repairs ahead of routing do not see the wire of the scan enable's branches (237 slew misses behind the tree
+  with the static inputs free); the ECO rounds repair them on the routed layout. The direct fix (``t9``) gave a
+  worse layout and is not in the flow.
+- The ECO rounds read the layout tool's extraction, which keeps no coupling and reads up to 17% less capacitance
+  than sign-off's on long nets; rounds judged on OpenROAD's extraction (``t12``) were refused at their first round.
 - A trial that kept the port buffers out of the setup repair and gave the input ports no hold margin met the scan
   inputs' budgets behind the tree but routed worse (setup -0.561 ns, 286 slew misses), and is not in the flow.
-- The hold margin of 0.25 ns put 6,182 buffers into the tree stage, so 41,722 cells are placed against 35,900 in
+- The hold margin of 0.25 ns put 6,187 buffers into the tree stage, so 41,990 cells are placed against 35,900 in
   release 1.0.
+- The reconvergence credit of the worst paths was not extracted for release 1.1.
