@@ -232,8 +232,8 @@ setting alone had kept the global routes there, but the detailed router reached 
 inside their pins' gcells; a second pass over the trunks with met3 as the lowest layer of the whole design churned
 the route and pushed other trunks down, and is gone.
 
-On the release 1.1 layout sign-off reads these arrivals at the register clock pins at ss (behind the tree, on
-placement parasitics, the flow read 3.42 to 4.03 ns):
+On the layout of the second release 1.1 run sign-off reads these arrivals at the register clock pins (behind the
+tree, on placement parasitics, the flow read 3.57 to 3.93 ns at ss):
 
 .. list-table::
    :header-rows: 1
@@ -244,23 +244,24 @@ placement parasitics, the flow read 3.42 to 4.03 ns):
      - At tt (ns)
    * - west
      - 3,024
-     - 4.07 to 4.30
-     - 2.30 to 2.45
+     - 3.91 to 4.22
+     - 2.21 to 2.40
    * - north-east
      - 4,404
-     - 3.79 to 4.19
-     - 2.11 to 2.36
+     - 3.73 to 4.10
+     - 2.07 to 2.32
    * - corner east of heap9
      - 966
-     - 3.97 to 4.36
-     - 2.21 to 2.47
+     - 3.86 to 4.22
+     - 2.16 to 2.40
    * - bands
      - 104
-     - 3.66 to 4.58
-     - 2.10 to 2.65
+     - 3.83 to 4.10
+     - 2.19 to 2.33
 
-The mean is 4.10 ns at ss (5.20 ns with the tool-built tree), the spread 0.92 ns, and the port registers stay
-within 0.42 ns of their mean. The tree has 845 buffers, 504 delay cells and 160 clock gates (25 of them copies),
-and 200.7 mm of routed clock wire. The widest spread is in the bands, whose few registers hang from leaves with far
-sinks: two capture registers of position reach 299 ps of clock slew at tt, over the 150 ps limit. The rule report
-finds 31 of 888 trunk nets with wire on met1 or met2 beyond pin access, along the channel east of heap8.
+The mean is 4.00 ns at ss (5.20 ns with the tool-built tree), the spread 0.49 ns, and the port registers stay
+within 0.24 ns of their mean. The tree has 868 buffers, 512 delay cells and 160 clock gates (25 of them copies),
+and 198.5 mm of routed clock wire; the clock pins see 110 ps of slew at most. In the first release 1.1 run, before
+leaves were bounded in span, the bands spread over 3.66 to 4.58 ns and two registers there reached 299 ps of
+clock slew at tt; the rule report found 31 of 888 trunk nets on met1 or met2 beyond pin access, and finds none of
+898 since the trunks keep their layer range in both routers.
