@@ -5,3 +5,9 @@
 proc keep_net_layers {nets range} {
     set_net_routing -layers $range [lmap net $nets { $net getName }]
 }
+
+# Options of hold repair on the extracted routes: the layout tool otherwise also pads ends that meet the margin
+# narrowly, for coupling and variation (940 buffers in one round on ends that met the margin).
+proc routed_hold_options {} {
+    list -hold_missed_only
+}
