@@ -124,7 +124,7 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.stamp
 	$(call layout,flow/route.tcl,6_route)
 
 # repairs of timing and electrical misses on the routed database
-$(FLOW_DIR)/6_eco.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/eco.tcl $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_eco.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/eco.tcl tools/layout_hooks.tcl $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_eco.stamp: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.stamp
 	$(call layout,flow/eco.tcl,6_eco)

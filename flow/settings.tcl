@@ -98,13 +98,13 @@ set signal_wire_capacitance 2.21e-4
 # The routes of the long nets ran up to twice their estimated length. Behind the tree's timing repair, the
 # repair of slew keeps a tenth of the limit in hand, and no wire runs longer unbuffered than the one that buf_4,
 # the weakest buffer the repairs place, drives to nine tenths of the limit at ss (0.21 pF at 0.221 fF/um).
+# The ECO rounds hold the longest-wire rule as a bar on the routed length, which the repairs see only as a span.
 set slew_margin 10
 set max_wire_length 900
-# The ECO rounds repair slew with 5% in hand. The extraction that they read keeps no coupling and reads less
-# capacitance than sign-off's on long nets (0.361 against 0.422 pF on a net that spans 630 um), so a net that they
-# meet can still read 1.02 ns at sign-off. Rounds judged on OpenROAD's extraction, as sign-off's, were tried: the
-# first lost 0.69 ns of setup and was refused, so the rounds keep the layout tool's extraction.
-set eco_slew_margin 5
+# The ECO rounds repair slew with this much of the limit in hand. The extraction that they read keeps no coupling:
+# on the routed nets of release 1.1 over 900 um, sign-off's extraction read up to 1.169 times its capacitance
+# (1.02 to 1.04 on average), so a slew that the rounds read at 85.5% of the limit can reach it at sign-off.
+set eco_slew_margin 15
 # inputs held constant by the case analysis of the mode, whose nets the repairs would pass over
 set static_ports {scan_en test_mode}
 
@@ -112,10 +112,15 @@ set static_ports {scan_en test_mode}
 # extracted timing and limits gain.
 set eco_rounds 2
 
-# Hold is repaired behind the tree with this margin, because the routed shift paths between gated registers lost
-# up to 0.46 ns against the estimates with 0.15 ns. At 0.4 ns the repair put in 8,715 buffers, at 0.25 ns 5,934,
-# and both met hold on the routed layout.
-set hold_margin 0.25
+# Hold is repaired behind the tree with this margin: the most that routing took from the hold slack of an end that
+# the repair had left near its margin, measured on release 1.1 between the tree's placement estimate and sign-off's
+# extraction at ff (0.106 ns on a scan link between two leaves, 0.059 within one leaf, 0.097 at a D pin). The flat
+# 0.25 ns that it replaces put in 6,187 hold buffers, 5,669 of them on scan links alone.
+set hold_margin 0.11
+# The ECO rounds repair the hold misses that remain on the extracted routes, with this margin: on release 1.1's
+# routes the layout tool's extraction read hold slack at ff up to 0.061 ns above sign-off's (0.017 on 99% of the
+# scan links, 0.050 of the D pins).
+set eco_hold_margin 0.06
 
 # clock trees
 # A leaf's load keeps the register clock pins within 150 ps at tt (clkbuf_16 at 0.11 ns for 90 fF), and the
