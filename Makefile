@@ -369,3 +369,31 @@ check-abstract-bad:
 	grep -q "^FAIL pin hdr_rx0_valid: met3 .* of the DEF is not in the abstract" $(HANDOFF_WORK)/shifted_pin.txt
 	test "$$(grep -c '^FAIL' $(HANDOFF_WORK)/shifted_pin.txt)" -eq 4
 	@echo "check_abstract fails the shifted pin: $$(grep -c '^FAIL' $(HANDOFF_WORK)/shifted_pin.txt) failures"
+
+# The measurements behind the flow's hold and slew margins (flow/settings.tcl): clock arrivals and hold slacks of
+# the tree stage against the routed layout with a sign-off run's parasitics (MARGIN_PARASITICS) and with the flow's
+# own, the hold buffer chains, and both extractions' capacitance by routed length.
+MARGIN_DIR := build/margins
+MARGIN_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+$(MARGIN_DIR)/tree.txt: export MEASURE_DB = $(FLOW_DIR)/5_cts.odb
+$(MARGIN_DIR)/tree.txt: export MEASURE_OUT = $(MARGIN_DIR)/tree.txt
+$(MARGIN_DIR)/signoff.txt: export MEASURE_DB = $(FLOW_DIR)/7_final.odb
+$(MARGIN_DIR)/signoff.txt: export MEASURE_OUT = $(MARGIN_DIR)/signoff.txt
+$(MARGIN_DIR)/signoff.txt: export MEASURE_SPEF_SLOW = $(MARGIN_PARASITICS)/ss_100C_1v60.spef
+$(MARGIN_DIR)/signoff.txt: export MEASURE_SPEF_FAST = $(MARGIN_PARASITICS)/ff_n40C_1v95.spef
+$(MARGIN_DIR)/signoff.txt: export MEASURE_NETS = $(MARGIN_DIR)/nets.txt
+$(MARGIN_DIR)/signoff.txt: export MEASURE_HOLD_CHAINS = $(MARGIN_DIR)/hold_chains.txt
+$(MARGIN_DIR)/flow.txt: export MEASURE_DB = $(FLOW_DIR)/7_final.odb
+$(MARGIN_DIR)/flow.txt: export MEASURE_OUT = $(MARGIN_DIR)/flow.txt
+$(MARGIN_DIR)/flow.txt: export MEASURE_SPEF_SLOW = $(FLOW_DIR)/7_final_slow.spef
+$(MARGIN_DIR)/flow.txt: export MEASURE_SPEF_FAST = $(FLOW_DIR)/7_final_fast.spef
+$(MARGIN_DIR)/tree.txt $(MARGIN_DIR)/signoff.txt $(MARGIN_DIR)/flow.txt: FORCE $(FLOW_DIR)/7_final.odb
+	mkdir -p $(MARGIN_DIR)
+	$(call layout,flow/measure.tcl,measure_$(basename $(@F)))
+.PHONY: margins
+margins: $(MARGIN_DIR)/tree.txt $(MARGIN_DIR)/signoff.txt $(MARGIN_DIR)/flow.txt
+	python3 scripts/margins.py --tree $(MARGIN_DIR)/tree.txt --signoff $(MARGIN_DIR)/signoff.txt \
+	  --flow $(MARGIN_DIR)/flow.txt --chains $(FLOW_DIR)/reports/scan_chains.txt \
+	  --hold-chains $(MARGIN_DIR)/hold_chains.txt --nets $(MARGIN_DIR)/nets.txt \
+	  --flow-spef $(FLOW_DIR)/7_final_slow.spef --signoff-spef $(MARGIN_PARASITICS)/ss_100C_1v60.spef \
+	  | tee $(MARGIN_DIR)/margins.txt
