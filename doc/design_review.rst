@@ -6,7 +6,9 @@ and who worked concrete cases through it. The first review took the first plan. 
 for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
 two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
 as amended after the first layout overflowed: the outline on the cells that enter placement, the band budget and
-the fallback outline. The fourth took the built clock tree and the closure changes of release 1.1. Cases raised
+the fallback outline. The fourth took the built clock tree and the closure changes of release 1.1. Release 1.2
+changed neither the tree nor the scan chain order, so no review of the plan was held for it; the findings from
+reading release 1.1's reports are listed as M1 to M4. Cases raised
 while the plan was read, outside those reviews, are listed in a last table.
 Bench runs are named by their ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the
 specification's Verification section.
@@ -233,8 +235,8 @@ Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow 
      - serious
      - A fence for the register levels was tried and taken out (it cost the heap's macro paths 1.1 ns); the
        placement repairs and the built tree brought every register path to +0.287 ns in the first release 1.1 run
-       and +0.645 ns in the second; three scan inputs remain open at -0.013 ns
-     - second release 1.1 run (setup at ss), trials in the release 1.1 record
+       and +0.645 ns in the second; the three scan inputs left at -0.013 ns met setup in release 1.2 (M2)
+     - second release 1.1 run (setup at ss), trials in the release 1.1 record, release 1.2 run
    * - L2
      - The tool-built tree passed up to 13 stages (5.4 ns at ss), several of them repeaters driving a few fF, and
        clocked the gates 1.4 ns before their registers
@@ -249,7 +251,8 @@ Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow 
      - serious
      - Static inputs freed during every slew repair, a tie cell beside each load, slew repair with margin and a
        longest wire ahead of the setup repair, and ECO rounds on the failing nets that count the static nets and
-       keep a 5% margin; 2 misses remain on one net (open), which the rounds' extraction reads 17% light
+       keep a margin; the 2 misses left on one net in release 1.1, which the rounds' extraction read 17% light, are
+       gone in release 1.2 with a margin of 15% measured net by net (M3)
      - second release 1.1 run (electrical), class table in the release 1.1 record
    * - L4
      - 35 clock trunks were pushed below met3 by the antenna and detour rounds that ran after the trunks' own route
@@ -262,7 +265,8 @@ Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow 
      - Each ECO trial rerouted widely and put hundreds of hold buffers on a few endpoints
      - moderate
      - A round changes only the failing nets, locks every other cell, routes only the changed nets and is kept
-       only if it gains; hold margin is taken behind the tree
+       only if it gains; it repairs hold only where an end misses its margin, with laypnr's padding of ends that
+       meet it narrowly turned off (one trial round put in 940 buffers without misses)
      - ECO log of the release 1.1 flow (two rounds kept in the second run)
    * - L6
      - Six mutants survived, two of them in the control logic
@@ -277,6 +281,51 @@ Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow 
      - Releases are named by their commits; ``make picture`` draws the macros, the keep-out, cell density and
        clock cells
      - README, ``runs/layout.png``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read path by path from its sign-off reports and flow logs; the findings went into release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - Hold was bought with area: 6,187 hold buffers (15% of the placed cells), 96% of them on scan shift links,
+       most within one clock leaf, because the tree stage repaired hold with a flat 0.25 ns margin
+     - serious
+     - The margin is the largest loss of hold slack between the tree's placement estimate and sign-off's extraction
+       measured on release 1.1 (0.11 ns), and the ECO rounds repair what still misses on the routed layout
+     - release 1.2 run: 643 hold buffers (6,188 in release 1.1), hold +0.062 ns at ff;
+       ``make margins``; trials a to c in the release 1.2 record
+   * - M2
+     - Three scan inputs missed setup by 0.013 ns: each passed a hold delay cell (0.47 ns at ss) into an SCD pin
+       whose setup time is 0.82 ns, and the first register of its chain was clocked 0.50 ns before the mean
+     - moderate
+     - The delay cell came from the flat hold margin; at 0.11 ns no scan input gets one
+     - release 1.2 run: setup met at ss (+0.126 ns); scan inputs +0.314 to +0.676 ns
+   * - M3
+     - The last slew miss was a detour (630 um of span, 2,249 um of route), and the ECO rounds read an extraction
+       that gives up to 17% less capacitance on long nets with a 5% margin
+     - moderate
+     - The ECO rounds keep 15% of the slew limit in hand, from a net-by-net comparison of the two extractions (the
+       largest ratio on nets routed over 900 um, 1.169), and hold the longest-wire rule on the routed length
+     - release 1.2 run: no slew miss at any corner. Enforcing the rule by repair lost 1.1 to
+       3.1 ns of setup in trials a, d, e and f, so it is a bar for the rounds (no round may leave more nets routed
+       over 900 um; 312 remain)
+   * - M4
+     - The plan and the README gave about 34,000 placed cells where the design synthesizes to 24,360 at header
+       queue depth 3
+     - minor
+     - The specification and the README state the planned size from a named run, with and without hold and tree
+       cells
+     - specification (Size), README
 
 Clock tree and closure changes
 ------------------------------

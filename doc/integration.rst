@@ -4,9 +4,9 @@ Integration notes
 The ``xcm`` block is delivered to the adapter's chip as a hard macro. ``make handoff`` writes its views into
 ``build/handoff`` from the routed database that the flow holds, with the parasitics of the last whole sign-off run
 (``HANDOFF_PARASITICS`` names their folder). The block is not signed off (see the README); its routing, DRC and
-LVS are clean. Figures that depend on the layout are those of the hand-off run on the release 1.1 layout (the
-layout of commit 69cfb3a, with the parasitics of the second release 1.1 run), which the run record "Hand-off
-views" gives, and ``make handoff`` writes them anew for any later layout.
+LVS are clean. Figures that depend on the layout are those of the hand-off run on the release 1.2 layout (the
+layout of commit 44df8eb, with the parasitics of the release 1.2 run), which the run record "Hand-off views"
+gives, and ``make handoff`` writes them anew for any later layout.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +149,9 @@ models also carry it as a clock tree path. The delay arcs carry no derate, and t
 them as to any other cell. The setup and hold arcs already hold the block's derates, 5% and 10% on the SRAMs. The
 SRAMs have a typical Liberty view only, which every corner uses, so every figure that rests on a path through a
 macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
-corner, the models differ by 8 ps at most. The models' minimum periods were worked out for an earlier layout and
-not again for release 1.1, whose register paths meet 12.55 ns at ss_100C_1v60 with 0.645 ns to spare.
+corner, the models differ by 8 ps at most (release 1.2). The models' minimum periods were worked out for an earlier layout and
+not again for release 1.1 or 1.2; release 1.2 meets 12.55 ns at ss_100C_1v60 on every endpoint with 0.126 ns to
+spare.
 
 Clocks
 ------
@@ -175,44 +176,44 @@ clock's registers.
    * - ``clk``
      - ss_100C_1v60
      - 2,320
-     - 3.367
-     - 3.864
-     - 4.201
-     - 0.457
+     - 3.400
+     - 3.862
+     - 4.180
+     - 0.402
    * - ``clk``
      - tt_025C_1v80
      - 2,320
-     - 1.901
-     - 2.196
-     - 2.394
-     - 0.279
+     - 1.925
+     - 2.199
+     - 2.387
+     - 0.246
    * - ``clk``
      - ff_n40C_1v95
      - 2,320
-     - 1.252
-     - 1.429
-     - 1.552
-     - 0.160
+     - 1.263
+     - 1.430
+     - 1.548
+     - 0.144
    * - ``apb_pclk``
      - ss_100C_1v60
      - 80
-     - 1.115
-     - 1.215
-     - 1.314
-     - 0.078
+     - 1.113
+     - 1.212
+     - 1.312
+     - 0.079
    * - ``apb_pclk``
      - tt_025C_1v80
      - 80
-     - 0.630
-     - 0.690
-     - 0.750
+     - 0.629
+     - 0.688
+     - 0.748
      - 0.051
    * - ``apb_pclk``
      - ff_n40C_1v95
      - 80
-     - 0.411
-     - 0.452
-     - 0.494
+     - 0.408
+     - 0.448
+     - 0.490
      - 0.038
 
 Power
@@ -226,8 +227,8 @@ met5 straps must run on the block's own, with the same width, pitch and offset, 
 nothing else.
 
 Static drop within the block is limited to 3% of the supply per rail, from its met5 pins to every cell, at
-ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The second release 1.1 run measured 0.154% on the
-worse rail at 105.2 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
+ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The release 1.2 run measured 0.154% on the
+worse rail at 104.6 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
 grid must keep within what the chip's budget leaves.
 
 Resets

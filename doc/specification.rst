@@ -612,8 +612,8 @@ The register count by unit is taken from the RTL's registers at a header queue d
      -
 
 Synthesis keeps fewer, since it removes the header and command bits that the pipeline never reads. The sweep of
-the header queue depth at the slow corner gave the following, and placement adds about 10,500 cells to the
-synthesized count.
+the header queue depth at the slow corner gave the following; placement and its repairs add about 10,000 cells to
+the synthesized count, and the clock tree and hold repair add their own.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +635,14 @@ synthesized count.
      - 9,401
 
 ``HDR_QUEUE_DEPTH`` is a parameter of ``xcm`` with a range of 1 to 4. It is set to 3, which comes nearest the
-planned 34,000 placed cells. Throughput does not depend on it (see Queues and arbiter).
+planned 34,000 cells. Throughput does not depend on it (see Queues and arbiter).
+
+The planned size is stated as placed cells, since the 34,000 count the placed design and not the synthesized
+netlist, which has 24,360 cells at depth 3 (24,335 in the release 1.2 run's netlist by sign-off's count). In the
+release 1.2 run (layout of commit 44df8eb) the design has 34,439 placed cells without the hold buffers and the clock
+tree's cells, and 36,487 with them: 643 hold buffers and 1,405 tree cells (868 clock buffers, 512 delay cells and
+25 copies of clock gates). Antenna diodes are counted, fill and tap cells are not. Release 1.1's layout had 41,990
+placed cells, 6,188 of them hold buffers, with the same 1,405 tree cells.
 
 The floorplan, the band budget, the power grid and the clock tree are given in the Floorplan document.
 

@@ -369,3 +369,67 @@ markers. Area is the placed standard-cell area without taps.
      - the second release 1.1 run's
      - 0 markers
      - 491,129
+   * - `a: hold margin 0.11 ns, ECO splits at the middle of long routes <release_1_2.rst>`_
+     - ECO stage (round refused, setup -2.334 ns on the flow's reading)
+     - +0.19 routed, flow's reading
+     - 0
+     - 0.074, flow's reading
+     - 5 at placement, 2 behind the tree, 4 at the route stage
+     - not checked
+     - not recorded
+   * - `b: hold margin 0.05 ns <release_1_2.rst>`_
+     - ECO stage (round refused, setup -1.592 ns on the flow's reading)
+     - -0.01 routed, flow's reading
+     - not recorded
+     - 0.036, flow's reading
+     - not recorded
+     - not checked
+     - not recorded
+   * - `c: a's routed layout without ECO rounds <release_1_2.rst>`_
+     - GDS, sign-off's slack and electrical classes (332 slew misses at ss)
+     - +0.12
+     - 0
+     - 0.058
+     - as a
+     - not checked
+     - not recorded
+   * - `d: ECO splits at the far corner of each detour <release_1_2.rst>`_
+     - ECO stage (round refused, setup -3.113 ns)
+     - as a
+     - as a
+     - as a
+     - as a, 9,009 in the ECO's incremental route
+     - not checked
+     - not recorded
+   * - `e, f: the longest-wire rule as a load limit in the ECO rounds <release_1_2.rst>`_
+     - ECO stage (rounds refused, setup -1.562 and -1.100 ns)
+     - as a
+     - as a
+     - as a
+     - as a
+     - not checked
+     - not recorded
+   * - `g: hold margin 0.11 ns, 15% slew margin, the rule as a bar <release_1_2.rst>`_
+     - GDS, sign-off's slack and electrical classes (pass)
+     - +0.13
+     - 0
+     - 0.062
+     - as a
+     - not checked
+     - 444,859
+   * - `release 1.2 run <release_1_2.rst>`_
+     - GDS, sign-off (OPEN: goals), commit f208e37 from a clean checkout
+     - +0.13
+     - 0
+     - 0.062
+     - 5 at placement, 2 behind the tree, 4 at the route stage
+     - 0 markers
+     - 444,859
+   * - `release 1.2 under the release bars <release_1_2.rst>`_
+     - sign-off with the release bars (FAIL: goals)
+     - +0.13
+     - 0
+     - 0.062
+     - the release 1.2 run's
+     - 0 markers
+     - 444,859

@@ -178,3 +178,23 @@ The rule report on this layout passes::
     clock trunks: 898 nets, 0 with wire below met3 beyond pin access
     padding: 2952 padded cells
     reserved tracks: 44727 met4 shapes
+
+On the release 1.2 layout
+-------------------------
+
+The views were built from the release 1.2 run's layout, in the clean checkout of commit f208e37, with that run's
+parasitics, each corner's timing view in a laypnr session of its own::
+
+    make handoff HANDOFF_PARASITICS=build/signoff/release13/parasitics THREADS=4
+
+The abstract check passes (2,358.420 by 1,474.240 um, 1,111 pins in the abstract, the DEF and the GDS, 2,017 open
+pieces of the reserved tracks, none closed by metal of the block), and ``make check-abstract-bad`` fails the copy
+with ``hdr_rx0_valid`` moved one track with 4 failures, as it must. The models differ from flat timing of the
+routed netlist by at most 0.008 ns at ss_100C_1v60, 0.005 ns at tt_025C_1v80 and 0.002 ns at ff_n40C_1v95 on the
+fourteen ports compared (worst input ``evt_ready``, through an SRAM at tt and ff; worst output ``res_data[62]``).
+Clock latency at the port registers of ``clk``, mean and spread: 3.862 and 0.402 ns at ss, 2.199 and 0.246 ns at
+tt, 1.430 and 0.144 ns at ff. The rule report on this layout passes::
+
+    clock trunks: 898 nets, 0 with wire below met3 beyond pin access
+    padding: 2952 padded cells
+    reserved tracks: 43601 met4 shapes

@@ -130,7 +130,7 @@ Clock tree
 ----------
 
 The tool-built tree of release 1.0 passed up to 13 stages of clkbuf_4 to clkbuf_16, several of them repeaters that
-drove a few fF. The built tree has six stages for every register (``doc/floorplan.rst``). Trials behind the tree,
+drove a few fF. The built tree has six stages for every register (Floorplan document, Clock tree). Trials behind the tree,
 at ss on placement parasitics:
 
 .. list-table::
