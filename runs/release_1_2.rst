@@ -258,6 +258,8 @@ enable free for hold); "round 1" is its reading after the first ECO round, which
        buffers): +0.148 ns, no slew or capacitance miss, 312 long nets: kept
      - setup +0.126 ns, hold +0.062 ns (ff); slack and electrical pass at every corner in both modes
 
+The messages of commits 44df8eb and f208e37 call trial g "trial b"; the names here are those of this record.
+
 A first run of trial a also let the hold repair run on the routed layout where no end missed its margin; laypnr
 then pads ends that meet it narrowly, and put in 940 buffers. Since then the rounds call the hold repair only
 where an end misses, with laypnr's ``-hold_missed_only`` (``tools/layout_hooks.tcl``).
