@@ -433,3 +433,11 @@ markers. Area is the placed standard-cell area without taps.
      - the release 1.2 run's
      - 0 markers
      - 444,859
+   * - `release 1.2 run again, beside the locked copy <release_1_2.rst>`_
+     - GDS, sign-off (OPEN: goals; lock and record pass), commit d538a49 from a clean checkout
+     - +0.13
+     - 0
+     - 0.062
+     - the release 1.2 run's
+     - 0 markers
+     - 444,859

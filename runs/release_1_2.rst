@@ -352,6 +352,11 @@ The route stage's global route now has 4 tracks of overflow, on four gcell edges
 of the position macro (x = 1,415 um, y = 966 to 1,035 um), where release 1.1 had none there; the detailed router
 clears them, and routing and DRC are clean. It is listed as not held.
 
+``make signoff`` at commit d538a49, in a clean checkout beside the specification's locked copy, rebuilt the same
+layout (the final DEF has the same SHA-256) and gave SIGNOFF OPEN with 29 classes passing, lock (3 of 3) and the
+record (18 of 18) among them, the die area the only open item; the post-checks pass and the target exits 0. In the
+first clean checkout, outside that folder, lock was not applicable and the record was written, not compared.
+
 Under the release bars (``signoff run signoff/xcm.toml --release``) on the same layout: SIGNOFF FAIL with 28 classes passing, the record
 among them (18 of 18 figures as recorded); only goals fails, on the die area, since the bars admit no open item.
 

@@ -16,6 +16,10 @@ for the lower heap levels and one position table) at 12.55 ns (79.69 MHz).
 - the die area goal: 3,476,877 um2 against 3,000,000. On the 3.0 mm2 outline no macro arrangement fits the band
   budget, so the outline grew by the smallest step that the budget admits (1.16 times the core).
 
+The same target at commit d538a49, in a clean checkout beside the specification's locked copy of the limits and
+testbench, rebuilt the same layout (the same DEF, byte for byte) and gave SIGNOFF OPEN with 29 classes passing:
+lock (3 of 3) and the record (18 of 18 figures as recorded) besides the 27, the die area again the only open item.
+
 Setup and hold are met at every corner in both modes (setup +0.126 ns at ss, hold +0.062 ns at ff), with no slew,
 capacitance or fanout miss at any corner. `make signoff` exits 0: the project's rule report passes (0 of 898
 clock trunk nets below met3), and so do the floorplan check, the scan shift simulation through all eight chains
@@ -99,8 +103,8 @@ The test command, which CI runs on every landing, is
 
 It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the
 band budget, the placement, floorplan and scan checks (each also on a bad input), the equivalence proof of the
-placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit f28ef8f, the
-release's, with an empty HOME it passed in 6.8 minutes on 6 threads. Other targets:
+placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 8e6b55c, the release
+1.2 records, with an empty HOME it passed in 6.7 minutes on 6 threads (9 of 9 steps). Other targets:
 
 | Target | Does |
 |---|---|
