@@ -49,6 +49,12 @@ figures below come from the release 1.2 run (`runs/signoff.csv`) and its post-ch
 | Slew misses at ss / tt / ff | 2 / 0 / 0 (open) | 0 / 0 / 0 |
 | Open rows | die area, setup, electrical | die area |
 
+Not held or not done in release 1.2: the route stage's global route has 4 tracks of overflow (0 in release 1.1),
+which the detailed router clears; the longest-wire rule is a bar for the ECO rounds on the routed length but is
+not enforced by repair, which lost over 1 ns of setup in every form tried (312 nets stay routed over 900 um, all
+within the slew limit at sign-off); the scan chains keep their placement order, so the 473 hold buffer chains on
+SCD pins all sit on links between two clock leaves.
+
 ## Releases
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
