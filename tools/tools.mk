@@ -31,6 +31,14 @@ define layout
 	  || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 endef
 
+# the same in another flow folder: $(call layout_in,DIR,SCRIPT,STAGE)
+define layout_in
+	mkdir -p $(1)/logs $(1)/reports
+	FLOW_DIR=$(1) FLOW_STAGE=$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+	  -log $(1)/logs/$(3).log -metrics $(1)/reports/$(3).json $(2) > /dev/null \
+	  || { tail -30 $(1)/logs/$(3).log; exit 1; }
+endef
+
 # equivalence of a netlist with the RTL, scan held off: $(call prove,NETLIST,WORK_DIR)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level down.
