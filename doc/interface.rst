@@ -392,6 +392,12 @@ Requests that meet
      - the command uses the value held when its result is written
    * - an APB write to ``TICK_DIV``
      - takes effect at the next tick
+   * - a context error and a clearing write to ``ERR_COUNT`` at one edge
+     - the counts are cleared and then count the error, and ``CTX_ERR_LOG`` takes the error with ``[30]`` 0
+   * - a context error while ``CTX_ERR_LOG`` holds an uncorrectable error
+     - the log keeps the held error; ``[30]`` is set if the new error is on another exchange (see Context error log)
+   * - an APB read of ``CTX_ERR_LOG`` served at the edge at which an error is logged
+     - the read returns the log before that edge
    * - an injection mask armed and a write in the same cycle
      - the mask applies to the first write after the arm register is written
    * - an operation granted 1 to 5 cycles after an operation whose context write is injected, on the same exchange
@@ -442,8 +448,8 @@ core is out of reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x58434D01
-     - block identity and version
+     - 0x58434D02
+     - block identity and version: revision 2 (revision 1 read 0x58434D01)
    * - 0x004
      - ``STATUS``
      - RO
@@ -475,7 +481,9 @@ core is out of reset.
      - ``CTX_ERR_LOG``
      - RO
      - 0
-     - last context error: [8:0] exchange ID, [9] codeword 1 (else codeword 0), [10] uncorrectable, [31] valid
+     - context error: [8:0] exchange ID, [9] codeword 1 (else codeword 0), [10] uncorrectable, [30] overrun,
+       [31] valid. Holds the first uncorrectable error until a clearing write, and otherwise the last error (see
+       Context error log)
    * - 0x048
      - ``HEAP_ERR_LOG``
      - RO
@@ -503,6 +511,70 @@ core is out of reset.
      - RW
      - 0
      - [0] context, [1] heap, [2] position: a bit written 1 arms its masks for one write, and clears when used
+
+Context error log
+~~~~~~~~~~~~~~~~~
+
+``CTX_ERR_LOG`` changes only at a rising edge of ``clk``, as the table gives. A context error is reported at the
+edge at which it is counted in ``ERR_COUNT``, once for each operation that reads a context with a corrected or
+uncorrectable codeword, and a clearing write is any APB write to ``ERR_COUNT``. The log holds an uncorrectable
+error when bits [31] and [10] are both set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Log before the edge
+     - Context error reported at the edge
+     - Clearing write at the edge
+     - Log after the edge
+   * - empty, or a corrected error
+     - yes
+     - no
+     - the new error, ``[30]`` 0
+   * - an uncorrectable error
+     - yes
+     - no
+     - ``[31]`` and ``[10:0]`` unchanged; ``[30]`` set to 1 if the new error's exchange ID differs from ``[8:0]``,
+       and otherwise unchanged
+   * - any
+     - no
+     - no
+     - unchanged
+   * - any
+     - yes
+     - yes
+     - the new error, ``[30]`` 0: the clear comes first
+   * - any
+     - no
+     - yes
+     - 0
+
+* When one operation finds errors in both codewords, the entry names the uncorrectable codeword if there is one, so
+  an uncorrectable error is held even when the other codeword is corrected by the same operation. With errors of
+  one kind in both codewords, the entry names codeword 1.
+* ``[30]`` (overrun) means that a context error on another exchange was reported while an uncorrectable error was
+  held, so that at least one report was not logged. The held exchange's own later operations report the same error
+  again, since its context stays uncorrectable until it is aborted, and they leave ``[30]`` as it is.
+* The counts in ``ERR_COUNT`` count every error as before, held or not.
+* An APB read of ``CTX_ERR_LOG`` returns the log as it stands before the edge at which the read is served, so a
+  read served at the edge that logs an error returns the entry before that error.
+* A core reset (``rst_n``) clears the log, ``[30]`` included. ``apb_presetn`` alone leaves it.
+
+The host's order after an uncorrectable context error is:
+
+1. read ``CTX_ERR_LOG`` and take the exchange ID from ``[8:0]``;
+2. abort that exchange with the host command;
+3. wait for the abort's result;
+4. clear with a write to ``ERR_COUNT`` (after reading ``ERR_COUNT`` if the counts are wanted).
+
+A clear before the abort's result lets the exchange's next operation report the error again, and the log then
+holds it again: after the abort, that entry names an exchange that is free, and a later error elsewhere only sets
+``[30]``. If ``[30]`` reads 1, errors on other exchanges were not logged; the ECC fields of their operations'
+results report them.
+
+Revision 1 (``ID`` 0x58434D01) logged the last context error at every report, so a corrected error on another
+exchange could overwrite an uncorrectable one before the host read it, and bit [30] read 0.
 
 Stored words
 ------------

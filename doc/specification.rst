@@ -11,6 +11,10 @@ This document gives the design at the logic level. What is seen at the ports and
 and command formats, the checks, the result and event formats and the register map, is given in the Interface
 document and is not repeated here.
 
+It describes revision 2 (``ID`` 0x58434D02), which differs from revision 1 (``ID`` 0x58434D01) only in the context
+error log of the register file (see Logs and injection). Revision 1 is release 1.2. Revision 2 is made as a
+functional change on release 1.2's routed layout, and every port, count and timing figure stays as in revision 1.
+
 Data flow
 ---------
 
@@ -476,8 +480,14 @@ exchange that reuses the ID.
 Logs and injection
 ~~~~~~~~~~~~~~~~~~
 
-The counts saturate at 255. Any write to ``ERR_COUNT`` clears all four counts and both logs. Each log keeps the last
-error. The injection masks invert the chosen bits of the next write of their kind after ``INJ_ARM`` is written,
+The counts saturate at 255. Any write to ``ERR_COUNT`` clears all four counts and both logs. ``HEAP_ERR_LOG``
+keeps the last heap error. ``CTX_ERR_LOG`` keeps the last context error until an uncorrectable one is logged, and
+then holds that one until a clearing write; a context error on another exchange meanwhile sets its overrun bit
+[30] (revision 2, see the Interface document's Context error log). The hold is ``[31] & [10]`` of the log, and the
+overrun bit compares the reported exchange ID with the held one's nine bits. Each log register has its own enable
+in its data path, since the register file runs on the ungated ``clk``. A clearing write at the edge of a report
+comes first, so the report is logged. Revision 1 logged the last context error at every report and held bit [30]
+at 0, so a corrected error on another exchange could overwrite an uncorrectable one before the host read it. The injection masks invert the chosen bits of the next write of their kind after ``INJ_ARM`` is written,
 and the arm bit clears when that write is made. A context mask acts on the four words sent to port 0, a heap mask
 on the next write to levels 7 to 9, and a position mask on the next position write.
 
