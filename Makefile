@@ -34,6 +34,7 @@ export TOP PLATFORM TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DO
 include tools/tools.mk
 include model/model.mk
 include mk/scan.mk
+include mk/rev2.mk
 
 .PHONY: kit rules synth floorplan pdn place cts route eco final gds picture maps rule-report rule-report-bad \
   check-floorplan check-floorplan-bad clean-flow FORCE
@@ -291,8 +292,10 @@ HANDOFF_MODES := func shift
 HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 LAYER_MAP := $(PLATFORM)/sky130hd.lyt
 export HANDOFF_DIR
-.PHONY: handoff check-abstract check-abstract-bad
-handoff: $(FLOW_DIR)/7_final.gds
+.PHONY: handoff handoff-views check-abstract check-abstract-bad
+handoff: handoff-views
+	$(MAKE) --no-print-directory rev2-handoff
+handoff-views: $(FLOW_DIR)/7_final.gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in $(HANDOFF_CORNERS); do \
 	  test -f $(HANDOFF_PARASITICS)/$$corner.spef || { echo "no parasitics for $$corner in $(HANDOFF_PARASITICS)"; exit 1; }; \

@@ -17,9 +17,10 @@ def main():
     parser.add_argument("--bench", action="store_true", help="add the testbench files")
     parser.add_argument("--models", action="store_true", help="add the SRAM and clock gate models")
     parser.add_argument("--relative", action="store_true", help="paths relative to the repository")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the repository")
     arguments = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
     files = list(design["files"])
     if arguments.models:
         pdk_root = os.environ.get("PDK_ROOT")

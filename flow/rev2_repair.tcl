@@ -1,0 +1,129 @@
+set from_db $::env(FLOW_DIR)/rev2_eco.odb
+source flow/setup.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# the clocks run through the routed trees, and the port budgets count from their mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set stage $::env(FLOW_STAGE)
+
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+source flow/eco_steps.tcl
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters [concat $padded_masters [list $tie_master]] -left 0 -right 0
+set added {}
+
+# timing and limits on the extracted routes, the scan shift paths among them
+lassign [extracted_state "patched"] setup hold slew capacitance
+report_checks -path_delay max -fields {capacitance slew fanout} -digits 3 > $flow_dir/reports/${stage}_patched_worst.rpt
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/${stage}_patched_limits.rpt
+
+# Repairs after the patch, with the margins measured on release 1.2: slew and load with 15% of the limit in hand
+# (the flow's extraction reads up to 17% less capacitance on long nets than sign-off's), and hold where an end
+# misses the flow's extraction's excess over sign-off's, 0.064 ns. Release 1.2's cells keep their sizes, so the
+# repairs buffer them and size the patch's cells; what they add takes fill sites like the patch.
+set kept {}
+foreach inst [$block getInsts] {
+    if {![string match rev2_eco_* [$inst getName]] && ![string match *__fill_* [[$inst getMaster] getName]]} {
+        lappend kept [$inst getName]
+    }
+}
+set_dont_touch [get_cells $kept]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
+}
+foreach port $::static_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -skip_pin_swap
+}
+if {[sta::worst_slack_cmd min] < 1e-9 * $::env(ECO_HOLD_MARGIN)} {
+    set options {}
+    if {[llength [info procs routed_hold_options]]} {
+        set options [routed_hold_options]
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options
+}
+foreach port $::static_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+unset_dont_touch [get_cells $kept]
+
+# The repairs legalize what they change and move taps and fill to make room, so every cell that was there goes
+# back to its place, and what they added or widened takes fill sites.
+set repairs {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend repairs $inst
+        continue
+    }
+    lassign [dict get $before $name] x y orient width
+    if {[[$inst getMaster] getWidth] > $width} {
+        vacate $inst $x $y $orient $width
+        lappend repairs $inst
+    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+}
+puts "$stage: repairs added [llength $repairs] cells"
+if {[llength $repairs]} {
+    place_cells $repairs [changed_nets]
+    set added [concat $added $repairs]
+    set again {}
+    foreach inst $repairs {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set again [$net getName] $net
+            }
+        }
+    }
+    route_nets $again repair
+    extracted_state "repaired"
+}
+
+# antennas of the nets routed again
+for {set round 1} {$round <= 3} {incr round} {
+    set faults [check_antennas]
+    puts "antenna round $round: $faults nets"
+    if {$faults == 0} break
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
+    place_cells $diodes [changed_nets]
+    set added [concat $added $diodes]
+    detailed_route -output_drc $flow_dir/reports/${stage}_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1
+}
+puts "detailed route: [detailed_route_num_drvs] violations"
+
+check_placement -verbose
+set report [open $flow_dir/reports/${stage}_fill.txt w]
+puts $report [join [lsort $fill_removed] "\n"]
+close $report
+puts "$stage: [llength $fill_removed] fill cells gave way to [llength $added] new cells, $fill_added fill cells added"
+
+write_db $flow_dir/7_final.odb
+write_def $flow_dir/7_final.def
+write_verilog $flow_dir/7_final.v
+extracted_state "final"
+report_checks -path_delay max -digits 3 > $flow_dir/reports/7_final_worst.rpt
+report_checks -path_delay min -digits 3 > $flow_dir/reports/7_final_hold.rpt
