@@ -1,17 +1,17 @@
 Design review
 =============
 
-The plan was reviewed four times, each time by a reviewer or reviewers who had only the requirements and the plan
+The plan was reviewed five times, each time by a reviewer or reviewers who had only the requirements and the plan
 and who worked concrete cases through it. The first review took the first plan. The second took the plan as changed
 for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
 two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
 as amended after the first layout overflowed: the outline on the cells that enter placement, the band budget and
 the fallback outline. The fourth took the built clock tree and the closure changes of release 1.1. Release 1.2
 changed neither the tree nor the scan chain order, so no review of the plan was held for it; the findings from
-reading release 1.1's reports are listed as M1 to M4. Cases raised
-while the plan was read, outside those reviews, are listed in a last table.
-Bench runs are named by their ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the
-specification's Verification section.
+reading release 1.1's reports are listed as M1 to M4. The fifth took revision 2, the held context error log. Cases
+raised while the plan was read, outside those reviews, are listed in a last table. Bench runs are named by their
+``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the specification's Verification section,
+but in the review of revision 2, where E1 to E4 are that review's findings.
 
 First plan
 ----------
@@ -420,6 +420,55 @@ tree, which balanced toward the median arrival and put the clock gates at the mi
      - A round is kept only if the route has no violation and no antenna fault, setup and hold stay met where they
        were met and get no worse where they were not, and slew and capacitance misses do not grow
      - ECO log (``eco rounds kept``)
+
+Review of revision 2
+--------------------
+
+Revision 2, which holds the first uncorrectable context error in ``CTX_ERR_LOG``, was added to the plan as a
+functional change on release 1.2's routed layout, and the plan was read by one reviewer who had only the
+requirements and the plan. In this section E1 to E4 name that review's findings, not the specification's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - If the log's bits shared a clock gate enabled by the log's load enable, the hold of ``[10:0]`` together with
+       the setting of ``[30]`` could not be made
+     - none for this design, wording
+     - The register file runs on the ungated ``clk`` and each log bit has its own enable in its data path; the plan
+       speaks of the clock leaf, not a gate output
+     - L1 (``ecc``), the table's second row; sign-off's ``equiv`` and ``rtl`` on revision 2's layout
+   * - E2
+     - Codeword 0 corrected and codeword 1 uncorrectable in one header: if the corrected one were logged, nothing
+       would be held
+     - moderate
+     - The uncorrectable codeword is logged, as in revision 1, and the plan and the Interface document say so
+     - L1 (``ecc``), both mixes from an empty log and with another entry held
+   * - E3
+     - The host reads A, clears, then aborts A; A's next frame reports again and is held, and after the abort the
+       entry names a free exchange, so a later error elsewhere only sets ``[30]``
+     - moderate
+     - The Interface document gives the host's order (read, abort, wait for its result, clear) and says that an
+       uncorrectable context reports at each access until it is aborted
+     - L1 (``ecc``), the host's order and a clear before the abort, whose entry then names a free exchange
+   * - E4
+     - The held exchange's own frames 2 to 16 report the same error, so a ``[30]`` set by any report reads 1 in the
+       commonest case and tells nothing
+     - serious
+     - ``[30]`` is set only for a report on another exchange, by a 9-bit comparison of exchange IDs
+     - L1 (``ecc``), repeats on the held exchange from four streams and by open, rearm and close leave ``[30]``
+       at 0; errors elsewhere set it
+
+The plan's new register for ``[30]`` is already in release 1.2's netlist: synthesis keeps every register, and
+``u_regs.ctx_error_log[30]`` stood in scan chain 3 with its data input held at 0. Revision 2 changes that
+register's data input, so the chain, its order and the clock tree stay as they are. The log's bits lie on 15 clock
+leaves in release 1.2, and ``[30]`` keeps its own.
 
 Cases raised while reading the plan
 -----------------------------------

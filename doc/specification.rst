@@ -850,3 +850,11 @@ the initialization sweep. Each case uses ``TICK_DIV`` of 0 unless it says otherw
      - Exchange 5 opened as originator holding the sequence initiative, and a sent frame of SEQ_ID 7 that passes.
        A received frame of that sequence with SEQ_CNT 1, end of sequence and the initiative bit gets
        ``ERR_INITIATIVE`` and changes nothing, so the next sent frame with SEQ_CNT 1 passes.
+   * - L1
+     - Revision 2's context error log (``+test=ecc``): every row of the Interface document's table; a corrected and
+       an uncorrectable codeword in one operation, each way round, raised with ``INJ_CTX0`` to ``INJ_CTX3``;
+       repeats on the held exchange leave ``[30]`` at 0 and an error on another exchange sets it; the host's order,
+       and a clear before the abort; an error at the edge of a clearing write, swept over 25 offsets; a read of
+       ``CTX_ERR_LOG`` swept over the edge that logs an error; a core reset while the log holds, alone and with
+       ``apb_presetn``, with an access in the first cycle after each; and errors among headers on all four streams
+       every cycle.

@@ -18,7 +18,7 @@
      logic        uncorrectable_seen;
      logic        error_codeword;
      logic [1:0]  corrected_increment;
-@@ -181,11 +183,19 @@
+@@ -181,9 +183,17 @@
          end
      end
  
@@ -34,8 +34,5 @@
 +        end else if (ctx_error_seen & ctx_error_held & ~clear_errors) begin
 +            ctx_error_log[30] <= ctx_error_log[30] | ctx_error_elsewhere;
          end else if (ctx_error_seen) begin
--            ctx_error_log <= {1'b1, 20'd0, uncorrectable_seen, error_codeword, ctx_error_xid};
-+            ctx_error_log <= {1'b1, 21'd0, uncorrectable_seen, error_codeword, ctx_error_xid};
+             ctx_error_log <= {1'b1, 20'd0, uncorrectable_seen, error_codeword, ctx_error_xid};
          end else if (clear_errors) begin
-             ctx_error_log <= '0;
-         end
