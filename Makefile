@@ -247,12 +247,17 @@ ci-function:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
-# The whole sign-off on the rebuilt layout, then the project's own checks. Each runs even when one before it
-# fails, and the target fails if any did.
+# The whole sign-off on the rebuilt layout, then the project's own checks, for release 1.2 and then for revision 2.
+# Each runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/xcm
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
+.PHONY: signoff signoff-release
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory rev2-signoff || status=1; \
+	exit $$status
+signoff-release: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rule-report || status=1; \

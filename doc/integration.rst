@@ -35,6 +35,17 @@ gives, and ``make handoff`` writes them anew for any later layout.
    * - ``xcm_rule_report.txt``
      - the rule report on the routed database
 
+Revision 2
+----------
+
+Revision 2 is made on release 1.2's routed layout by ``make rev2-eco`` and reads ``ID`` 0x58434D02. For the chip
+only the value of ``ID`` and the behaviour of ``CTX_ERR_LOG`` change (see the Interface document). The ports, the
+pins and their shapes, the outline, the obstructions, the reserved tracks, the supply straps, the clock tree and
+the scan chains are those of release 1.2, and the constraints of both modes are the same files. The netlists, the
+parasitics, the GDS and the timing models differ in their figures only: ``make handoff`` writes revision 2's views
+into ``build/handoff/rev2`` from its layout and the parasitics of its last whole sign-off run, and the run record
+"Revision 2" gives their figures against release 1.2's.
+
 Outline and obstructions
 ------------------------
 

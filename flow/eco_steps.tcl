@@ -198,6 +198,11 @@ proc place_in_fill {inst} {
 proc vacate {inst x y orient width} {
     $inst setOrient $orient
     $inst setLocation $x $y
+    vacate_part $x $y $orient $width
+}
+
+# fill cells over part of a row
+proc vacate_part {x y orient width} {
     set sites [expr {$width / $::site_width}]
     foreach size {8 4 2 1} {
         while {$sites >= $size} {

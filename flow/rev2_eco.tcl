@@ -90,10 +90,21 @@ foreach name [dict keys $touched] {
 }
 puts "$stage: [llength $eco_remove] cells removed, [llength $added] added, [llength $eco_reconnect] pins reconnected"
 
-# Each new cell starts at the mean place of the drivers of its inputs, and of the registers or other cells of
-# release 1.2 that it feeds, taken in order from the inputs, so that a cone gathers by what it reads and only its
-# result travels to the register that it feeds.
+# A new cell that feeds a register starts beside it. Any other starts at the mean place of the drivers of its
+# inputs and of the cells of release 1.2 that it feeds, taken in order from the inputs, so that a cone gathers by
+# what it reads and only its result travels to the register.
 proc start_place {inst spots} {
+    # a cell that feeds a register goes beside it
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            set neighbour [$other getInst]
+            if {[$other isInputSignal] && [dict exists $::start_cells [$neighbour getName]]
+                && [[$neighbour getMaster] isSequential]} {
+                return [$neighbour getLocation]
+            }
+        }
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

@@ -27,60 +27,85 @@ report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/${s
 # (the flow's extraction reads up to 17% less capacitance on long nets than sign-off's), and hold where an end
 # misses the flow's extraction's excess over sign-off's, 0.064 ns. Release 1.2's cells keep their sizes, so the
 # repairs buffer them and size the patch's cells; what they add takes fill sites like the patch.
-set kept {}
-foreach inst [$block getInsts] {
-    if {![string match rev2_eco_* [$inst getName]] && ![string match *__fill_* [[$inst getMaster] getName]]} {
-        lappend kept [$inst getName]
+proc repair_pass {pass electrical setup_margin} {
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {![string match rev2_eco_* [$inst getName]] && ![string match *__fill_* [[$inst getMaster] getName]]
+            && ![dict exists $::repair_cells [$inst getName]]} {
+            lappend kept [$inst getName]
+        }
     }
-}
-set_dont_touch [get_cells $kept]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
-}
-foreach port $::static_ports {
-    unset_case_analysis [get_ports $port]
-}
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_pin_swap
-}
-if {[sta::worst_slack_cmd min] < 1e-9 * $::env(ECO_HOLD_MARGIN)} {
-    set options {}
-    if {[llength [info procs routed_hold_options]]} {
-        set options [routed_hold_options]
+    set_dont_touch [get_cells $kept]
+    set before {}
+    foreach inst [$::block getInsts] {
+        dict set before [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth] \
+            [[$inst getMaster] getName]]
     }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options
-}
-foreach port $::static_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-unset_dont_touch [get_cells $kept]
+    foreach port $::static_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    if {$electrical} {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    }
+    if {[sta::worst_slack_cmd max] < 1e-9 * $setup_margin} {
+        repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
+    }
+    if {[sta::worst_slack_cmd min] < 1e-9 * $::env(ECO_HOLD_MARGIN)} {
+        set options {}
+        if {[llength [info procs routed_hold_options]]} {
+            set options [routed_hold_options]
+        }
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options
+    }
+    foreach port $::static_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+    unset_dont_touch [get_cells $kept]
 
-# The repairs legalize what they change and move taps and fill to make room, so every cell that was there goes
-# back to its place, and what they added or widened takes fill sites.
-set repairs {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend repairs $inst
-        continue
+    # The repairs legalize what they change and move taps and fill to make room, so every cell that was there goes
+    # back to its place, and what they added or widened takes fill sites.
+    # A cell sized down keeps its place, with fill in the sites that it gave up; its pins moved, so its nets are
+    # routed again as well.
+    set repairs {}
+    set resized {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend repairs $inst
+            continue
+        }
+        lassign [dict get $before $name] x y orient width master
+        set now [[$inst getMaster] getWidth]
+        if {$now > $width} {
+            vacate $inst $x $y $orient $width
+            lappend repairs $inst
+            continue
+        }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend resized $inst
+            if {$now < $width} {
+                vacate_part [expr {$x + $now}] $y $orient [expr {$width - $now}]
+            }
+        }
     }
-    lassign [dict get $before $name] x y orient width
-    if {[[$inst getMaster] getWidth] > $width} {
-        vacate $inst $x $y $orient $width
-        lappend repairs $inst
-    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-        $inst setOrient $orient
-        $inst setLocation $x $y
+    puts "$::stage: pass $pass added or widened [llength $repairs] cells and resized [llength $resized] in place"
+    if {[llength $repairs]} {
+        place_cells $repairs [changed_nets]
     }
-}
-puts "$stage: repairs added [llength $repairs] cells"
-if {[llength $repairs]} {
-    place_cells $repairs [changed_nets]
-    set added [concat $added $repairs]
+    # nets whose wires a repair took away while it tried a change, besides those of the changed cells
     set again {}
-    foreach inst $repairs {
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [$net getSigType] eq "SIGNAL"} {
+            dict set again [$net getName] $net
+        }
+    }
+    foreach inst [concat $repairs $resized] {
+        dict set ::repair_cells [$inst getName] 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -88,9 +113,23 @@ if {[llength $repairs]} {
             }
         }
     }
-    route_nets $again repair
-    extracted_state "repaired"
+    if {[dict size $again]} {
+        route_nets $again repair$pass
+    }
 }
+
+# The first pass repairs slew, load, setup and hold on the placement's estimates. Sign-off read the read-data
+# path's setup 0.15 ns below the flow's extraction, so a second pass repairs setup on the routed nets where it
+# misses the setup margin. That margin in the first pass added a third more cells, which the router could not
+# close over the position macro.
+set repair_cells {}
+repair_pass 1 1 0.0
+lassign [extracted_state "repaired"] setup hold slew capacitance
+if {$setup < $::env(ECO_SETUP_MARGIN)} {
+    repair_pass 2 0 $::env(ECO_SETUP_MARGIN)
+    extracted_state "repaired again"
+}
+set added [dict keys $repair_cells]
 
 # antennas of the nets routed again
 for {set round 1} {$round <= 3} {incr round} {

@@ -51,6 +51,7 @@ $(REV2_FLOW)/rules.tcl: $(FLOW_DIR)/rules.tcl
 # of the flow's extraction over sign-off's, slew 15%).
 REV2_HOLD_MARGIN := 0.07
 REV2_SLEW_MARGIN := 15
+REV2_SETUP_MARGIN := 0.2
 $(REV2_FLOW)/rev2_eco.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/rev2_eco.tcl flow/eco_steps.tcl \
   tools/layout_hooks.tcl $(FLOW_DIR)/7_final.odb $(REV2_FLOW)/patch.json $(FLOW_DIR)/reports/6_route_congestion.rpt
 $(REV2_FLOW)/rev2_eco.stamp: $(REV2_FLOW)/patch.json $(REV2_FLOW)/rules.tcl
@@ -61,10 +62,11 @@ $(REV2_FLOW)/rev2_eco.odb: $(REV2_FLOW)/rev2_eco.stamp
 	$(call layout_in,$(REV2_FLOW),flow/rev2_eco.tcl,rev2_eco)
 
 $(REV2_FLOW)/7_final.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/rev2_repair.tcl flow/eco_steps.tcl \
-  tools/layout_hooks.tcl $(REV2_FLOW)/rev2_eco.odb --text $(REV2_HOLD_MARGIN) $(REV2_SLEW_MARGIN)
+  tools/layout_hooks.tcl $(REV2_FLOW)/rev2_eco.odb --text $(REV2_HOLD_MARGIN) $(REV2_SLEW_MARGIN) $(REV2_SETUP_MARGIN)
 $(REV2_FLOW)/7_final.stamp: $(REV2_FLOW)/rev2_eco.odb
 $(REV2_FLOW)/7_final.odb: export ECO_CONGESTION = $(FLOW_DIR)/reports/6_route_congestion.rpt
 $(REV2_FLOW)/7_final.odb: export ECO_HOLD_MARGIN = $(REV2_HOLD_MARGIN)
+$(REV2_FLOW)/7_final.odb: export ECO_SETUP_MARGIN = $(REV2_SETUP_MARGIN)
 $(REV2_FLOW)/7_final.odb: export ECO_SLEW_MARGIN = $(REV2_SLEW_MARGIN)
 $(REV2_FLOW)/7_final.odb: $(REV2_FLOW)/7_final.stamp
 	$(call layout_in,$(REV2_FLOW),flow/rev2_repair.tcl,rev2_repair)

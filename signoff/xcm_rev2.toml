@@ -14,8 +14,9 @@ gds = "build/rev2/flow/7_final.gds"
 start = "build/flow/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["_20233_", "_20254_", "_20255_"]
-reason = "the gates that gave ctx_error_log[9], [30] and [31] their next state in release 1.2; the patch's cones replace them, and nothing else read them"
+except = ["_20224_", "_20225_", "_20226_", "_20227_", "_20228_", "_20229_", "_20230_", "_20231_", "_20232_", "_20233_",
+    "_20254_"]
+reason = "the gates that gave ctx_error_log[9:0] and [30] their next state in release 1.2; the patch's cones replace them, and nothing else read them"
 
 [[goal]]
 figure = "cells_added"
