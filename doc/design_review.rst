@@ -265,8 +265,8 @@ Release 1.0 was rebuilt from a clean checkout and its sign-off reports and flow 
      - Each ECO trial rerouted widely and put hundreds of hold buffers on a few endpoints
      - moderate
      - A round changes only the failing nets, locks every other cell, routes only the changed nets and is kept
-       only if it gains; it repairs hold only where an end misses its margin, with laypnr's padding of ends that
-       meet it narrowly turned off (one trial round put in 940 buffers without misses)
+       only if it gains; it repairs hold only where an end misses its margin, with the layout tool's padding of ends
+       that meet it narrowly turned off (one trial round put in 940 buffers without misses; ``tools/README.rst``)
      - ECO log of the release 1.1 flow (two rounds kept in the second run)
    * - L6
      - Six mutants survived, two of them in the control logic

@@ -183,7 +183,7 @@ On the release 1.2 layout
 -------------------------
 
 The views were built from the release 1.2 run's layout, in the clean checkout of commit f208e37, with that run's
-parasitics, each corner's timing view in a laypnr session of its own::
+parasitics, each corner's timing view in a layout tool session of its own (``tools/README.rst``)::
 
     make handoff HANDOFF_PARASITICS=build/signoff/release13/parasitics THREADS=4
 

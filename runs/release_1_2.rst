@@ -260,9 +260,9 @@ enable free for hold); "round 1" is its reading after the first ECO round, which
 
 The messages of commits 44df8eb and f208e37 call trial g "trial b"; the names here are those of this record.
 
-A first run of trial a also let the hold repair run on the routed layout where no end missed its margin; laypnr
-then pads ends that meet it narrowly, and put in 940 buffers. Since then the rounds call the hold repair only
-where an end misses, with laypnr's ``-hold_missed_only`` (``tools/layout_hooks.tcl``).
+A first run of trial a also let the hold repair run on the routed layout where no end missed its margin; the
+layout tool then pads ends that meet it narrowly, and put in 940 buffers. Since then the rounds call the hold
+repair only where an end misses, with the layout tool's own option for that (``tools/README.rst``).
 
 Trial a against b decided the margin: at 0.05 ns the tree stage put in 139 fewer buffers, but the routed layout
 missed hold in the flow's reading and setup by 0.014 ns, and the ECO round that mended hold lost setup. At 0.11 ns
