@@ -5,6 +5,7 @@ REV2_SRC := $(REV2_DIR)/src
 REV2_FLOW := $(REV2_DIR)/flow
 REV2_PATCHES := eco/rev2/xcm_registers.patch $(wildcard eco/rev2/bench.patch)
 REV2_DESIGN := $(REV2_DIR)/design.json
+RELEASE_RTL_FILES := $(RTL_FILES)
 REV2_RTL_FILES := $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
 REV2_CONFIG := signoff/xcm_rev2.toml
 
@@ -15,7 +16,8 @@ $(REV2_DIR)/%.stamp: FORCE
 # the patched copy and its design description
 .PHONY: rev2-src
 rev2-src: $(REV2_DESIGN)
-$(REV2_DIR)/src.stamp: STAMP_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(REV2_PATCHES) \
+# the release's RTL by a name of its own, since the patched synthesis sets RTL_FILES for what it depends on
+$(REV2_DIR)/src.stamp: STAMP_INPUTS = $(DESIGN_JSON) $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(REV2_PATCHES) \
   scripts/rev2_design.py
 $(REV2_DESIGN): $(REV2_DIR)/src.stamp
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
