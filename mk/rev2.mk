@@ -143,6 +143,6 @@ rev2-patch-bad:
 # revision 2's hand-off views, by the same steps from its layout and the parasitics of its last whole sign-off run
 .PHONY: rev2-handoff
 rev2-handoff: $(REV2_FLOW)/7_final.gds
-	$(MAKE) --no-print-directory handoff-views FLOW_DIR=$(REV2_FLOW) HANDOFF_DIR=build/handoff/rev2 \
+	$(MAKE) --no-print-directory handoff-views FLOW_DIR=$(REV2_FLOW) KIT_DIR=$(KIT_DIR) HANDOFF_DIR=build/handoff/rev2 \
 	  HANDOFF_WORK=build/handoff-work/rev2 HANDOFF_PARASITICS=$(REV2_SIGNOFF_OUT)/parasitics \
 	  -o $(REV2_FLOW)/7_final.gds -o $(REV2_FLOW)/7_final.odb
