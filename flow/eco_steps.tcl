@@ -225,6 +225,8 @@ proc place_cells {insts free} {
     foreach inst $insts {
         place_in_fill $inst
     }
+    # the supply pins of the new cells and fill
+    global_connect
     check_placement -verbose
 }
 
