@@ -43,8 +43,9 @@ only the value of ``ID`` and the behaviour of ``CTX_ERR_LOG`` change (see the In
 pins and their shapes, the outline, the obstructions, the reserved tracks, the supply straps, the clock tree and
 the scan chains are those of release 1.2, and the constraints of both modes are the same files. The netlists, the
 parasitics, the GDS and the timing models differ in their figures only: ``make handoff`` writes revision 2's views
-into ``build/handoff/rev2`` from its layout and the parasitics of its last whole sign-off run, and the run record
-"Revision 2" gives their figures against release 1.2's.
+into ``build/handoff/rev2`` from its layout and the parasitics of its last sign-off run, and the run record
+"Hand-off views" gives their figures against release 1.2's: the models and the clock latencies at the port
+registers differ by at most 9 ps.
 
 Outline and obstructions
 ------------------------

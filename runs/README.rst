@@ -441,3 +441,45 @@ markers. Area is the placed standard-cell area without taps.
      - the release 1.2 run's
      - 0 markers
      - 444,859
+   * - `revision 2 trial a: first patch, whole-layout route <rev2_eco.rst>`_
+     - GDS, sign-off's frozen, equiv, rtl, slack, electrical and routing classes (equiv and rtl FAIL: the log's
+       bits 0 to 8 after a clearing write; 1,099 nets rerouted)
+     - +0.16
+     - 0
+     - 0.061
+     - not recorded
+     - not checked
+     - not recorded
+   * - `revision 2 trials: the changed nets routed alone, other wires held <rev2_eco.rst>`_
+     - flow only (detours, flow's setup -10.4 ns; or 3,144 router violations)
+     - -10.4 on the flow's reading
+     - not recorded
+     - not recorded
+     - not recorded
+     - not checked
+     - not recorded
+   * - `revision 2 trial c: rare-net patterns, read-data XOR between its inputs <rev2_eco.rst>`_
+     - GDS, the same classes (slack FAIL: -0.249 ns on ``hold_address`` to ``core_read_data[1]``)
+     - -0.25
+     - -0.25
+     - 0.061
+     - not recorded
+     - not checked
+     - not recorded
+   * - `release 1.3 run, revision 2 <rev2_eco.rst>`_
+     - GDS, sign-off of ``xcm_rev2`` (FAIL: ``grid``, 200 supply pins of the ECO's cells and fill on no net;
+       goals open), commit a9348e6 from a clean checkout
+     - +0.17
+     - 0
+     - 0.062
+     - the ECO's incremental routes closed with 0 violations
+     - 0 markers
+     - 445,270
+   * - `release 1.3 run, release 1.2 <release_1_2.rst>`_
+     - GDS, sign-off (OPEN: goals), commit 22d6fe5 from a clean checkout, the same DEF as release 1.2
+     - +0.13
+     - 0
+     - 0.062
+     - the release 1.2 run's
+     - 0 markers
+     - 444,859

@@ -198,3 +198,20 @@ tt, 1.430 and 0.144 ns at ff. The rule report on this layout passes::
     clock trunks: 898 nets, 0 with wire below met3 beyond pin access
     padding: 2952 padded cells
     reserved tracks: 43601 met4 shapes
+
+On revision 2's layout
+----------------------
+
+``make rev2-handoff`` (part of ``make handoff``) builds revision 2's views into ``build/handoff/rev2`` by the same
+steps. They were built from revision 2's layout of the release 1.3 flow (the layout that the release 1.3 run signs
+off, rebuilt in the working checkout with the same DEF), with parasitics extracted by sign-off's ``parasitics``
+class on it::
+
+    make rev2-handoff REV2_SIGNOFF_OUT=<that run's folder> THREADS=4
+
+The abstract check passes (1,111 pins in the abstract, the DEF and the GDS; 2,017 open pieces of the reserved
+tracks, none closed by metal of the block), so the pins, the obstructions and the reserved tracks are release
+1.2's. The models differ from flat timing of the routed netlist by at most 0.008 ns at ss_100C_1v60, 0.005 ns at
+tt_025C_1v80 and 0.002 ns at ff_n40C_1v95 (worst input ``evt_ready``, worst output ``res_data[62]``). Clock
+latency at the port registers of ``clk``, mean and spread: 3.871 and 0.408 ns at ss, 2.205 and 0.251 ns at tt,
+1.433 and 0.147 ns at ff, within 9 ps of release 1.2's. The rule report on this layout passes with 0 failures.

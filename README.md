@@ -7,47 +7,58 @@ link opens, rearms, closes and aborts exchanges, whose two timers each wait in a
 leave on an event link. The block is laid out flat on sky130hd with eight SRAM macros (four for the contexts, three
 for the lower heap levels and one position table) at 12.55 ns (79.69 MHz).
 
-![layout of release 1.2: the eight SRAM macros, the keep-out, cell density and clock cells](runs/layout.png)
+![layout of release 1.2, which revision 2 keeps: the eight SRAM macros, the keep-out, cell density and clock cells](runs/layout.png)
 
-**Status: not signed off.** Release 1.2 is the layout of commit 44df8eb. The whole sign-off run of commit f208e37
-(the same flow, with the pending rows of this release) from a clean checkout, `make signoff`, gives SIGNOFF OPEN:
-27 classes pass, and one item remains open, in `signoff/pending` with its figure, cause and attempts:
+**Status: not signed off.** Release 1.3 holds two layouts. Release 1.2 (the layout of commit 44df8eb, revision 1
+of the design) is rebuilt by make byte for byte and signed off as before. Revision 2, which holds the first
+uncorrectable context error in `CTX_ERR_LOG` and reads `ID` 0x58434D02, is made as a functional change on that
+routed layout (`runs/rev2_eco.rst`). The release 1.3 run is `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout (commit 22d6fe5 for release 1.2's part, commit a9348e6 for revision 2's, in the same checkout):
 
-- the die area goal: 3,476,877 um2 against 3,000,000. On the 3.0 mm2 outline no macro arrangement fits the band
-  budget, so the outline grew by the smallest step that the budget admits (1.16 times the core).
+- `xcm` (release 1.2): SIGNOFF OPEN, 27 classes pass, on the same DEF as the release 1.2 run (SHA-256
+  8a90ce63...); the only open item is the die area goal, 3,476,877 um2 against 3,000,000, since on the 3.0 mm2
+  outline no macro arrangement fits the band budget. The rule report, the floorplan check, the scan shift
+  simulation (8 chains, 1,278 shifts) and the four-state reset simulation pass.
+- `xcm_rev2` (revision 2): SIGNOFF FAIL in that run. 27 classes pass, frozen, equiv, rtl, bench, gatesim,
+  coverage and mutants among them; `goals` is open on the die area (the same outline) and on the rerouted nets;
+  `grid` failed on 200 supply pins of the cells and fill that the ECO placed, which no global connection reached.
+  Commit 0505940 connects them; the layout rebuilt with it has the same cells and wires. The rule report, the floorplan check, the scan shift simulation
+  (8 chains, 1,278 shifts) and the four-state reset simulation pass on its layout.
 
-The same target at commit d538a49, in a clean checkout beside the specification's locked copy of the limits and
-testbench, rebuilt the same layout (the same DEF, byte for byte) and gave SIGNOFF OPEN with 29 classes passing:
-lock (3 of 3) and the record (18 of 18 figures as recorded) besides the 27, the die area again the only open item.
+The open items stand in `signoff/pending` with their figures, causes and attempts. Revision 2's patch adds 65 cells
+and removes 11, moves no cell of release 1.2 and keeps its pins, outline, clock tree, scan chains and met5; its
+detailed routing rerouted 1,146 nets against the goal of 200, which stays open after three attempts.
 
-Setup and hold are met at every corner in both modes (setup +0.126 ns at ss, hold +0.062 ns at ff), with no slew,
-capacitance or fanout miss at any corner. `make signoff` exits 0: the project's rule report passes (0 of 898
-clock trunk nets below met3), and so do the floorplan check, the scan shift simulation through all eight chains
-and the four-state reset simulation on the same layout. Clocks (slew within 150 ps at tt, skew 0.50 ns), routing,
-antennas, DRC, LVS, gate-level simulation, equivalence, IR drop, power, coverage and mutants pass.
+Setup and hold are met at every corner in both modes on both layouts (release 1.2: setup +0.126 ns at ss, hold
++0.062 ns at ff; revision 2: setup +0.171 ns, hold +0.062 ns), with no slew, capacitance or fanout miss at any corner. Clocks, routing,
+antennas, DRC, LVS, gate-level simulation, equivalence with the synthesized netlist and the RTL, IR drop, power,
+coverage and mutants pass on both.
 
-Release 1.2 repairs hold behind the clock tree with a margin measured from release 1.1's routes (0.11 ns, the
-largest hold slack that routing took from an end near the margin) instead of a flat 0.25 ns, which had put 6,187
-hold buffers on the design, 97% of them on scan shift links; it has 643. The ECO rounds on the routed database
-repair hold where an end misses, keep 15% of the slew limit in hand (the largest excess of sign-off's capacitance
-over the flow's on long nets, measured net by net) and may leave no more nets routed over the longest-wire rule.
-`runs/release_1_2.rst` gives the causes, the measurements (`make margins`), the trials and the figures before and
-after; `doc/design_review.rst` the review findings of release 1.1 (M1 to M4). Unless the tables say otherwise, the
-figures below come from the release 1.2 run (`runs/signoff.csv`) and its post-checks.
+Release 1.2 repairs hold behind the clock tree with a margin measured from release 1.1's routes (0.11 ns) instead
+of a flat 0.25 ns, which had put 6,187 hold buffers on the design; it has 643 (`runs/release_1_2.rst`).
+`doc/design_review.rst` gives the review findings with the cases that cover them (M1 to M4 for release 1.2, E1 to
+E4 for revision 2). Unless the tables say otherwise, the figures below come from the release 1.3 run
+(`runs/signoff.csv`) and its post-checks.
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Placed cells (sign-off) | 41,990 | 36,487 |
-| Hold buffers (tree stage + ECO rounds) | 6,188 + 0 | 643 + 0 |
-| Placed cells without hold buffers and the 1,405 tree cells | 34,397 | 34,439 |
-| Cell area | 491,129 um2 | 444,859 um2 |
-| Total power at ss, workload activity | 105.18 mW | 104.59 mW |
-| Leakage | 0.438 mW | 0.395 mW |
-| Hold buffers' power, sign-off's per-instance table | 0.555 mW (0.9%) | 0.038 mW (0.1%) |
-| Setup at ss | -0.013 ns on 3 scan inputs (open) | +0.126 ns |
-| Hold at ff / tt / ss | +0.210 / +0.304 / +0.593 ns | +0.062 / +0.135 / +0.378 ns |
-| Slew misses at ss / tt / ff | 2 / 0 / 0 (open) | 0 / 0 / 0 |
-| Open rows | die area, setup, electrical | die area |
+| Figure | Release 1.1 | Release 1.2 | Revision 2 |
+|---|---|---|---|
+| Placed cells (sign-off) | 41,990 | 36,487 | 36,548 (65 added and 11 removed by the ECO) |
+| Hold buffers (tree stage + ECO rounds) | 6,188 + 0 | 643 + 0 | as release 1.2 |
+| Placed cells without hold buffers and the 1,405 tree cells | 34,397 | 34,439 | 34,500 |
+| Cell area | 491,129 um2 | 444,859 um2 | 445,270 um2 |
+| Total power at ss, workload activity | 105.18 mW | 104.59 mW | 104.65 mW |
+| Leakage | 0.438 mW | 0.395 mW | 0.396 mW |
+| Hold buffers' power, sign-off's per-instance table | 0.555 mW (0.9%) | 0.038 mW (0.1%) | not measured |
+| Setup at ss | -0.013 ns on 3 scan inputs (open) | +0.126 ns | +0.171 ns |
+| Hold at ff / tt / ss | +0.210 / +0.304 / +0.593 ns | +0.062 / +0.135 / +0.378 ns | +0.062 / +0.135 / +0.378 ns |
+| Slew misses at ss / tt / ff | 2 / 0 / 0 (open) | 0 / 0 / 0 | 0 / 0 / 0 |
+| Open rows | die area, setup, electrical | die area | die area, rerouted nets |
+
+Not held or not done in revision 2: the ECO's detailed routing rerouted 1,146 nets against the goal of 200; its
+incremental global route left 86 tracks over the adjusted capacity (free tracks remained, and the detailed router
+closed with no violation); the patch's choice of nets rests on simulation (rare conditions set on purpose), and only sign-off's equivalence
+checks prove it; the plan's new register for `[30]` is release 1.2's constant register of that bit, on its own
+clock leaf (`runs/rev2_eco.rst`).
 
 Not held or not done in release 1.2: the route stage's global route has 4 tracks of overflow (0 in release 1.1),
 which the detailed router clears; the longest-wire rule is a bar for the ECO rounds on the routed length but is
@@ -59,13 +70,14 @@ SCD pins all sit on links between two clock leaves.
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
+| 1.3 | release 1.2 (commit 44df8eb) and revision 2 (commit a9348e6, the ECO on it) | the commit that adds this line's figures | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF FAIL, 27 pass, `grid` failed on 200 supply pins that commit 0505940 connects, die area and rerouted nets open; `make signoff` fails on that class | `xcm_rev2` on the layout before the fix: `grid` failed as above; the run was stopped after 26 classes once the fix was made |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
 | 1.1 | commit 69cfb3a | the commit that adds this line's figures | SIGNOFF OPEN: setup -0.013 ns on 3 scan inputs, 2 slew misses, die area; `make signoff` exits 0 | SIGNOFF FAIL: 26 pass (the record among them); slack, electrical and goals fail, since the bars admit no open item |
 | 1.0 | commit 4a21a73 | commit 1d1274f | SIGNOFF OPEN: setup -0.434 ns, 101 slew misses at ss, die area | SIGNOFF FAIL (slack, electrical, goals) |
 
 A release is named by the commit of its layout and the commit of its records; only main lands, so no tag names
-it. `make handoff` builds the hand-off views from a release's routed database (`runs/handoff_views.rst`,
-`doc/integration.rst`; the views of release 1.2 were built from its layout and the release run's parasitics).
+it. `make handoff` builds the hand-off views from a release's routed database, and revision 2's into
+`build/handoff/rev2` (`runs/handoff_views.rst`, `doc/integration.rst`).
 
 ## Targets
 
@@ -92,10 +104,29 @@ it. `make handoff` builds the hand-off views from a release's routed database (`
 | Rule report: padding of 4:1 muxes and 5-input cells | none missing | none missing of 2,952 | `make rule-report`, same layout |
 | Rule report: reserved met4 tracks | no block wire | none | `make rule-report`, same layout |
 
-The release 1.2 run is `make signoff SIGNOFF_FLAGS=--record` at commit f208e37 from a clean checkout (25 minutes on
-8 threads: 3 for the flow to GDS, 21 for sign-off, then the post-checks); its figures are in `runs/signoff.csv`. The
-RTL is unchanged since its freeze at commit 4dddb08, and the testbench since release 1.1 (the specification's
-locked copy); release 1.2 changed the flow's hold margin and ECO rounds, the pending rows and the documents.
+Revision 2 (`xcm_rev2`), from the release 1.3 run on its layout unless said otherwise:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Cells added, removed, moved by the ECO | at most 100, 100, 0 | 65, 11, 0 |
+| Nets rerouted | at most 200 | 1,146 (open) |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, met5 and via4 | unchanged | unchanged, the 11 removed gates listed |
+| Equivalence with the patched netlist and with the patched RTL | proved | proved |
+| Setup at ss, hold at ff / tt / ss | slack >= 0 | +0.171 ns; +0.062 / +0.135 / +0.378 ns |
+| Electrical, clocks, IR drop | within the limits | no miss; latency 4.02 ns, skew 0.50 ns; 0.154% |
+| Global-route overflow added | none | the incremental route ended 86 tracks over the adjusted capacity on 81 gcell edges, all with free tracks (13 in the repairs' route); the detailed router closed with 0 violations |
+| Routing, antennas, DRC, LVS | clean | clean |
+| Supply pins on their nets (`grid`) | all | 200 of the ECO's cells and fill on no net in the run; connected since commit 0505940  |
+| Bench, coverage, mutants on the patched RTL and bench | as release 1.2 | 1.0013 / 7 / 2; pass; 90% and 100% |
+| Rule report, floorplan check, scan shift, four-state reset | pass | pass (scan: 8 chains, 1,278 shifts) |
+| Hand-off views | rebuilt | models within 0.008 ns of flat timing; `clk` port registers 3.871 / 2.205 / 1.433 ns |
+
+The release 1.3 run is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout on 8 threads: release 1.2's part
+at commit 22d6fe5 (29 minutes: 3 for the flow to GDS, 22 for sign-off, then the post-checks), revision 2's at commit
+a9348e6 in the same checkout after a fix of its make rules (32 minutes: 9 for the ECO, 22 for sign-off, then the
+post-checks). Its figures for both are in `runs/signoff.csv`; release 1.2's equal the release 1.2 run's. The RTL
+and testbench in `rtl/` and `tb/` are unchanged since release 1.2 (the testbench is the specification's locked
+copy); revision 2's changes are the patches under `eco/rev2/`.
 
 ## Use
 
@@ -107,16 +138,18 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the
-band budget, the placement, floorplan and scan checks (each also on a bad input), the equivalence proof of the
-placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 8e6b55c, the release
-1.2 records, with an empty HOME it passed in 6.7 minutes on 6 threads (9 of 9 steps). Other targets:
+It runs sign-off's lock, design, bench, coverage and mutants checks, the same lock, design and bench checks on
+revision 2's patched copy (`xcm_rev2`), the patch's refusal of a bad netlist, the flow through global placement
+with the band budget, the placement, floorplan and scan checks (each also on a bad input), the equivalence proof
+of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 3d99bdc with an empty HOME it passed in 9.4 minutes on 6 threads beside another run (10 of 10 steps).Other targets:
 
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `budget`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stage by stage, each redone when its inputs' content changes |
 | `make budget-bad` | the band budget on arrangement D at the goal outline, which must fail |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off, the rule report, the floorplan check, the scan shift simulation of the routed netlist and the four-state reset simulation |
+| `make signoff` | rebuilds release 1.2 to GDS and runs the whole sign-off, the rule report, the floorplan check, the scan shift simulation of the routed netlist and the four-state reset simulation, then the same for revision 2 (`make rev2-signoff`) |
+| `make rev2-src`, `rev2-synth`, `rev2-patch`, `rev2-eco`, `rev2-gds` | revision 2: the patched copy of the RTL and bench (`eco/rev2/`), its synthesis, the patch, the ECO on release 1.2's routed layout and its GDS |
+| `make rev2-patch-bad` | the patch on a netlist whose changed register reads a register missing from the routed netlist, which must be refused |
 | `make model` | both Murphi models (outside CI) |
 | `make -C tests/unit` | the unit benches of the heap, the pipeline and the front end |
 | `make size-sweep` | synthesis at header queue depths 1 to 4 |
