@@ -483,3 +483,11 @@ markers. Area is the placed standard-cell area without taps.
      - the release 1.2 run's
      - 0 markers
      - 444,859
+   * - `release 1.3 run, revision 2 after the supply pin fix <rev2_eco.rst>`_
+     - GDS, sign-off of ``xcm_rev2`` (OPEN: goals, die area and rerouted nets), commit 0505940, same checkout
+     - +0.17
+     - 0
+     - 0.062
+     - as above
+     - 0 markers
+     - 445,270

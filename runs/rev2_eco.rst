@@ -202,7 +202,9 @@ The frozen check's lines on the release 1.3 run::
 The release 1.3 run of ``xcm_rev2`` (``make signoff`` in a clean checkout of commit a9348e6) gave SIGNOFF FAIL:
 27 classes passed, ``goals`` was open on the die area and the rerouted nets, and ``grid`` failed on 200 supply pins
 of the cells and fill that the ECO placed, which no ``global_connect`` reached. Commit 0505940 connects them after
-each placement; the layout's cells and wires are the same. the layout rebuilt with it has the same cells and wires. The rule report, the floorplan check, the
+each placement; the layout's cells and wires are the same, and the whole sign-off of revision 2 again on the
+rebuilt layout in the same checkout gave SIGNOFF OPEN: 28 classes pass, ``grid`` among them, and ``goals`` is open
+on the die area and the rerouted nets. The rule report, the floorplan check, the
 scan shift simulation through all eight chains (1,278 shifts, ``ctx_error_log[30]`` in chain 3) and the four-state
 reset simulation passed on revision 2's layout.
 

@@ -19,20 +19,22 @@ checkout (commit 22d6fe5 for release 1.2's part, commit a9348e6 for revision 2's
   8a90ce63...); the only open item is the die area goal, 3,476,877 um2 against 3,000,000, since on the 3.0 mm2
   outline no macro arrangement fits the band budget. The rule report, the floorplan check, the scan shift
   simulation (8 chains, 1,278 shifts) and the four-state reset simulation pass.
-- `xcm_rev2` (revision 2): SIGNOFF FAIL in that run. 27 classes pass, frozen, equiv, rtl, bench, gatesim,
-  coverage and mutants among them; `goals` is open on the die area (the same outline) and on the rerouted nets;
-  `grid` failed on 200 supply pins of the cells and fill that the ECO placed, which no global connection reached.
-  Commit 0505940 connects them; the layout rebuilt with it has the same cells and wires. The rule report, the floorplan check, the scan shift simulation
-  (8 chains, 1,278 shifts) and the four-state reset simulation pass on its layout.
+- `xcm_rev2` (revision 2): SIGNOFF FAIL in that run, on `grid` alone besides the open goals: 200 supply pins of
+  the cells and fill that the ECO placed were on no net. Commit 0505940 connects them (the same cells and wires),
+  and the whole sign-off of revision 2 again on the layout rebuilt in the same checkout,
+  `signoff run signoff/xcm_rev2.toml --record`, gives SIGNOFF OPEN: 28 classes pass, frozen, equiv, rtl, grid,
+  bench, gatesim, coverage and mutants among them, and `goals` is open on the die area (the same outline) and on
+  the rerouted nets. The rule report, the floorplan check, the scan shift simulation (8 chains, 1,278 shifts) and
+  the four-state reset simulation pass on revision 2's layout.
 
 The open items stand in `signoff/pending` with their figures, causes and attempts. Revision 2's patch adds 65 cells
 and removes 11, moves no cell of release 1.2 and keeps its pins, outline, clock tree, scan chains and met5; its
 detailed routing rerouted 1,146 nets against the goal of 200, which stays open after three attempts.
 
 Setup and hold are met at every corner in both modes on both layouts (release 1.2: setup +0.126 ns at ss, hold
-+0.062 ns at ff; revision 2: setup +0.171 ns, hold +0.062 ns), with no slew, capacitance or fanout miss at any corner. Clocks, routing,
-antennas, DRC, LVS, gate-level simulation, equivalence with the synthesized netlist and the RTL, IR drop, power,
-coverage and mutants pass on both.
++0.062 ns at ff; revision 2: setup +0.171 ns, hold +0.062 ns), with no slew, capacitance or fanout miss at any
+corner. Clocks, routing, antennas, DRC, LVS, gate-level simulation, equivalence with the synthesized netlist and
+the RTL, IR drop, power, coverage and mutants pass on both.
 
 Release 1.2 repairs hold behind the clock tree with a margin measured from release 1.1's routes (0.11 ns) instead
 of a flat 0.25 ns, which had put 6,187 hold buffers on the design; it has 643 (`runs/release_1_2.rst`).
@@ -70,7 +72,7 @@ SCD pins all sit on links between two clock leaves.
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
-| 1.3 | release 1.2 (commit 44df8eb) and revision 2 (commit a9348e6, the ECO on it) | the commit that adds this line's figures | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF FAIL, 27 pass, `grid` failed on 200 supply pins that commit 0505940 connects, die area and rerouted nets open; `make signoff` fails on that class | `xcm_rev2` on the layout before the fix: `grid` failed as above; the run was stopped after 26 classes once the fix was made |
+| 1.3 | release 1.2 (commit 44df8eb) and revision 2 (commit a9348e6, the ECO on it) | the commit that adds this line's figures | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF FAIL on `grid` (200 supply pins), fixed by commit 0505940, after which its whole sign-off gives SIGNOFF OPEN: 28 pass, die area and rerouted nets open; `make signoff` failed on that class before the fix | `xcm_rev2` on the layout before the fix: `grid` failed as above; the run was stopped after 26 classes once the fix was made |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
 | 1.1 | commit 69cfb3a | the commit that adds this line's figures | SIGNOFF OPEN: setup -0.013 ns on 3 scan inputs, 2 slew misses, die area; `make signoff` exits 0 | SIGNOFF FAIL: 26 pass (the record among them); slack, electrical and goals fail, since the bars admit no open item |
 | 1.0 | commit 4a21a73 | commit 1d1274f | SIGNOFF OPEN: setup -0.434 ns, 101 slew misses at ss, die area | SIGNOFF FAIL (slack, electrical, goals) |
@@ -116,7 +118,7 @@ Revision 2 (`xcm_rev2`), from the release 1.3 run on its layout unless said othe
 | Electrical, clocks, IR drop | within the limits | no miss; latency 4.02 ns, skew 0.50 ns; 0.154% |
 | Global-route overflow added | none | the incremental route ended 86 tracks over the adjusted capacity on 81 gcell edges, all with free tracks (13 in the repairs' route); the detailed router closed with 0 violations |
 | Routing, antennas, DRC, LVS | clean | clean |
-| Supply pins on their nets (`grid`) | all | 200 of the ECO's cells and fill on no net in the run; connected since commit 0505940  |
+| Supply pins on their nets (`grid`) | all | 200 of the ECO's cells and fill on no net in the run; connected since commit 0505940, and `grid` passes on the rebuilt layout |
 | Bench, coverage, mutants on the patched RTL and bench | as release 1.2 | 1.0013 / 7 / 2; pass; 90% and 100% |
 | Rule report, floorplan check, scan shift, four-state reset | pass | pass (scan: 8 chains, 1,278 shifts) |
 | Hand-off views | rebuilt | models within 0.008 ns of flat timing; `clk` port registers 3.871 / 2.205 / 1.433 ns |
@@ -141,7 +143,8 @@ The test command, which CI runs on every landing, is
 It runs sign-off's lock, design, bench, coverage and mutants checks, the same lock, design and bench checks on
 revision 2's patched copy (`xcm_rev2`), the patch's refusal of a bad netlist, the flow through global placement
 with the band budget, the placement, floorplan and scan checks (each also on a bad input), the equivalence proof
-of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 3d99bdc with an empty HOME it passed in 9.4 minutes on 6 threads beside another run (10 of 10 steps).Other targets:
+of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 0505940 with an empty HOME it passed in 9.9 minutes on 6 threads, beside a sign-off run
+(11 of 11 steps; revision 2's lock, design and bench took 2.2 of them).Other targets:
 
 | Target | Does |
 |---|---|
