@@ -491,3 +491,12 @@ markers. Area is the placed standard-cell area without taps.
      - as above
      - 0 markers
      - 445,270
+   * - `release 1.3 run <rev2_eco.rst>`_
+     - GDS, sign-off of both (``xcm`` OPEN: die area; ``xcm_rev2`` OPEN: die area and rerouted nets), commit
+       fffd08e from a clean checkout, ``make signoff`` exits 0
+     - +0.13 and +0.17
+     - 0
+     - 0.062
+     - release 1.2's; the ECO as above
+     - 0 markers
+     - 444,859 and 445,270

@@ -4,7 +4,7 @@ Revision 2 on release 1.2's layout
 Revision 2 holds the first uncorrectable context error in ``CTX_ERR_LOG`` (Interface document, Context error log)
 and reads ``ID`` 0x58434D02. It is made as a functional change on release 1.2's routed layout, which make rebuilds
 from the frozen RTL and scripts with the same DEF. The figures below are those of the release 1.3 run (the README
-names its commit) unless a trial is named.
+names it) unless a trial is named.
 
 The patch
 ---------
@@ -199,14 +199,14 @@ The frozen check's lines on the release 1.3 run::
     PASS  frozen       9 of 9 items passed
     cells_added 65, cells_removed 11, cells_resized 0, cells_moved 0, nets_rerouted 1146
 
-The release 1.3 run of ``xcm_rev2`` (``make signoff`` in a clean checkout of commit a9348e6) gave SIGNOFF FAIL:
-27 classes passed, ``goals`` was open on the die area and the rerouted nets, and ``grid`` failed on 200 supply pins
-of the cells and fill that the ECO placed, which no ``global_connect`` reached. Commit 0505940 connects them after
-each placement; the layout's cells and wires are the same, and the whole sign-off of revision 2 again on the
-rebuilt layout in the same checkout gave SIGNOFF OPEN: 28 classes pass, ``grid`` among them, and ``goals`` is open
-on the die area and the rerouted nets. The rule report, the floorplan check, the
-scan shift simulation through all eight chains (1,278 shifts, ``ctx_error_log[30]`` in chain 3) and the four-state
-reset simulation passed on revision 2's layout.
+The release 1.3 run (``make signoff SIGNOFF_FLAGS=--record`` at commit fffd08e from a clean checkout) gives
+SIGNOFF OPEN for ``xcm_rev2``: 28 classes pass, and ``goals`` is open on the die area and the rerouted nets. The
+rule report, the floorplan check, the scan shift simulation through all eight chains (1,278 shifts,
+``ctx_error_log[30]`` in chain 3) and the four-state reset simulation pass on revision 2's layout, and
+``signoff run signoff/xcm_rev2.toml --release`` fails on those two goals alone, with the record among its 29
+passes. An earlier whole run at commit a9348e6 failed ``grid``: 200 supply pins of the cells and fill that the ECO
+placed were on no net, since no global connection reached them; commit 0505940 connects them after each placement,
+and the cells and wires are the same.
 
 Failed or not checked
 ---------------------

@@ -12,20 +12,22 @@ for the lower heap levels and one position table) at 12.55 ns (79.69 MHz).
 **Status: not signed off.** Release 1.3 holds two layouts. Release 1.2 (the layout of commit 44df8eb, revision 1
 of the design) is rebuilt by make byte for byte and signed off as before. Revision 2, which holds the first
 uncorrectable context error in `CTX_ERR_LOG` and reads `ID` 0x58434D02, is made as a functional change on that
-routed layout (`runs/rev2_eco.rst`). The release 1.3 run is `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout (commit 22d6fe5 for release 1.2's part, commit a9348e6 for revision 2's, in the same checkout):
+routed layout (`runs/rev2_eco.rst`). The release 1.3 run is `make signoff SIGNOFF_FLAGS=--record` at commit
+fffd08e from a clean checkout (68 minutes on 8 threads, revision 2's ECO built beside release 1.2's sign-off), and
+it exits 0:
 
 - `xcm` (release 1.2): SIGNOFF OPEN, 27 classes pass, on the same DEF as the release 1.2 run (SHA-256
   8a90ce63...); the only open item is the die area goal, 3,476,877 um2 against 3,000,000, since on the 3.0 mm2
-  outline no macro arrangement fits the band budget. The rule report, the floorplan check, the scan shift
-  simulation (8 chains, 1,278 shifts) and the four-state reset simulation pass.
-- `xcm_rev2` (revision 2): SIGNOFF FAIL in that run, on `grid` alone besides the open goals: 200 supply pins of
-  the cells and fill that the ECO placed were on no net. Commit 0505940 connects them (the same cells and wires),
-  and the whole sign-off of revision 2 again on the layout rebuilt in the same checkout,
-  `signoff run signoff/xcm_rev2.toml --record`, gives SIGNOFF OPEN: 28 classes pass, frozen, equiv, rtl, grid,
-  bench, gatesim, coverage and mutants among them, and `goals` is open on the die area (the same outline) and on
-  the rerouted nets. The rule report, the floorplan check, the scan shift simulation (8 chains, 1,278 shifts) and
-  the four-state reset simulation pass on revision 2's layout.
+  outline no macro arrangement fits the band budget.
+- `xcm_rev2` (revision 2): SIGNOFF OPEN, 28 classes pass, frozen, equiv, rtl, grid, bench, gatesim, coverage and
+  mutants among them; `goals` is open on the die area (the same outline) and on the rerouted nets.
+- The rule report, the floorplan check, the scan shift simulation (8 chains, 1,278 shifts) and the four-state
+  reset simulation pass on both layouts. `signoff run signoff/xcm_rev2.toml --release` on revision 2's layout
+  gives SIGNOFF FAIL with 29 classes passing (the record among them) and `goals` failing on those two items, since
+  the bars admit no open item.
+
+An earlier whole run of revision 2 (commit a9348e6) failed `grid` on 200 supply pins of the cells and fill that
+the ECO placed, which commit 0505940 connects (`runs/rev2_eco.rst`).
 
 The open items stand in `signoff/pending` with their figures, causes and attempts. Revision 2's patch adds 65 cells
 and removes 11, moves no cell of release 1.2 and keeps its pins, outline, clock tree, scan chains and met5; its
@@ -72,7 +74,7 @@ SCD pins all sit on links between two clock leaves.
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
-| 1.3 | release 1.2 (commit 44df8eb) and revision 2 (commit a9348e6, the ECO on it) | the commit that adds this line's figures | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF FAIL on `grid` (200 supply pins), fixed by commit 0505940, after which its whole sign-off gives SIGNOFF OPEN: 28 pass, die area and rerouted nets open; `make signoff` failed on that class before the fix | `xcm_rev2` on the layout before the fix: `grid` failed as above; the run was stopped after 26 classes once the fix was made |
+| 1.3 | release 1.2 (commit 44df8eb) and revision 2 (the ECO of commit fffd08e on it) | the commit that adds this line's figures | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF OPEN, 28 pass, die area and rerouted nets open; `make signoff` exits 0 | `xcm_rev2`: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the two open items |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
 | 1.1 | commit 69cfb3a | the commit that adds this line's figures | SIGNOFF OPEN: setup -0.013 ns on 3 scan inputs, 2 slew misses, die area; `make signoff` exits 0 | SIGNOFF FAIL: 26 pass (the record among them); slack, electrical and goals fail, since the bars admit no open item |
 | 1.0 | commit 4a21a73 | commit 1d1274f | SIGNOFF OPEN: setup -0.434 ns, 101 slew misses at ss, die area | SIGNOFF FAIL (slack, electrical, goals) |
@@ -123,12 +125,11 @@ Revision 2 (`xcm_rev2`), from the release 1.3 run on its layout unless said othe
 | Rule report, floorplan check, scan shift, four-state reset | pass | pass (scan: 8 chains, 1,278 shifts) |
 | Hand-off views | rebuilt | models within 0.008 ns of flat timing; `clk` port registers 3.871 / 2.205 / 1.433 ns |
 
-The release 1.3 run is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout on 8 threads: release 1.2's part
-at commit 22d6fe5 (29 minutes: 3 for the flow to GDS, 22 for sign-off, then the post-checks), revision 2's at commit
-a9348e6 in the same checkout after a fix of its make rules (32 minutes: 9 for the ECO, 22 for sign-off, then the
-post-checks). Its figures for both are in `runs/signoff.csv`; release 1.2's equal the release 1.2 run's. The RTL
-and testbench in `rtl/` and `tb/` are unchanged since release 1.2 (the testbench is the specification's locked
-copy); revision 2's changes are the patches under `eco/rev2/`.
+The release 1.3 run is `make signoff SIGNOFF_FLAGS=--record` at commit fffd08e from a clean checkout on 8 threads
+(68 minutes: 3 for release 1.2's flow to GDS, 9 for revision 2's ECO beside release 1.2's sign-off, 22 for each
+sign-off, and the post-checks). Its figures for both layouts are in `runs/signoff.csv`; release 1.2's equal the
+release 1.2 run's. The RTL and testbench in `rtl/` and `tb/` are unchanged since release 1.2 (the testbench is the
+specification's locked copy); revision 2's changes are the patches under `eco/rev2/`.
 
 ## Use
 
