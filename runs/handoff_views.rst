@@ -203,9 +203,10 @@ On revision 2's layout
 ----------------------
 
 ``make rev2-handoff`` (part of ``make handoff``) builds revision 2's views into ``build/handoff/rev2`` by the same
-steps. They were built from revision 2's layout of the release 1.3 flow (the layout that the release 1.3 run signs
-off, rebuilt in the working checkout with the same DEF), with parasitics extracted by sign-off's ``parasitics``
-class on it::
+steps. They were built from revision 2's layout at commit 22d6fe5, with parasitics extracted by sign-off's
+``parasitics`` class on it. That layout has the cells and wires of the release 1.3 run's; it lacks only the supply
+connections of the ECO's cells and fill that commit 0505940 added, which the physical netlist and the abstract's
+supply pins would show, and the views were not built again since::
 
     make rev2-handoff REV2_SIGNOFF_OUT=<that run's folder> THREADS=4
 
