@@ -34,7 +34,7 @@ export TOP PLATFORM TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DO
 include tools/tools.mk
 include model/model.mk
 include mk/scan.mk
-include mk/rev2.mk
+include mk/eco.mk
 
 .PHONY: kit rules synth floorplan pdn place cts route eco final gds picture maps rule-report rule-report-bad \
   check-floorplan check-floorplan-bad clean-flow FORCE
@@ -108,12 +108,14 @@ $(FLOW_DIR)/3_pdn.stamp: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.stamp
 	$(call layout,flow/pdn.tcl,3_pdn)
 
-$(FLOW_DIR)/4_place.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/4_place.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl \
+  $(FLOW_DIR)/3_pdn.odb
 $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/reports/2_floorplan_budget.rpt
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.stamp
 	$(call layout,flow/place.tcl,4_place)
 
-$(FLOW_DIR)/5_cts.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/cts.tcl $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/5_cts.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/cts.tcl flow/regions.tcl flow/scan_order.tcl \
+  $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp
 	$(call layout,flow/cts.tcl,5_cts)
@@ -180,9 +182,10 @@ maps: $(FLOW_DIR)/4_place.odb
 equiv: $(FLOW_DIR)/4_place.odb
 	$(call prove,$(FLOW_DIR)/4_place.v,$(FLOW_DIR)/equiv)
 
-# floorplan and scan targets of the placed design
-check-floorplan: $(FLOW_DIR)/4_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --netlist $(FLOW_DIR)/1_synth.v \
+# floorplan, spare and scan targets of a stage's layout
+CHECK_STAGE ?= 4_place
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/$(CHECK_STAGE).def --netlist $(FLOW_DIR)/1_synth.v \
 	  --settings flow/settings.tcl --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # The same check on a small placement with a square outline of the wrong size, an open keep-out holding cells, a
@@ -194,14 +197,35 @@ check-floorplan-bad: $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
 	  --settings flow/settings.tcl --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  > $(FLOW_DIR)/reports/bad_floorplan.txt; test $$? -eq 1
 	grep -q "^FAIL outline aspect" $(FLOW_DIR)/reports/bad_floorplan.txt
-	grep -q "^FAIL the die is .* not the .* that the cells entering placement give" $(FLOW_DIR)/reports/bad_floorplan.txt
+	grep -q "^FAIL the die is .* not the .* that the outline.s cell area gives" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL .* cells in the keep-out" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL context2 is N, not MX" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL .* bands narrower than .* beside a macro hold one to five rows" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL .* row pieces hold no tap" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL port hdr_rx0_valid is on the east edge" $(FLOW_DIR)/reports/bad_floorplan.txt
 	grep -q "^FAIL chain 0 does not reach" $(FLOW_DIR)/reports/bad_floorplan.txt
-	@echo "check_floorplan fails the bad placement: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_floorplan.txt) failures"
+	grep -q "^FAIL no spare groups" $(FLOW_DIR)/reports/bad_floorplan.txt
+	python3 scripts/check_floorplan.py --def tests/cases/bad_spares.def --netlist tests/cases/bad_floorplan.v \
+	  --settings flow/settings.tcl --rules $(FLOW_DIR)/rules.json --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  > $(FLOW_DIR)/reports/bad_spares.txt; test $$? -eq 1
+	grep -q "^FAIL .* spare groups are incomplete" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* spare cells are not their role.s master" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* spare cells have no place" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* registers lie over .* um from every spare group" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* faults of the spare ties" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* spare inputs are not on their group.s tie net" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* spare outputs drive a net" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* faults of the spare flip-flops" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* padded spare cells have a neighbour" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL chain 0 does not keep the registers of leaf clkbuf_clk_leaf_0" $(FLOW_DIR)/reports/bad_spares.txt
+	grep -q "^FAIL .* registers of apb_pclk are not in chain 7" $(FLOW_DIR)/reports/bad_spares.txt
+	@echo "check_floorplan fails the bad placement: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_floorplan.txt) failures, and the bad spares and chains: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_spares.txt)"
+
+# registers whose next state is a constant, each with its reason in the list
+.PHONY: constant-registers
+constant-registers: $(FLOW_DIR)/1_synth.v
+	python3 scripts/constant_registers.py $(FLOW_DIR)/1_synth.v --liberty $(SLOW_LIB) \
+	  --allow tests/cases/constant_registers.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -247,23 +271,20 @@ ci-function:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
-# The whole sign-off on the rebuilt layout, then the project's own checks, for release 1.2 and then for revision 2.
-# Each runs even when one before it fails, and the target fails if any did.
+# The whole sign-off on the rebuilt layout, the project's own checks on it, and the hand-off views from it with
+# the run's parasitics. Each runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/xcm
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-release
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory rev2-signoff || status=1; \
-	exit $$status
-signoff-release: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
+.PHONY: signoff
+signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rule-report || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=7_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=7_final || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory spare-map || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	exit $$status
 
 # four-state simulation from reset, in which no control output may be unknown
@@ -299,7 +320,6 @@ LAYER_MAP := $(PLATFORM)/sky130hd.lyt
 export HANDOFF_DIR
 .PHONY: handoff handoff-views check-abstract check-abstract-bad
 handoff: handoff-views
-	$(MAKE) --no-print-directory rev2-handoff
 handoff-views: $(FLOW_DIR)/7_final.gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in $(HANDOFF_CORNERS); do \

@@ -12,6 +12,8 @@ foreach width {8 4 2 1} {
     dict set fill_masters $width [[ord::get_db] findMaster sky130_fd_sc_hd__fill_$width]
 }
 set fill_added 0
+# New fill takes the ECO's prefix, so that an ECO on the layout of an earlier one repeats no name.
+set fill_prefix $::env(ECO_PREFIX)${stage}_fill_
 set fill_removed {}
 
 proc fill_rows {} {
@@ -71,8 +73,9 @@ proc crossing_nets {x0 y0 x1 y1 free} {
     return $nets
 }
 
-# Gcells that overflowed in release 1.2's global route, with a margin: no new cell goes there, since the detailed
-# router closed that column beside the position macro only with every net free to move.
+# Gcells that overflowed in the start layout's global route, with a margin: no new cell goes there, since the
+# detailed router closed such spots (in release 1.2, the column beside the position macro) only with every net free
+# to move.
 proc congested_boxes {report margin} {
     set boxes {}
     set file [open $report]
@@ -182,7 +185,7 @@ proc place_in_fill {inst} {
     foreach size {8 4 2 1} {
         while {$sites >= $size} {
             incr ::fill_added
-            set fill [odb::dbInst_create $::block [dict get $::fill_masters $size] "${::stage}_fill_$::fill_added"]
+            set fill [odb::dbInst_create $::block [dict get $::fill_masters $size] "$::fill_prefix$::fill_added"]
             $fill setOrient [dict get $::row_orients $y]
             $fill setLocation $x $y
             $fill setPlacementStatus PLACED
@@ -207,7 +210,7 @@ proc vacate_part {x y orient width} {
     foreach size {8 4 2 1} {
         while {$sites >= $size} {
             incr ::fill_added
-            set fill [odb::dbInst_create $::block [dict get $::fill_masters $size] "${::stage}_fill_$::fill_added"]
+            set fill [odb::dbInst_create $::block [dict get $::fill_masters $size] "$::fill_prefix$::fill_added"]
             $fill setOrient $orient
             $fill setLocation $x $y
             $fill setPlacementStatus PLACED

@@ -354,8 +354,8 @@ def main():
     routed_values = net_values(routed, drawn, mask)
     new_values = net_values(new, drawn, mask)
 
-    # Rare conditions, such as a clearing write (a request, a write and one address of twelve bits), are set on
-    # purpose: every net of the new netlist's cones of the sinks seen to change, and of the sinks of the modules
+    # Rare conditions, such as a write to one register (a request, a write and one address of twelve bits), are set
+    # on purpose: every net of the new netlist's cones of the sinks seen to change, and of the sinks of the modules
     # that hold them, that no pattern changed gets a block of patterns that changes it.
     for _ in range(2):
         new_sink_nets = sink_pins(new)

@@ -91,8 +91,8 @@ foreach name [dict keys $touched] {
 puts "$stage: [llength $eco_remove] cells removed, [llength $added] added, [llength $eco_reconnect] pins reconnected"
 
 # A new cell that feeds a register starts beside it. Any other starts at the mean place of the drivers of its
-# inputs and of the cells of release 1.2 that it feeds, taken in order from the inputs, so that a cone gathers by
-# what it reads and only its result travels to the register.
+# inputs and of the start cells that it feeds, taken in order from the inputs, so that a cone gathers by what it
+# reads and only its result travels to the register.
 proc start_place {inst spots} {
     # a cell that feeds a register goes beside it
     foreach iterm [$inst getITerms] {

@@ -1,4 +1,4 @@
-set from_db $::env(FLOW_DIR)/rev2_eco.odb
+set from_db $::env(FLOW_DIR)/eco_place.odb
 source flow/setup.tcl
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
@@ -23,14 +23,16 @@ lassign [extracted_state "patched"] setup hold slew capacitance
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 3 > $flow_dir/reports/${stage}_patched_worst.rpt
 report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/${stage}_patched_limits.rpt
 
-# Repairs after the patch, with the margins measured on release 1.2: slew and load with 15% of the limit in hand
-# (the flow's extraction reads up to 17% less capacitance on long nets than sign-off's), and hold where an end
-# misses the flow's extraction's excess over sign-off's, 0.064 ns. Release 1.2's cells keep their sizes, so the
-# repairs buffer them and size the patch's cells; what they add takes fill sites like the patch.
+# Repairs after the patch, with margins against sign-off's extraction: slew and load keep ECO_SLEW_MARGIN percent
+# of the limit in hand, since the flow's extraction reads less capacitance on long nets than sign-off's, and hold
+# is repaired where an end misses ECO_HOLD_MARGIN, the flow's extraction's excess over sign-off's. The start cells
+# keep their sizes, so the repairs buffer them and size the patch's cells; what they add takes fill sites like the
+# patch.
 proc repair_pass {pass electrical setup_margin} {
     set kept {}
     foreach inst [$::block getInsts] {
-        if {![string match rev2_eco_* [$inst getName]] && ![string match *__fill_* [[$inst getMaster] getName]]
+        if {![string match $::env(ECO_PREFIX)* [$inst getName]]
+            && ![string match *__fill_* [[$inst getMaster] getName]]
             && ![dict exists $::repair_cells [$inst getName]]} {
             lappend kept [$inst getName]
         }
@@ -118,10 +120,10 @@ proc repair_pass {pass electrical setup_margin} {
     }
 }
 
-# The first pass repairs slew, load, setup and hold on the placement's estimates. Sign-off read the read-data
-# path's setup 0.15 ns below the flow's extraction, so a second pass repairs setup on the routed nets where it
-# misses the setup margin. That margin in the first pass added a third more cells, which the router could not
-# close over the position macro.
+# The first pass repairs slew, load, setup and hold on the placement's estimates. Sign-off can read setup below
+# the flow's extraction (0.15 ns on the read-data path in release 1.3), so a second pass repairs setup on the
+# routed nets where it misses ECO_SETUP_MARGIN. That margin in the first pass added a third more cells in release
+# 1.3, which the router could not close over the position macro.
 set repair_cells {}
 repair_pass 1 1 0.0
 lassign [extracted_state "repaired"] setup hold slew capacitance
