@@ -101,21 +101,7 @@ proc clock_sinks {net} {
     list $direct $gates
 }
 
-# Clock regions of the three-row arrangement, each compact, so that no trunk runs through the narrow channel east
-# of the middle row: the west logic, the north-east logic with the channel's upper half, the corner east of heap9
-# with the channel's lower half, and the bands between the rows.
-proc clock_region {x y} {
-    if {$x < $::west_edge} {
-        return west
-    }
-    if {$x > $::heap_side && $y > $::channel_middle} {
-        return north-east
-    }
-    if {$x > $::corner_edge && $y <= $::channel_middle} {
-        return south-east
-    }
-    return bands
-}
+source flow/regions.tcl
 
 # Levels from the port: root, spine, one trunk for each region, branch, mid and leaf for clk, root and leaf for
 # apb_pclk. A clock gate stands at the branch level and drives mids and leaves of its own, so that every register
@@ -228,10 +214,6 @@ proc build_tree {clock_port levels} {
     [lindex $root 0 3] connect [$port getNet]
 }
 
-set west_edge [um [[[find_macro context3] getBBox] xMin]]
-set heap_side [um [[[find_macro heap7] getBBox] xMin]]
-set channel_middle [um [[[find_macro heap8] getBBox] yCenter]]
-set corner_edge [um [[[find_macro heap9] getBBox] xMax]]
 set gate_copies 0
 build_tree clk {leaf mid branch trunk spine root}
 build_tree apb_pclk {leaf root}
@@ -322,6 +304,7 @@ puts "clock leaves delayed toward [format %.3f $target] ns: $padded"
 detailed_placement
 estimate_parasitics -placement
 tree_report clk $flow_dir/reports/5_cts_tree.rpt
+source flow/scan_order.tcl
 
 # Slew with margin and the longest unbuffered wire first, then timing repair behind the tree, and slew again on
 # the nets that its buffering changed, with the margin but without the longest wire, which put 0.9 ns buffers on

@@ -33,7 +33,7 @@ set row_height [um [$site_master getHeight]]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set core_area [expr {$outline_growth * ($macro_area + $keepout_area + $cell_area / $utilization)}]
+set core_area [expr {$outline_growth * ($macro_area + $keepout_area + $outline_cell_area / $utilization)}]
 set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
 set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * (4 * $margin_x * $margin_y - $core_area))) / (2 * $aspect)}]
 set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
@@ -48,8 +48,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [lis
     -site $site
 make_tracks
 set_routing_layers -signal $signal_layer_range -clock $clock_layer_range
-puts [format "die %.2f x %.2f um (%.4f), core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.4f" \
-    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $cell_area $macro_area \
+puts [format "die %.2f x %.2f um (%.4f), core %.2f x %.2f um, cells %.0f um2 (outline sized for %.0f), macros %.0f um2, utilization %.4f" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $cell_area $outline_cell_area $macro_area \
     [expr {$cell_area / ($core_width * $core_height - $macro_area - $keepout_area)}]]
 
 # macros by role

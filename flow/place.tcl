@@ -146,6 +146,15 @@ foreach inst [$block getInsts] {
 puts "buffered $pin_buffers macro outputs beside their pins"
 
 
+# Spare cells go in once the timing-driven placement has moved the registers, and are legalized with the rest,
+# with their padding. Their flip-flops join the chains when these are ordered behind the tree.
+source flow/spares.tcl
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # repair after the moves, and legalization, the static inputs free again, because the timing-driven placement
 # spreads their loads and a leaf of the scan enable's tree had come to drive 320 scan enables at 4.2 ns of slew
 estimate_parasitics -placement

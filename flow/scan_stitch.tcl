@@ -175,7 +175,7 @@ set swept 1
 while {$swept} {
     set swept 0
     foreach inst [$block getInsts] {
-        if {![regexp {__(conb|buf)_} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch] || ![regexp {__(conb|buf)_} [[$inst getMaster] getName]]} continue
         set loads 0
         set outputs {}
         foreach iterm [$inst getITerms] {

@@ -18,6 +18,13 @@ set outline_growth 1.16
 if {[info exists ::env(OUTLINE_GROWTH)]} {
     set outline_growth $::env(OUTLINE_GROWTH)
 }
+# The outline is sized from the standard-cell area that entered release 1.2's placement, and holds for later
+# releases of the same floorplan: revision 2's netlist enters with 335,967 um2, and an outline sized from it would
+# move the pins and macros by a few microns.
+set outline_cell_area 338318.0
+if {[info exists ::env(OUTLINE_CELL_AREA)]} {
+    set outline_cell_area $::env(OUTLINE_CELL_AREA)
+}
 # a placement fuller than this has routed poorly on met1 to met4
 set placed_utilization_max 0.68
 set aspect 1.6
@@ -147,3 +154,25 @@ set signal_layer_range met1-met4
 set clock_layer_range met3-met4
 # cells of the clock trees that the trunks feed, the delay cells (clkdlybuf4s50, dlygate4sd3) among them
 set clock_cell_pattern {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|sdlclkp|dlclkp)}
+
+# Spare cells for changes in metal alone (flow/spares.tcl): every register within spare_radius of a group, and
+# groups in each region in proportion to its registers, spare_groups_budget in all, about 1% of release 1.2's
+# 36,487 placed cells over the 12 cells of a group. Roles and cells of a group; each group also has a tie cell.
+set spare_radius 150.0
+# the cover leaves this much of the radius for legalization and the later moves of the registers
+set spare_margin 10.0
+set spare_groups_budget 30
+set spare_group_cells {
+    inv0 sky130_fd_sc_hd__inv_2
+    inv1 sky130_fd_sc_hd__inv_2
+    buf0 sky130_fd_sc_hd__buf_2
+    buf1 sky130_fd_sc_hd__buf_2
+    dly0 sky130_fd_sc_hd__dlygate4sd3_1
+    nand0 sky130_fd_sc_hd__nand2_2
+    nor0 sky130_fd_sc_hd__nor2_2
+    aoi0 sky130_fd_sc_hd__a21oi_2
+    xor0 sky130_fd_sc_hd__xor2_2
+    mux0 sky130_fd_sc_hd__mux2_2
+    dff0 sky130_fd_sc_hd__sdfrtp_1
+    dff1 sky130_fd_sc_hd__sdfrtp_1
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed design and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed design and the flow's settings to the floorplan, spare cell and scan targets."""
 
 import argparse
 import json
@@ -7,17 +7,22 @@ import math
 import re
 import sys
 import tkinter
-from collections import defaultdict
+from collections import Counter, defaultdict
 from fnmatch import fnmatchcase
 from pathlib import Path
 
 ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 TURNED = {"W", "E", "FW", "FE"}
+DRIVE = re.compile(r"_\d+$")
 SCAN_TWIN = re.compile(r"^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$")
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(", re.M)
 SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__se?df")
 PASS_THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal|sdlclkp|dlclkp)")
 NOT_CELL_AREA = re.compile(r"__(tap|fill|decap|diode)")
+EMPTY_CELL = re.compile(r"__(fill|decap)")
+CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)")
+SPARE = re.compile(r"^spare_g(\d+)_([a-z]+\d*)$")
+CORE_LEAF = re.compile(r"^clkbuf_clk_leaf_\d+$")
 
 
 class CheckError(Exception):
@@ -60,19 +65,21 @@ def read_lef(paths):
             name, body = match.groups()
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)(\s+\w+)?\s*;", body)
-            outputs = set()
+            outputs, inputs = set(), set()
             for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1", body, re.M | re.S):
                 if re.search(r"DIRECTION OUTPUT", pin.group(2)):
                     outputs.add(pin.group(1))
+                elif re.search(r"DIRECTION INPUT", pin.group(2)):
+                    inputs.add(pin.group(1))
             masters[name] = {
                 "width": float(size.group(1)), "height": float(size.group(2)),
                 "class": (kind.group(1) + (kind.group(2) or "")).strip() if kind else "",
-                "outputs": outputs,
+                "outputs": outputs, "inputs": inputs,
             }
         for match in re.finditer(r"^SITE (\S+)\s*$(.*?)^END \1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             masters[f"SITE {match.group(1)}"] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                                                 "class": "SITE", "outputs": set()}
+                                                 "class": "SITE", "outputs": set(), "inputs": set()}
     if not masters:
         raise CheckError("no macro in the LEF files")
     if grid is None:
@@ -150,7 +157,10 @@ def read_def(path):
     nets = {}
     for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section(text, "NETS"), re.M | re.S):
         name, body = match.groups()
-        nets[unescape(name)] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", body)]
+        # the connections come before the first property, ahead of any routed points
+        connections = re.split(r"\s\+ (?!SYNTHESIZED)", body, maxsplit=1)[0]
+        nets[unescape(name)] = [(unescape(a), b) for a, b in
+                                re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", connections)]
     design["nets"] = nets
 
     special = []
@@ -204,11 +214,12 @@ def main():
         netlist = Path(args.netlist).read_text()
     except (OSError, json.JSONDecodeError, CheckError) as error:
         cannot_run(f"{error}")
-    needed = ["utilization", "outline_growth", "placed_utilization_max", "aspect", "core_margin_sites",
+    needed = ["utilization", "outline_growth", "outline_cell_area", "placed_utilization_max", "aspect", "core_margin_sites",
               "core_margin_rows", "keepout_width", "keepout_height", "keepout_layers", "macro_roles", "macro_places",
               "channel_rows_min", "min_row_length", "tap_distance", "gcell_pitch", "macro_top_offset", "west_streams",
               "west_pin_span", "east_pin_span", "east_links", "south_gaps", "supply_nets", "signal_layer_range",
-              "clock_layer_range", "scan_chains", "scan_bus_chain", "synchronizer_first"]
+              "clock_layer_range", "scan_chains", "scan_bus_chain", "synchronizer_first", "tie_master",
+              "spare_radius", "spare_groups_budget", "spare_group_cells"]
     absent = [name for name in needed if name not in settings]
     if absent:
         cannot_run(f"{args.settings} sets no {', '.join(absent)}")
@@ -259,10 +270,14 @@ def main():
     if entering == 0:
         cannot_run("no standard cell in the synthesized netlist")
 
-    # outline, as the floorplan derives it from those cells
+    # outline, as the floorplan derives it from the cell area that it is sized for, which the cells entering
+    # placement must not exceed
+    sizing_area = float(settings["outline_cell_area"])
+    check(entering <= sizing_area, f"the cells entering placement take {entering:.0f} um2, over the "
+          f"{sizing_area:.0f} um2 that the outline is sized for")
     aspect_goal = float(settings["aspect"])
     goal_core = float(settings["outline_growth"]) * (macro_area + keepout_area
-                                                     + entering / float(settings["utilization"]))
+                                                     + sizing_area / float(settings["utilization"]))
     linear = 2 * margin_x + 2 * aspect_goal * margin_y
     unsnapped = (linear + math.sqrt(linear ** 2 - 4 * aspect_goal * (4 * margin_x * margin_y - goal_core))) \
         / (2 * aspect_goal)
@@ -271,12 +286,13 @@ def main():
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     aspect = die_width / die_height
     print(f"outline: die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, aspect {aspect:.4f}; "
-          f"the cells entering placement give {goal_width:.2f} x {goal_height:.2f} um")
+          f"the outline's cell area ({sizing_area:.0f} um2) gives {goal_width:.2f} x {goal_height:.2f} um; "
+          f"{entering:.0f} um2 of cells enter placement")
     check(abs(aspect - aspect_goal) <= (site_width + aspect_goal * row_height) / die_height,
           f"outline aspect {aspect:.3f}, not {settings['aspect']}")
     check(abs(die_width - goal_width) <= site_width + 1e-6 and abs(die_height - goal_height) <= row_height + 1e-6,
           f"the die is {die_width:.2f} x {die_height:.2f} um, not the {goal_width:.2f} x {goal_height:.2f} um "
-          f"that the cells entering placement give")
+          f"that the outline's cell area gives")
 
     # utilization, as the project and as sign-off read it
     placed = sum(area(c["master"]) for c in components.values()
@@ -642,6 +658,7 @@ def main():
     first_stages = split(settings["synchronizer_first"])
     seen = set()
     lengths = []
+    chain_members = {}
     for index in range(chains):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         members = []
@@ -651,6 +668,7 @@ def main():
             members.append(stage[0])
             out = pin_net.get((stage[0], "Q")) or pin_net.get((stage[0], "Q_N"))
             stage = next_stage(out) if out else None
+        chain_members[index] = members
         if not check(stage == ("PIN", f"scan_out[{index}]"), f"chain {index} does not reach scan_out[{index}]"):
             lengths.append(len(members))
             continue
@@ -664,7 +682,195 @@ def main():
     check(not unchained, f"{len(unchained)} scan registers are in no chain, such as {sorted(unchained)[:3]}")
     core_lengths = [n for i, n in enumerate(lengths) if i != bus_chain]
     check(core_lengths and max(core_lengths) - min(core_lengths) <= 1, f"core chains are not balanced: {core_lengths}")
+    bus_registers = {name for name in registers if clock_of(name) == "apb_pclk"}
+    astray = bus_registers - set(chain_members.get(bus_chain, []))
+    check(not astray, f"{len(astray)} registers of apb_pclk are not in chain {bus_chain}, such as {sorted(astray)[:3]}")
     print(f"scan: {len(lengths)} chains of {', '.join(map(str, lengths))} registers")
+
+    # Once the tree stands, the registers of one leaf follow each other in a chain, apart from the chain's first
+    # and last register, which stay beside its ports.
+    tree_built = any(CORE_LEAF.match(name) for name in components)
+    if tree_built:
+        def leaf(inst):
+            net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "CLK_N"))
+            source = driver(net) if net else None
+            return source[0] if source else None
+
+        links = same_leaf = 0
+        for index, members in sorted(chain_members.items()):
+            leaves = [leaf(m) for m in members]
+            links += max(len(leaves) - 1, 0)
+            same_leaf += sum(a == b for a, b in zip(leaves, leaves[1:]))
+            inner = leaves[1:-1]
+            runs = Counter(name for k, name in enumerate(inner) if k == 0 or inner[k - 1] != name)
+            broken = [f"{name} ({count} runs)" for name, count in runs.most_common() if count > 1]
+            if broken:
+                more = f", and {len(broken) - 1} more leaves" if len(broken) > 1 else ""
+                failures.append(f"chain {index} does not keep the registers of leaf {broken[0]} together{more}")
+        print(f"scan order: {same_leaf} of {links} links join two registers of one leaf")
+    else:
+        print("scan order: no clock tree yet, leaf order not checked")
+
+    # spare groups, each the roles of spare_group_cells and a tie
+    tie_master = settings["tie_master"]
+    group_cells = split(settings["spare_group_cells"])
+    roles = dict(zip(group_cells[0::2], group_cells[1::2]))
+    roles["tie"] = tie_master
+    spare_groups = defaultdict(dict)
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            spare_groups[match.group(1)][match.group(2)] = name
+    spares = {name for group in spare_groups.values() for name in group.values()}
+    incomplete, miscast, unplaced = [], [], []
+    for number, group in sorted(spare_groups.items()):
+        lacking = [role for role in roles if role not in group]
+        if lacking:
+            incomplete.append(f"g{number} lacks {','.join(lacking)}")
+        for role, name in group.items():
+            if role not in roles:
+                incomplete.append(f"{name} has no role")
+            elif components[name]["master"] != roles[role] and not (
+                    role.startswith("dff") and DRIVE.sub("", components[name]["master"]) == DRIVE.sub("", roles[role])):
+                # the repairs may size a spare flip-flop, which stays on the clock tree and in a chain
+                miscast.append(f"{name} is {components[name]['master']}")
+            if components[name]["x"] is None:
+                unplaced.append(name)
+    check(spare_groups, "no spare groups in the layout")
+    check(not incomplete, f"{len(incomplete)} spare groups are incomplete, such as {incomplete[:3]}")
+    check(not miscast, f"{len(miscast)} spare cells are not their role's master, such as {miscast[:3]}")
+    check(not unplaced, f"{len(unplaced)} spare cells have no place, such as {unplaced[:3]}")
+
+    def centre(c):
+        x1, y1, x2, y2 = extent(c)
+        return (x1 + x2) / 2, (y1 + y2) / 2
+
+    # every register within spare_radius of a group's centre, and none far beyond
+    radius = float(settings["spare_radius"])
+    positions = []
+    for group in spare_groups.values():
+        places = [centre(components[name]) for name in group.values() if components[name]["x"] is not None]
+        if places:
+            positions.append((sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places)))
+    farthest, farthest_name, beyond = 0.0, None, 0
+    if positions:
+        for name in sorted(registers - spares):
+            if components[name]["x"] is None:
+                continue
+            x, y = centre(components[name])
+            distance = min(math.hypot(x - gx, y - gy) for gx, gy in positions)
+            beyond += distance > radius
+            if distance > farthest:
+                farthest, farthest_name = distance, name
+        check(farthest <= 1.1 * radius, f"{beyond} registers lie over {radius:g} um from every spare group, the "
+              f"farthest {farthest_name} at {farthest:.1f} um")
+
+    # ties: every spare input on its group's low net, driven by the group's tie alone, and no spare output loaded
+    untied, loaded, tie_faults = [], [], []
+    for number, group in sorted(spare_groups.items()):
+        low_net = f"spare_g{number}_lo"
+        tie = group.get("tie")
+        if tie is None:
+            continue
+        if pin_net.get((tie, "LO")) != low_net:
+            tie_faults.append(f"{tie} LO is on {pin_net.get((tie, 'LO'))}, not {low_net}")
+        terms = nets.get(low_net, [])
+        sources = [term for term in terms if term[0] == "PIN"
+                   or term[1] in masters[components[term[0]]["master"]]["outputs"]]
+        if sources != [(tie, "LO")]:
+            tie_faults.append(f"{low_net} is driven by {sources}")
+        outside = [term for term in terms if term[0] not in group.values()]
+        if outside:
+            tie_faults.append(f"{low_net} reaches {outside[:2]} outside the group")
+        for role, name in group.items():
+            master = components[name]["master"]
+            if role == "tie":
+                continue
+            if SCAN_CELL.search(master):
+                tied = ["D"]
+            else:
+                tied = sorted(masters[master]["inputs"])
+                for pin in masters[master]["outputs"]:
+                    net = pin_net.get((name, pin))
+                    if net and len(nets[net]) > 1:
+                        loaded.append(f"{name} {pin}")
+            untied += [f"{name} {pin}" for pin in tied if pin_net.get((name, pin)) != low_net]
+    check(not tie_faults, f"{len(tie_faults)} faults of the spare ties, such as {tie_faults[:3]}")
+    check(not untied, f"{len(untied)} spare inputs are not on their group's tie net, such as {untied[:3]}")
+    check(not loaded, f"{len(loaded)} spare outputs drive a net, such as {loaded[:3]}")
+
+    # Spare flip-flops: clock from an ungated leaf of the core clock (the port before the tree), reset and scan
+    # enable from the trees of the core clock's registers, and a place in a chain. The repair buffers those trees
+    # after the spares join them, so a spare is held to the source above its net and the polarity below it, not to
+    # a net that it shares with a register.
+    def tree_source(net):
+        inverted = False
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None or source[0] == "PIN" or not PASS_THROUGH.search(components[source[0]]["master"]) \
+                    or CLOCK_GATE.search(components[source[0]]["master"]):
+                return source, inverted
+            inverted ^= source[1] == "Y"
+            net = pin_net.get((source[0], "A"))
+        return None, inverted
+
+    core_registers = {name for name in registers - spares if clock_of(name) == "clk"}
+    core_sources = {pin: {tree_source(pin_net.get((name, pin))) for name in core_registers}
+                    for pin in ("RESET_B", "SCE")}
+    clock_port_net = pin_net.get(("PIN", "clk"))
+    flops = sorted(name for name in spares if SCAN_CELL.search(components[name]["master"]))
+    flop_faults = []
+    for name in flops:
+        clock_net = pin_net.get((name, "CLK"))
+        if tree_built:
+            source = driver(clock_net) if clock_net else None
+            if not (source and CORE_LEAF.match(source[0])
+                    and tree_source(pin_net.get((source[0], "A")))[0] == ("PIN", "clk")):
+                flop_faults.append(f"{name} CLK is on {clock_net}, not on an ungated leaf of clk")
+        elif clock_net is None or clock_net != clock_port_net:
+            flop_faults.append(f"{name} CLK is on {clock_net}, not on the clk port")
+        for pin in ("RESET_B", "SCE"):
+            net = pin_net.get((name, pin))
+            source = tree_source(net)
+            if not net or source[0] is None or source not in core_sources[pin]:
+                flop_faults.append(f"{name} {pin} is on {net}, not on the tree of a {pin} of the core clock")
+        if name not in seen:
+            flop_faults.append(f"{name} is in no chain")
+    check(not flop_faults, f"{len(flop_faults)} faults of the spare flip-flops, such as {flop_faults[:3]}")
+
+    # Padded spares, the tie among them, have a free site or fill on each side. A tap counts as a neighbour, as in
+    # the rule report.
+    padded = set(rules["padded_masters"]) | {tie_master}
+    pad = rules["padding_sites"] * site_width
+    cells_by_row = defaultdict(list)
+    for name, c in components.items():
+        if c["x"] is not None and masters[c["master"]]["class"].startswith("CORE") \
+                and not EMPTY_CELL.search(c["master"]):
+            x1, y1, x2, _ = extent(c)
+            cells_by_row[round(y1, 3)].append((x1, x2, name))
+    unpadded = []
+    for row in cells_by_row.values():
+        row.sort()
+        for index, (x1, x2, name) in enumerate(row):
+            if name not in spares or components[name]["master"] not in padded:
+                continue
+            left = row[index - 1][1] if index > 0 else -math.inf
+            right = row[index + 1][0] if index + 1 < len(row) else math.inf
+            if x1 - left < pad - 1e-6 or right - x2 < pad - 1e-6:
+                unpadded.append(f"{name} ({x1 - left:.2f} um left, {right - x2:.2f} um right)")
+    padded_spares = sum(components[name]["master"] in padded for name in spares)
+    check(not unpadded, f"{len(unpadded)} padded spare cells have a neighbour within {pad:g} um, "
+          f"such as {unpadded[:3]}")
+
+    ties = sum("tie" in group for group in spare_groups.values())
+    others = sum(1 for name, c in components.items() if name not in spares and c["x"] is not None
+                 and masters[c["master"]]["class"].startswith("CORE") and not NOT_CELL_AREA.search(c["master"]))
+    share = 100.0 / others if others else 0.0
+    print(f"spares: {len(spare_groups)} groups (budget {settings['spare_groups_budget']}), "
+          f"{len(spares) - ties} cells ({(len(spares) - ties) * share:.2f}%) and {ties} ties ({ties * share:.2f}%) "
+          f"beside {others} other placed cells; {len(flops)} flip-flops, {padded_spares} padded cells")
+    if positions:
+        print(f"spare reach: farthest register {farthest:.1f} um from a group, {beyond} beyond {radius:g} um")
 
     if failures:
         for failure in failures:
