@@ -221,6 +221,22 @@ check-floorplan-bad: $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
 	grep -q "^FAIL .* registers of apb_pclk are not in chain 7" $(FLOW_DIR)/reports/bad_spares.txt
 	@echo "check_floorplan fails the bad placement: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_floorplan.txt) failures, and the bad spares and chains: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_spares.txt)"
 
+# revision 2's placed patch mapped onto the spares within reach of its changed registers
+SPARE_MAP = python3 scripts/spare_map.py --patch tests/cases/rev2_patch.txt --settings flow/settings.tcl
+.PHONY: spare-map spare-map-bad
+spare-map: $(FLOW_DIR)/7_final.odb
+	mkdir -p $(FLOW_DIR)/reports
+	$(SPARE_MAP) --def $(FLOW_DIR)/7_final.def > $(FLOW_DIR)/reports/spare_map.txt \
+	  || { cat $(FLOW_DIR)/reports/spare_map.txt; exit 1; }
+	tail -14 $(FLOW_DIR)/reports/spare_map.txt
+
+# The same on a placement without spares must fail.
+spare-map-bad:
+	mkdir -p $(FLOW_DIR)/reports
+	$(SPARE_MAP) --def tests/cases/bad_floorplan.def > $(FLOW_DIR)/reports/spare_map_bad.txt; test $$? -eq 1
+	grep -q "^SPARE MAP FAIL" $(FLOW_DIR)/reports/spare_map_bad.txt
+	@echo "spare_map fails a layout without spares"
+
 # registers whose next state is a constant, each with its reason in the list
 .PHONY: constant-registers
 constant-registers: $(FLOW_DIR)/1_synth.v

@@ -157,11 +157,11 @@ set clock_cell_pattern {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|sdlclkp|dlclk
 
 # Spare cells for changes in metal alone (flow/spares.tcl): every register within spare_radius of a group, and
 # groups in each region in proportion to its registers, spare_groups_budget in all, about 1% of release 1.2's
-# 36,487 placed cells over the 12 cells of a group. Roles and cells of a group; each group also has a tie cell.
+# 36,487 placed cells over the 15 cells of a group. Roles and cells of a group; each group also has a tie cell.
 set spare_radius 150.0
 # the cover leaves this much of the radius for legalization and the later moves of the registers
 set spare_margin 10.0
-set spare_groups_budget 30
+set spare_groups_budget 24
 set spare_group_cells {
     inv0 sky130_fd_sc_hd__inv_2
     inv1 sky130_fd_sc_hd__inv_2
@@ -169,10 +169,17 @@ set spare_group_cells {
     buf1 sky130_fd_sc_hd__buf_2
     dly0 sky130_fd_sc_hd__dlygate4sd3_1
     nand0 sky130_fd_sc_hd__nand2_2
+    nand1 sky130_fd_sc_hd__nand2_2
     nor0 sky130_fd_sc_hd__nor2_2
+    nor1 sky130_fd_sc_hd__nor2_2
     aoi0 sky130_fd_sc_hd__a21oi_2
     xor0 sky130_fd_sc_hd__xor2_2
     mux0 sky130_fd_sc_hd__mux2_2
+    mux1 sky130_fd_sc_hd__mux2_2
     dff0 sky130_fd_sc_hd__sdfrtp_1
     dff1 sky130_fd_sc_hd__sdfrtp_1
 }
+# Revision 2's changed registers: the groups within spare_radius of them must hold its placed patch (65 cells),
+# which maps onto 105 spare cells, 20 of them NOR2 (make spare-map), so at least spare_patch_groups stand there.
+set spare_patch_sinks {u_regs.ctx_error_log* u_apb.core_read_data\[0\]* u_apb.core_read_data\[1\]*}
+set spare_patch_groups 12

@@ -49,11 +49,22 @@ foreach inst [$block getInsts] {
         lappend core_resets [list [um [$box xCenter]] [um [$box yCenter]] $inst]
     }
 }
+set patch_sinks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} continue
+    foreach pattern $spare_patch_sinks {
+        if {[string match $pattern [plain_name $inst]]} {
+            set box [$inst getBBox]
+            lappend patch_sinks [list [um [$box xCenter]] [um [$box yCenter]]]
+            break
+        }
+    }
+}
 if {![llength $core_resets]} {
     error "no register of the core clock has a reset"
 }
 
-# Free sites: each row's spans between fixed cells (the taps), macros and blockages, and the movable cells' area
+# Free sites: each row's spans between the taps and other fixed cells, macros and blockages, and the movable cells' area
 # by bins of the global placement, from which the emptiest place near each centre is taken.
 set bin_width 10.0
 set row_spans [dict create]
@@ -78,7 +89,7 @@ foreach inst [$block getInsts] {
         set halo [dbu $macro_halo]
         add_obstacle [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
             [expr {[$box yMax] + $halo}]
-    } elseif {[$inst isFixed]} {
+    } elseif {[$inst isFixed] || [$master getName] eq $tap_master} {
         add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
@@ -474,10 +485,48 @@ while {1} {
     }
     puts "spares: pass $pass, [llength $placed_centres] groups, [llength $uncovered] registers beyond\
         [expr {$spare_radius - $spare_margin}] um of every group"
-    if {![llength $uncovered] || $pass >= 3} break
-    set queue [lmap candidate [cover_points $uncovered all] {
-        list [clock_region {*}[candidate_place $candidate]] {*}[candidate_place $candidate]}]
-    if {![llength $queue]} break
+    if {[llength $uncovered] && $pass < 3} {
+        set queue [lmap candidate [cover_points $uncovered all] {
+            list [clock_region {*}[candidate_place $candidate]] {*}[candidate_place $candidate]}]
+        if {[llength $queue]} continue
+    }
+
+    # groups within reach of revision 2's changed registers, more at the places that reach most of them
+    set near 0
+    foreach placed $placed_centres {
+        lassign $placed px py
+        foreach sink $patch_sinks {
+            lassign $sink x y
+            if {hypot($px - $x, $py - $y) <= $spare_radius - $spare_margin} {
+                incr near
+                break
+            }
+        }
+    }
+    puts "spares: $near groups within reach of the patch's [llength $patch_sinks] registers"
+    if {$near >= $spare_patch_groups} break
+    set covers [candidate_covers $patch_sinks all]
+    set best ""
+    set most 0
+    foreach candidate [lsort -integer [dict keys $covers]] {
+        lassign [candidate_place $candidate] cx cy
+        set free 1
+        foreach placed $placed_centres {
+            lassign $placed px py
+            if {hypot($px - $cx, $py - $cy) < 60.0} {
+                set free 0
+                break
+            }
+        }
+        if {$free && [llength [dict get $covers $candidate]] > $most} {
+            set best $candidate
+            set most [llength [dict get $covers $candidate]]
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no open place within reach of the patch's registers for another group"
+    }
+    set queue [list [list [clock_region {*}[candidate_place $best]] {*}[candidate_place $best]]]
 }
 close $report
 global_connect
