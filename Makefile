@@ -237,6 +237,11 @@ spare-map-bad:
 	grep -q "^SPARE MAP FAIL" $(FLOW_DIR)/reports/spare_map_bad.txt
 	@echo "spare_map fails a layout without spares"
 
+# hold-repair cells of the routed layout, and their chains that end on scan inputs
+.PHONY: hold-cells
+hold-cells: $(FLOW_DIR)/7_final.odb
+	python3 scripts/hold_cells.py --def $(FLOW_DIR)/7_final.def
+
 # registers whose next state is a constant, each with its reason in the list
 .PHONY: constant-registers
 constant-registers: $(FLOW_DIR)/1_synth.v
