@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the cells that a functional ECO placed, and the registers that it rights, as a case for spare_map.py."""
+"""List the cells that a functional ECO placed and the registers whose data input it changed."""
 
 import argparse
 import json

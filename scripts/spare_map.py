@@ -350,11 +350,7 @@ def distance(place, points):
     return min(math.hypot(place[0] - x, place[1] - y) for x, y in points)
 
 
-def shortage(use, available):
-    return sum(max(0, count - available.get(kind, 0)) for kind, count in use.items())
-
-
-def choose(options, available, node_limit=500000):
+def choose(options, available, node_limit=1000000):
     """Pick a decomposition for every patch cell, so that the fewest spare cells are missing.
 
     Returns the indices into options, the number of spare cells missing, and whether no mapping lacks fewer.
@@ -437,32 +433,15 @@ def choose(options, available, node_limit=500000):
         failed.add(key)
         return False
 
+    # a budget whose search stops at the node limit is passed over, and the result is then not proven least
     budget = bound(0, stock)
-    while nodes <= node_limit:
+    proven = True
+    while True:
+        nodes = 0
         if search(0, stock, 0, budget):
-            return choice, budget, True
+            return choice, budget, proven
+        proven = proven and nodes <= node_limit
         budget += 1
-
-    # the search gave up: a local search from the first decompositions, one cell at a time
-    def score(use):
-        return (shortage(use, available), total(use))
-
-    choice = [0] * len(options)
-    use = sum((options[index][0] for index in range(len(options))), Counter())
-    improved = True
-    while improved:
-        improved = False
-        for index in range(len(options)):
-            rest = use - options[index][choice[index]]
-            best, best_score = choice[index], score(use)
-            for alternative, candidate in enumerate(options[index]):
-                if score(rest + candidate) < best_score:
-                    best, best_score = alternative, score(rest + candidate)
-            if best != choice[index]:
-                choice[index] = best
-                use = rest + options[index][best]
-                improved = True
-    return choice, score(use)[0], False
 
 
 def total(use):
@@ -506,6 +485,7 @@ def main():
         radius, roles = read_settings(args.settings)
         sinks, patch_cells = read_patch(args.patch)
         components, nets, units = read_def(args.def_file)
+        groups = find_groups(components, nets, units)
     except (InputError, ValueError) as error:
         print(f"spare_map: cannot run: {error}", file=sys.stderr)
         return 2
@@ -521,7 +501,6 @@ def main():
     spare_functions = {}
     for role, master in roles.items():
         spare_functions.setdefault(function_of(master), master)
-    groups = find_groups(components, nets, units)
     sink_at = sink_places(components, units, sinks)
     missing = [sink for sink in sinks if sink not in sink_at]
     all_sinks = [place for places in sink_at.values() for place in places]
@@ -598,11 +577,11 @@ def main():
         reasons.append("no spare group in the layout")
     elif not counted:
         reasons.append(f"no spare group within {radius:.1f} um of a sink")
+    cells = f"{missing_cells} cell{'s' if missing_cells != 1 else ''}"
     if short and proven:
-        reasons.append(f"short of {', '.join(short)} ({missing_cells} cells, the fewest that any mapping lacks)")
+        reasons.append(f"short of {', '.join(short)} ({cells}, the fewest that any mapping lacks)")
     elif short:
-        reasons.append(f"short of {', '.join(short)} ({missing_cells} cells; the search stopped at its node limit, "
-                       f"so fewer may do)")
+        reasons.append(f"short of {', '.join(short)} ({cells}; the search stopped at its node limit, so fewer may do)")
     print(f"SPARE MAP FAIL: {len(patch)} patch cells need {used} spare cells; " + "; ".join(reasons))
     return 1
 
