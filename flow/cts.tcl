@@ -353,3 +353,4 @@ global_route -allow_congestion -congestion_report_file $flow_dir/reports/5_cts_c
 
 write_db $flow_dir/5_cts.odb
 write_def $flow_dir/5_cts.def
+write_verilog $flow_dir/5_cts.v
