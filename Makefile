@@ -242,6 +242,12 @@ spare-map-bad:
 hold-cells: $(FLOW_DIR)/7_final.odb
 	python3 scripts/hold_cells.py --def $(FLOW_DIR)/7_final.def
 
+# the spares' share of the placed cells, cell area and power, with the last whole sign-off run's power table
+.PHONY: spare-share
+spare-share: $(FLOW_DIR)/7_final.odb
+	python3 scripts/spare_share.py --def $(FLOW_DIR)/7_final.def --lef $(CELL_LEF) \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv
+
 # registers whose next state is a constant, each with its reason in the list
 .PHONY: constant-registers
 constant-registers: $(FLOW_DIR)/1_synth.v

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 import numpy as np
@@ -12,6 +13,7 @@ from layout_maps import write_png
 
 NOT_CELL = re.compile(r"__(tap|fill|decap)")
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
+SPARE = re.compile(r"^(spare_g\d+)_")
 FLOP = re.compile(r"__\w*df")
 ROLES = [(re.compile(r"u_pipe\.g_word\\?\[(\d+)\\?\]\.u_sram"), "CONTEXT{}"),
          (re.compile(r"u_heap\.u_level(\d+)"), "HEAP{}"),
@@ -44,6 +46,7 @@ MACRO_EDGE = (15, 30, 70)
 KEEPOUT_FILL = (250, 215, 200)
 KEEPOUT_HATCH = (200, 60, 30)
 PIN_SHADE = (150, 30, 150)
+SPARE_SHADE = (20, 150, 60)
 
 
 def read_sizes(paths):
@@ -82,6 +85,7 @@ def read_def(path, sizes):
         if rows else None
 
     macros, cells, flops, clock = [], [], [], []
+    spares = defaultdict(list)
     components = re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
                             section(text, "COMPONENTS"), re.M)
     if not components:
@@ -96,6 +100,8 @@ def read_def(path, sizes):
         centre = (x + width / 2, y + height / 2)
         if not master.startswith("sky130_fd_sc"):
             macros.append((name, (x, y, x + width, y + height)))
+        elif SPARE.match(name):
+            spares[SPARE.match(name).group(1)].append(centre)
         elif name.startswith(("clkbuf_", "cts")) or CLOCK_GATE.search(master):
             clock.append(centre)
         elif FLOP.search(master):
@@ -120,7 +126,9 @@ def read_def(path, sizes):
         if not re.search(r"USE (POWER|GROUND)", entry):
             pins += [(int(x) / scale, int(y) / scale)
                      for x, y in re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)]
-    return die, core, macros, cells, flops, clock, keepouts, pins
+    groups = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+              for places in spares.values()]
+    return die, core, macros, cells, flops, clock, keepouts, pins, groups
 
 
 def role(name):
@@ -167,7 +175,7 @@ def main():
     parser.add_argument("--bin", type=int, default=4, help="density bin in pixels")
     args = parser.parse_args()
 
-    die, core, macros, cells, flops, clock, keepouts, pins = read_def(args.def_file, read_sizes(args.lef))
+    die, core, macros, cells, flops, clock, keepouts, pins, groups = read_def(args.def_file, read_sizes(args.lef))
     if not macros:
         sys.exit(f"layout_picture: {args.def_file} has no macro")
     if not cells or core is None:
@@ -216,6 +224,10 @@ def main():
         column, row = to_pixel(x, y)
         pixels[row - 1:row + 1, column - 1:column + 1] = CLOCK_SHADE
 
+    for x, y in groups:
+        column, row = to_pixel(x, y)
+        frame(pixels, (column - 5, row - 5, column + 5, row + 5), SPARE_SHADE, 2)
+
     for name, box in macros:
         x1, y1, x2, y2 = to_box(box)
         pixels[y1:y2, x1:x2] = MACRO_FILL
@@ -245,7 +257,8 @@ def main():
     # legend
     entries = [("fill", MACRO_FILL, "SRAM MACRO"), ("hatch", KEEPOUT_HATCH, "KEEP-OUT"),
                ("fill", CELL_DARK, "CELL DENSITY"), ("fill", FLOP_SHADE, "FLIP-FLOP SHARE"),
-               ("fill", CLOCK_SHADE, "CLOCK BUFFER OR GATE"), ("fill", PIN_SHADE, "PIN"),
+               ("fill", CLOCK_SHADE, "CLOCK BUFFER OR GATE"), ("outline", SPARE_SHADE, "SPARE GROUP"),
+               ("fill", PIN_SHADE, "PIN"),
                ("outline", CORE_EDGE, "CORE"),
                ("outline", INK, f"DIE {die[2] - die[0]:.0f} X {die[3] - die[1]:.0f} UM")]
     left, top = margin, die_height + 2 * margin + 8
@@ -264,7 +277,8 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     write_png(args.out, pixels)
     print(f"layout_picture: {len(macros)} macros, {len(all_cells)} cells ({len(flops)} flip-flops, "
-          f"{len(clock)} clock buffers and gates), {len(pins)} pins, {len(keepouts)} keep-out boxes")
+          f"{len(clock)} clock buffers and gates), {len(groups)} spare groups, {len(pins)} pins, "
+          f"{len(keepouts)} keep-out boxes")
 
 
 if __name__ == "__main__":
