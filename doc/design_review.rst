@@ -8,10 +8,12 @@ two-cycle sift step, the two-entry write history and the header queue depth. The
 as amended after the first layout overflowed: the outline on the cells that enter placement, the band budget and
 the fallback outline. The fourth took the built clock tree and the closure changes of release 1.1. Release 1.2
 changed neither the tree nor the scan chain order, so no review of the plan was held for it; the findings from
-reading release 1.1's reports are listed as M1 to M4. The fifth took revision 2, the held context error log. Cases
-raised while the plan was read, outside those reviews, are listed in a last table. Bench runs are named by their
+reading release 1.1's reports are listed as M1 to M4. The fifth took revision 2, the held context error log. The sixth
+took release 2.0: revision 2 in the RTL, spare cells, scan chains ordered by clock leaf and the metal-only change
+that is to follow. Cases raised while the plan was read, outside those reviews, are listed in a last table. Bench runs are named by their
 ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the specification's Verification section,
-but in the review of revision 2, where E1 to E4 are that review's findings.
+but in the review of revision 2, where E1 to E4 are that review's findings, and S1 to S4 are the findings of the
+review of release 2.0.
 
 First plan
 ----------
@@ -469,6 +471,52 @@ The plan's new register for ``[30]`` is already in release 1.2's netlist: synthe
 ``u_regs.ctx_error_log[30]`` stood in scan chain 3 with its data input held at 0. Revision 2 changes that
 register's data input, so the chain, its order and the clock tree stay as they are. The log's bits lie on 15 clock
 leaves in release 1.2, and ``[30]`` keeps its own.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 was added to the plan as a new layout of the same floorplan with revision 2 in the RTL, spare cells and
+scan chains ordered by clock leaf, followed by a change in metal alone, and the plan was read by one reviewer who
+had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Every signal pin of the kit's cells is on li1, reached through mcon, and an unused spare output has no mcon,
+       so a change frozen below met1 could not use the first spare
+     - serious
+     - The metal-only change freezes li1 and everything below it, and may add mcon contacts with met1 to met4 and
+       their vias
+     - Not yet covered: the metal-only change after release 2.0, by its frozen check and DRC and LVS on its layout
+   * - S2
+     - The spares near the register file were sized for 36 gates, where revision 2 placed 65 cells with its repair
+       buffers, nine XOR-type cells among them
+     - moderate
+     - The groups within 150 um of the register file hold revision 2's placed patch mapped onto the spare types,
+       and every group holds buffers and a delay cell
+     - ``make spare-map`` on release 2.0's layout (run record of release 2.0, Spare cells)
+   * - S3
+     - Eight chains within one register of each other would take about 980 ``clk`` registers into the
+       ``apb_pclk`` chain, whose links to them would need about 3 ns of hold delay in shift
+     - moderate
+     - The seven ``clk`` chains are balanced within one register, and the ``apb_pclk`` chain keeps the bridge's
+       registers alone
+     - The floorplan check in CI behind the tree and on the routed layout; the scan shift simulation through all
+       eight chains (run record of release 2.0)
+   * - S4
+     - Spares were offered as the cure for revision 2's 1,146 rerouted nets, but a change built from spares still
+       routes every net whose pins change, and the detailed router moves neighbouring wires
+     - moderate
+     - Spares remove new cells and base-layer changes only; the metal-only change routes with every other net
+       held and splices its wires back, under a goal of at most 200 rerouted nets
+     - Not yet covered: the metal-only change after release 2.0, by its frozen check's rerouted nets
 
 Cases raised while reading the plan
 -----------------------------------

@@ -39,6 +39,12 @@ The die is then 2,358.42 by 1,474.24 um (3,476,877 um2) and the core 2,347.38 by
 placement take 27.6% of the free core, and sign-off's reading, which counts the macros and taps, is about 73%.
 The floorplan check (``make check-floorplan``) prints both readings and derives the expected outline the same way.
 
+The outline is sized from the cell area that entered release 1.2's placement (338,318 um2, ``outline_cell_area``
+in the settings) and holds for later releases of this floorplan. Revision 2's netlist enters with 335,967 um2, and
+an outline sized from it would be 2.3 um narrower and 2.7 um lower, which moves every pin and macro and takes
+seven tracks from the stretch's worst cut, where the band budget then fails by two nets. The check fails if the
+cells entering placement take more than the outline was sized for.
+
 Band budget
 -----------
 
@@ -265,3 +271,81 @@ and 198.5 mm of routed clock wire; the clock pins see 110 ps of slew at most. In
 leaves were bounded in span, the bands spread over 3.66 to 4.58 ns and two registers there reached 299 ps of
 clock slew at tt; the rule report found 31 of 888 trunk nets on met1 or met2 beyond pin access, and finds none of
 898 since the trunks keep their layer range in both routers.
+
+Spare cells
+-----------
+
+Spare cells let a later change be made in metal alone. They are placed in groups by ``flow/spares.tcl`` once the
+timing-driven placement has given the registers their places, and every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roles
+     - Cell
+   * - ``inv0``, ``inv1``
+     - ``inv_2``
+   * - ``buf0``, ``buf1``
+     - ``buf_2``
+   * - ``dly0``
+     - ``dlygate4sd3_1``
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``nand2_2``, ``nor2_2``
+   * - ``aoi0``
+     - ``a21oi_2``
+   * - ``xor0``, ``mux0``, ``mux1``
+     - ``xor2_2``, ``mux2_2``
+   * - ``dff0``, ``dff1``
+     - ``sdfrtp_1``
+   * - ``tie``
+     - ``conb_1``
+
+A group's cells are named ``spare_gNN_ROLE`` and stand in two rows about 50 um long, clear of the taps, with two
+free sites between spares for the padding. The tie's low output holds every spare input on the group's own net
+``spare_gNN_lo``, so a change frees an input by cutting that net's branch to the pin. The combinational outputs
+stay open. The combinational spares, the tie and its net are marked do-not-touch, so no repair sizes, buffers or
+removes them. The flip-flops take the ``clk`` port, so the clock tree puts each on the ungated leaf nearest to it,
+and the reset and scan enable nets of the nearest ``clk`` register whose reset comes from the core's reset
+synchronizer; their data input is tied low, and the chains take them in behind the tree. ``reports/spares.txt``
+lists the groups.
+
+Three figures size the spares:
+
+- The budget is about 1% of release 1.2's 36,487 placed cells, 365 cells or 24 groups of fifteen, shared among the
+  clock regions in proportion to their registers.
+- The reach is a group within 150 um of every register, so that a change can use a spare next to the logic that it
+  touches. A greedy cover over a 20 um grid of open places (on rows, off the macros, their halos and the keep-out)
+  takes the place that reaches most of the registers still unreached within 140 um, which leaves 10 um for
+  legalization and the moves that follow. A group then stands at the emptiest place within 40 um of its centre
+  (80 um where nothing fits), weighing the cells there against the distance, and the registers that the groups as
+  placed leave beyond 140 um are covered again.
+- Revision 2's placed patch, 65 cells with its repair buffers, maps onto 102 to 105 spare cells, 20 of them NOR2
+  and 16 MUX2 (``make spare-map``). Groups are added beside its changed registers (``spare_patch_sinks``) until
+  twelve stand within 140 um of them. Eight groups of twelve cells, with one NAND2, NOR2 and MUX2 each, held 80
+  and failed, so a group has two of each.
+
+On release 2.0's placement the reach sets the count. The cover takes 41 places, where the budget gives 24 (bands 8
+for a share of 0, north-east 15 for 12, south-east 5 for 3, west 13 for 9), so no region needs more for its share.
+The second cover adds five groups, and the patch five more. The result is 51 groups, 765 spare cells and 51 ties,
+2.2% and 0.1% of the other placed cells, over the budget because the bands and the capture registers beside the
+macros are sparse and far apart. The farthest register after routing is 150.5 um from a group, and 13 groups
+within 150 um of revision 2's changed registers hold its patch on 102 spare cells. The floorplan check holds the
+groups, their reach (failing above 165 um), their ties, their padding and their flip-flops' clock, reset, scan
+enable and chain.
+
+Scan chains
+-----------
+
+The eight chains are stitched after the first global placement, by location, and ordered again by clock leaf once
+the tree stands (``flow/scan_order.tcl``). A leaf's registers are consecutive, each the nearest of its leaf to the
+one before, and the leaves follow the tree depth first, with the latest subtree first among siblings, so that most
+links join two registers of one leaf and the others run to a leaf that the clock reaches no later. Each chain keeps
+its ports and the start and end registers that placement chose beside them. The 8,535 ``clk`` registers on 647
+leaves are cut into seven equal parts, and each part goes to the chain whose start and end registers lie nearest
+to the part's ends, over every assignment. Chain 7 keeps the 85 registers of ``apb_pclk`` alone, since a link
+between the two trees would need nanoseconds of hold delay in shift.
+
+The chains hold 1,221 or 1,222 registers each (87 in chain 7), spare flip-flops included, and 7,962 of the
+8,628 links join two registers of one leaf. The tree stage's hold repair inserts 168 buffers, 3 of them on links
+that end on a scan input, where the placement order of release 1.2 took 643, 473 of them on such links. ``reports/scan_chains.txt`` gives the order, which the scan shift
+simulation and the floorplan check read.

@@ -1,12 +1,10 @@
 Integration notes
 =================
 
-The ``xcm`` block is delivered to the adapter's chip as a hard macro. ``make handoff`` writes its views into
-``build/handoff`` from the routed database that the flow holds, with the parasitics of the last whole sign-off run
-(``HANDOFF_PARASITICS`` names their folder). The block is not signed off (see the README); its routing, DRC and
-LVS are clean. Figures that depend on the layout are those of the hand-off run on the release 1.2 layout (the
-layout of commit 44df8eb, with the parasitics of the release 1.2 run), which the run record "Hand-off views"
-gives, and ``make handoff`` writes them anew for any later layout.
+The ``xcm`` block is delivered to the adapter's chip as a hard macro. The views are those of release 2.0's layout.
+``make handoff`` writes them into ``build/handoff`` from the routed database that ``make signoff`` signs, with the
+parasitics that the same run extracted (``HANDOFF_PARASITICS`` names their folder). The README gives the state of
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -35,17 +33,20 @@ gives, and ``make handoff`` writes them anew for any later layout.
    * - ``xcm_rule_report.txt``
      - the rule report on the routed database
 
-Revision 2
-----------
+Release 2.0
+-----------
 
-Revision 2 is made on release 1.2's routed layout by ``make rev2-eco`` and reads ``ID`` 0x58434D02. For the chip
-only the value of ``ID`` and the behaviour of ``CTX_ERR_LOG`` change (see the Interface document). The ports, the
-pins and their shapes, the outline, the obstructions, the reserved tracks, the supply straps, the clock tree and
-the scan chains are those of release 1.2, and the constraints of both modes are the same files. The netlists, the
-parasitics, the GDS and the timing models differ in their figures only: ``make handoff`` writes revision 2's views
-into ``build/handoff/rev2`` from its layout and the parasitics of its last sign-off run, and the run record
-"Hand-off views" gives their figures against release 1.2's: the models and the clock latencies at the port
-registers differ by at most 9 ps.
+Release 2.0 is a new layout of release 1.2's floorplan, built from RTL that holds revision 2 of the design
+(``ID`` 0x58434D02). For the chip, revision 2 changes only the value of ``ID`` and the behaviour of
+``CTX_ERR_LOG`` (see the Interface document, Context error log). The outline, the keep-out, the reserved tracks,
+the pins and the supply straps are placed as in release 1.2, and the constraints of both modes are the same files.
+The layout adds groups of spare cells for later changes in metal alone, and its scan chains are ordered by clock
+leaf (see Spare cells and Scan).
+
+The figures in this document that depend on the layout (the reserved tracks' pieces, the models' accuracy, the
+clock latencies, the static drop and the results under What was run) are those of the release 2.0 run (layout of
+commit 125d92f, views built by ``make signoff`` with that run's parasitics), which the run record "Hand-off views"
+gives.
 
 Outline and obstructions
 ------------------------
@@ -161,9 +162,8 @@ models also carry it as a clock tree path. The delay arcs carry no derate, and t
 them as to any other cell. The setup and hold arcs already hold the block's derates, 5% and 10% on the SRAMs. The
 SRAMs have a typical Liberty view only, which every corner uses, so every figure that rests on a path through a
 macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
-corner, the models differ by 8 ps at most (release 1.2). The models' minimum periods were worked out for an earlier layout and
-not again for release 1.1 or 1.2; release 1.2 meets 12.55 ns at ss_100C_1v60 on every endpoint with 0.126 ns to
-spare.
+corner, the models differ by 9 ps at most. The models' minimum periods were worked out for an earlier layout and
+not again since; release 2.0 meets 12.55 ns at ss_100C_1v60 on every endpoint with 0.409 ns to spare.
 
 Clocks
 ------
@@ -187,46 +187,46 @@ clock's registers.
      - Spread (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 2,320
-     - 3.400
-     - 3.862
-     - 4.180
-     - 0.402
+     - 2,269
+     - 3.257
+     - 3.665
+     - 3.948
+     - 0.331
    * - ``clk``
      - tt_025C_1v80
-     - 2,320
-     - 1.925
-     - 2.199
-     - 2.387
-     - 0.246
+     - 2,269
+     - 1.788
+     - 2.072
+     - 2.248
+     - 0.259
    * - ``clk``
      - ff_n40C_1v95
-     - 2,320
-     - 1.263
-     - 1.430
-     - 1.548
-     - 0.144
+     - 2,269
+     - 1.166
+     - 1.359
+     - 1.476
+     - 0.178
    * - ``apb_pclk``
      - ss_100C_1v60
      - 80
-     - 1.113
-     - 1.212
-     - 1.312
-     - 0.079
+     - 0.812
+     - 0.870
+     - 0.926
+     - 0.027
    * - ``apb_pclk``
      - tt_025C_1v80
      - 80
-     - 0.629
-     - 0.688
-     - 0.748
-     - 0.051
+     - 0.467
+     - 0.503
+     - 0.536
+     - 0.019
    * - ``apb_pclk``
      - ff_n40C_1v95
      - 80
-     - 0.408
-     - 0.448
-     - 0.490
-     - 0.038
+     - 0.310
+     - 0.335
+     - 0.358
+     - 0.014
 
 Power
 -----
@@ -239,8 +239,8 @@ met5 straps must run on the block's own, with the same width, pitch and offset, 
 nothing else.
 
 Static drop within the block is limited to 3% of the supply per rail, from its met5 pins to every cell, at
-ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The release 1.2 run measured 0.154% on the
-worse rail at 104.6 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
+ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The release 2.0 run measured 0.154% on the
+worse rail at 104.9 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
 grid must keep within what the chip's budget leaves.
 
 Resets
@@ -279,7 +279,7 @@ mode ``scan_en`` and ``test_mode`` must be low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 25 25
+   :widths: 20 30 30 20
 
    * - Chain
      - Ports
@@ -287,14 +287,81 @@ mode ``scan_en`` and ``test_mode`` must be low.
      - Clock
    * - 0 to 6
      - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,214 each
+     - the ``clk`` registers, the spare flip-flops among them, in seven chains whose lengths differ by one register
+       at most
      - ``clk``
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
-     - 87
+     - the ``apb_pclk`` registers of the APB bridge alone
      - ``apb_pclk``
 
-The chains are stitched by location after placement, so their lengths belong to the layout named above.
+The chains are stitched after placement and ordered again by clock leaf once the clock tree is built. The
+registers of one leaf are consecutive, each the nearest of its leaf to the one before, and the leaves follow the
+tree's order, depth first. Most shift links therefore join two registers of one leaf. Each chain keeps the first
+and last registers that placement chose beside its ports. The seven ``clk`` chains take consecutive parts of that
+clock's leaf order, assigned so that the links from the ports' registers to the parts are shortest in total.
+
+The flow writes the order of every chain to ``reports/scan_chains.txt`` in its folder (``build/flow``), one
+register a line with its chain's number, from ``scan_in`` to ``scan_out``. The file is not among the hand-off
+views, and the order belongs to the layout that wrote it.
+
+Spare cells
+-----------
+
+Groups of spare cells are placed in free sites of the logic regions so that every register lies within about
+150 um of a group, each region gets groups in proportion to its registers, and at least twelve stand within reach
+of the context error log. Every group holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Role
+     - Cell
+     - Function
+   * - ``inv0``, ``inv1``
+     - ``sky130_fd_sc_hd__inv_2``
+     - inverter
+   * - ``buf0``, ``buf1``
+     - ``sky130_fd_sc_hd__buf_2``
+     - buffer
+   * - ``dly0``
+     - ``sky130_fd_sc_hd__dlygate4sd3_1``
+     - delay cell
+   * - ``nand0``, ``nand1``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - NAND2
+   * - ``nor0``, ``nor1``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - NOR2
+   * - ``aoi0``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - AND-OR-invert, ``!((A1 & A2) | B1)``
+   * - ``xor0``
+     - ``sky130_fd_sc_hd__xor2_2``
+     - XOR2
+   * - ``mux0``, ``mux1``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - MUX2
+   * - ``dff0``, ``dff1``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - scan flip-flop with reset
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - tie cell
+
+Every instance is named ``spare_gNN_ROLE``, where ``NN`` numbers the group from 00. The tie's low output drives
+the group's own net ``spare_gNN_lo``, which holds every input of the combinational spares low, and their outputs
+are left open. The spare flip-flops have ``D`` on the same net. They are clocked from the nearest ungated leaf of
+``clk``, take the core's asynchronous reset and the scan enable, and lie in the ``clk`` chains, so the scan shift
+covers them and they hold 0 in the ``func`` mode. The flow writes each group's place and cells to
+``reports/spares.txt``.
+
+Release 2.0 has 51 groups, 765 spare cells and 51 ties (2.2% and 0.1% of the design's 35,290 placed cells).
+
+A change in metal alone may use the spares. It cuts the tie wire of an input and routes the new connections on
+met1 to met4, with new mcon contacts where it reaches a pin. The placement, li1 and the layers below it, met5 and
+via4 are not changed.
 
 What was run
 ------------
@@ -309,9 +376,9 @@ What was run
      - pass (``make check-abstract``); a copy with one pin moved one met3 track fails with 4 failures
        (``make check-abstract-bad``)
    * - models against flat timing at each corner
-     - 8 ps at most, on the fourteen ports of the run record
+     - 9 ps at most, on the fourteen ports of the run record
    * - rule report on the routed database
-     - passes: no clock trunk net of 898 below met3, no padding missing, no block wire on a reserved met4 track
+     - passes: no clock trunk net of 902 below met3, no padding missing, no block wire on a reserved met4 track
 
 Not checked: timing of the SRAMs at the slow and fast corners, for which the kit has no view; the kit's density
 rules, which the sign-off DRC deck does not run; the abstract in a chip-level router; a timing model of the

@@ -11,9 +11,7 @@ This document gives the design at the logic level. What is seen at the ports and
 and command formats, the checks, the result and event formats and the register map, is given in the Interface
 document and is not repeated here.
 
-It describes revision 2 (``ID`` 0x58434D02), which differs from revision 1 (``ID`` 0x58434D01) only in the context
-error log of the register file (see Logs and injection). Revision 1 is release 1.2. Revision 2 is made as a
-functional change on release 1.2's routed layout, and every port, count and timing figure stays as in revision 1.
+The design is revision 2, which reads ``ID`` 0x58434D02.
 
 Data flow
 ---------
@@ -482,13 +480,15 @@ Logs and injection
 
 The counts saturate at 255. Any write to ``ERR_COUNT`` clears all four counts and both logs. ``HEAP_ERR_LOG``
 keeps the last heap error. ``CTX_ERR_LOG`` keeps the last context error until an uncorrectable one is logged, and
-then holds that one until a clearing write; a context error on another exchange meanwhile sets its overrun bit
-[30] (revision 2, see the Interface document's Context error log). The hold is ``[31] & [10]`` of the log, and the
+then holds that one until a clearing write. A context error on another exchange meanwhile sets its overrun bit
+[30] (see the Interface document's Context error log). The hold is ``[31] & [10]`` of the log, and the
 overrun bit compares the reported exchange ID with the held one's nine bits. Each log register has its own enable
 in its data path, since the register file runs on the ungated ``clk``. A clearing write at the edge of a report
-comes first, so the report is logged. Revision 1 logged the last context error at every report and held bit [30]
-at 0, so a corrected error on another exchange could overwrite an uncorrectable one before the host read it. The injection masks invert the chosen bits of the next write of their kind after ``INJ_ARM`` is written,
-and the arm bit clears when that write is made. A context mask acts on the four words sent to port 0, a heap mask
+comes first, so the report is logged. Revision 1 (``ID`` 0x58434D01) logged the last context error at every report
+and held bit [30] at 0.
+
+The injection masks invert the chosen bits of the next write of their kind after ``INJ_ARM`` is written, and the
+arm bit clears when that write is made. A context mask acts on the four words sent to port 0, a heap mask
 on the next write to levels 7 to 9, and a position mask on the next position write.
 
 Initialization
@@ -520,7 +520,8 @@ while shifting.
 
 In the functional mode ``scan_en`` and ``test_mode`` are low. In the shift mode both are high, and the raw reset pins
 take the place of the synchronized resets, so that shifting never resets a register. Eight chains are stitched
-after placement, seven on ``clk`` registers and one on ``apb_pclk`` registers, so no chain crosses a clock.
+after placement, seven on ``clk`` registers and one on ``apb_pclk`` registers, so no chain crosses a clock. Once
+the clock tree is built, each chain is ordered by clock leaf (see the Integration notes, Scan).
 
 Resets
 ~~~~~~
@@ -648,11 +649,15 @@ the synthesized count, and the clock tree and hold repair add their own.
 planned 34,000 cells. Throughput does not depend on it (see Queues and arbiter).
 
 The planned size is stated as placed cells, since the 34,000 count the placed design and not the synthesized
-netlist, which has 24,360 cells at depth 3 (24,335 in the release 1.2 run's netlist by sign-off's count). In the
-release 1.2 run (layout of commit 44df8eb) the design has 34,439 placed cells without the hold buffers and the clock
-tree's cells, and 36,487 with them: 643 hold buffers and 1,405 tree cells (868 clock buffers, 512 delay cells and
-25 copies of clock gates). Antenna diodes are counted, fill and tap cells are not. Release 1.1's layout had 41,990
-placed cells, 6,188 of them hold buffers, with the same 1,405 tree cells.
+netlist, which had 24,360 cells at depth 3 in revision 1 (24,335 in the release 1.2 run's netlist by sign-off's
+count). In the release 1.2 run (layout of commit 44df8eb) the design has 34,439 placed cells without the hold
+buffers and the clock tree's cells, and 36,487 with them: 643 hold buffers and 1,405 tree cells (868 clock buffers,
+512 delay cells and 25 copies of clock gates). Antenna diodes are counted, fill and tap cells are not. Release 1.1's
+layout had 41,990 placed cells, 6,188 of them hold buffers, with the same 1,405 tree cells. Revision 2's netlist
+has 24,084 cells by sign-off's count, with 8,534 registers. In the release 2.0 run (layout of commit 125d92f) the
+design has 35,290 placed cells, 168 of them hold buffers and 1,428 tree cells (878 clock buffers, 535 delay cells
+and 15 copies of clock gates), and the spare cells that the Integration notes describe come on top: 765 spares and
+51 ties, 36,106 placed cells in all.
 
 The floorplan, the band budget, the power grid and the clock tree are given in the Floorplan document.
 
@@ -851,7 +856,7 @@ the initialization sweep. Each case uses ``TICK_DIV`` of 0 unless it says otherw
        A received frame of that sequence with SEQ_CNT 1, end of sequence and the initiative bit gets
        ``ERR_INITIATIVE`` and changes nothing, so the next sent frame with SEQ_CNT 1 passes.
    * - L1
-     - Revision 2's context error log (``+test=ecc``): every row of the Interface document's table; a corrected and
+     - The context error log (``+test=ecc``): every row of the Interface document's table; a corrected and
        an uncorrectable codeword in one operation, each way round, raised with ``INJ_CTX0`` to ``INJ_CTX3``;
        repeats on the held exchange leave ``[30]`` at 0 and an error on another exchange sets it; the host's order,
        and a clear before the abort; an error at the edge of a clearing write, swept over 25 offsets; a read of

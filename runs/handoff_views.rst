@@ -216,3 +216,25 @@ tracks, none closed by metal of the block), so the pins, the obstructions and th
 tt_025C_1v80 and 0.002 ns at ff_n40C_1v95 (worst input ``evt_ready``, worst output ``res_data[62]``). Clock
 latency at the port registers of ``clk``, mean and spread: 3.871 and 0.408 ns at ss, 2.205 and 0.251 ns at tt,
 1.433 and 0.147 ns at ff, within 9 ps of release 1.2's. The rule report on this layout passes with 0 failures.
+
+On the release 2.0 layout
+-------------------------
+
+``make signoff`` now builds the views as its last step, from the layout that it has just signed and with the
+parasitics that the same run extracted, so the views and the sign-off verdict belong to one layout. The release
+run (commit 125d92f from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``, 8 threads) built them after
+SIGNOFF OPEN, and ``make check-abstract-bad`` was run on them afterwards in the same checkout.
+
+The abstract check passes (2,358.420 by 1,474.240 um, 1,111 pins in the abstract, the DEF and the GDS, 2,017 open
+pieces of the reserved tracks, none closed by metal of the block), and the copy with ``hdr_rx0_valid`` moved one
+track fails with 4 failures. The models differ from flat timing of the routed netlist by at most 0.009 ns at
+ss_100C_1v60, 0.004 ns at tt_025C_1v80 and 0.002 ns at ff_n40C_1v95 on the fourteen ports compared (worst input
+``evt_ready``, through an SRAM; worst outputs ``res_data[55]``, ``res_data[19]`` and ``res_data[43]``). Clock
+latency at the 2,269 port registers of ``clk``, mean and spread: 3.665 and 0.331 ns at ss, 2.072 and 0.259 ns at
+tt, 1.359 and 0.178 ns at ff; at all 8,549 registers of ``clk``, the spare flip-flops among them, 3.606 and
+0.506 ns at ss. The ``apb_pclk`` registers see 0.870 ns at ss (1.212 in release 1.2) on six
+leaves. The rule report on this layout passes::
+
+    clock trunks: 902 nets, 0 with wire below met3 beyond pin access
+    padding: 3008 padded cells
+    reserved tracks: 41736 met4 shapes
