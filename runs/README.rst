@@ -500,3 +500,29 @@ markers. Area is the placed standard-cell area without taps.
      - release 1.2's; the ECO as above
      - 0 markers
      - 444,859 and 445,270
+   * - `release 2.0 first run: twelve-cell spare groups after the timing-driven placement <release_2_0.rst>`_
+     - GDS, sign-off in the working tree, stopped after ``drc`` (all classes run pass), commit b474930
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 markers
+     - not recorded
+   * - `release 2.0 second run: fifteen-cell groups, twelve beside revision 2's changed registers <release_2_0.rst>`_
+     - GDS, sign-off (FAIL: ``antenna``, one net into a macro pin on met4; goals open), commit 21d3aa3 from a
+       clean checkout
+     - +0.41
+     - 0
+     - 0.105
+     - 0
+     - 0 markers
+     - 442,381
+   * - `release 2.0 run <release_2_0.rst>`_
+     - GDS, sign-off (OPEN: die area), commit 125d92f from a clean checkout, ``make signoff`` exits 0 and
+       builds the views
+     - +0.41
+     - 0
+     - 0.105
+     - 0
+     - 0 markers
+     - 442,381 (433,891 without the spares)
