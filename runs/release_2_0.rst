@@ -245,5 +245,8 @@ Not done or weak
   1.2's 104.592. Their 102 flip-flops also load the clock leaves, whose power sign-off gives to the clock buffers
   (10.51 mW of clock power against 10.1 in release 1.2): 102 clock pins of 2.3 fF at 1.6 V and 79.7 MHz take
   about 0.05 mW, and with that share the design's own power is about 104.55 mW.
+- The spares' tie nets (``spare_gNN_lo``) are routed on li1, met1 and met2, and 17 of the 51 on met3 as well.
+  That each spare input's branch can be cut on met1 alone, as the metal-only change wants, was not checked, nor
+  that every spare pin has an access point on met1.
 - The fix of the antenna net names the macro pin; a later layout may bring another such net, which only sign-off
   finds.

@@ -68,6 +68,8 @@ Not held or not done in release 2.0:
 - The layout tool's antenna check credits a driver's diffusion through a met4 jumper where sign-off does not; the
   one net that sign-off found is routed below met4 by name in the final stage, so a later layout may bring
   another.
+- The spares' tie nets are routed on met1 and met2, and 17 of the 51 on met3 as well; that each input's branch
+  can be cut on met1 alone, as the metal-only change wants, was not checked.
 - 47 registers whose next state is a constant are kept by the register-keeping policy of synthesis; they are
   listed with their reasons, and the RTL, fixed for this release, keeps them.
 - The longest-wire rule is a bar for the ECO rounds on the routed length but is not enforced by repair (release
