@@ -1,19 +1,22 @@
 Design review
 =============
 
-The plan was reviewed five times, each time by a reviewer or reviewers who had only the requirements and the plan
+The plan was reviewed seven times, each time by a reviewer or reviewers who had only the requirements and the plan
 and who worked concrete cases through it. The first review took the first plan. The second took the plan as changed
 for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
 two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
 as amended after the first layout overflowed: the outline on the cells that enter placement, the band budget and
 the fallback outline. The fourth took the built clock tree and the closure changes of release 1.1. Release 1.2
 changed neither the tree nor the scan chain order, so no review of the plan was held for it; the findings from
-reading release 1.1's reports are listed as M1 to M4. The fifth took revision 2, the held context error log. The sixth
-took release 2.0: revision 2 in the RTL, spare cells, scan chains ordered by clock leaf and the metal-only change
-that is to follow. Cases raised while the plan was read, outside those reviews, are listed in a last table. Bench runs are named by their
-``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are those of the specification's Verification section,
-but in the review of revision 2, where E1 to E4 are that review's findings, and S1 to S4 are the findings of the
-review of release 2.0.
+reading release 1.1's reports are listed as M1 to M4. The fifth took revision 2, the held context error log. The
+sixth took release 2.0: revision 2 in the RTL, spare cells, scan chains ordered by clock leaf and the metal-only
+change that is to follow. The seventh took the release 2.0 plan as changed while it was built (the held outline,
+the spare groups' content, count and placement, the spare flip-flops' reset, the details of the leaf order and the
+antenna reroute), with the release run's figures. Cases raised while the plan was read, outside those reviews, are
+listed in a last table. Bench runs are named by their ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are
+those of the specification's Verification section, but in the review of revision 2, where E1 to E4 are that
+review's findings. S1 to S4 of the review of release 2.0 and B1 to B7 of the review of release 2.0 as built are
+those reviews' findings, not the cases of the last table.
 
 First plan
 ----------
@@ -517,6 +520,81 @@ had only the requirements and the plan.
      - Spares remove new cells and base-layer changes only; the metal-only change routes with every other net
        held and splices its wires back, under a goal of at most 200 rerouted nets
      - Not yet covered: the metal-only change after release 2.0, by its frozen check's rerouted nets
+
+Review of release 2.0 as built
+------------------------------
+
+The release 2.0 plan as changed while it was built, with the release run's figures, was read by one reviewer who
+had only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The clock skew (0.507 ns against release 1.2's 0.500) and the register clock pins' slew (111 ps against
+       107) are worse, where only cells, area, power and leakage may give way to the spares; 102 spare flip-flops
+       load the leaves
+     - moderate
+     - Not fixed: the plan keeps release 1.2's tree design, and a tighter balance adds delay cells and power. The
+       miss is listed in the README and the run record with its figures
+     - Release 2.0 run, sign-off's ``clocks`` figures (open)
+   * - B2
+     - The spares serve revision 2's patch beside its own registers only: a change of that size (about 102 spare
+       cells, 20 NOR2) elsewhere finds one to three groups within reach, 13 to 39 logic cells, and no spare
+       flip-flop is counted for a change that needs a register
+     - serious
+     - Not fixed in this release: a group count that holds such a change at every register cluster would be
+       several times the spares' 2.2% of the cells, against the plan's about 1%. The metal-only change states its
+       size and place, and ``make spare-map`` maps it before it is made
+     - The metal-only change after release 2.0, by ``make spare-map`` on its own patch (open)
+   * - B3
+     - There is no spare flip-flop on ``apb_pclk``; a change that needs one more bridge register would take a
+       ``clk`` spare and cross the clocks unsynchronized
+     - moderate
+     - Not fixed: the plan puts every spare flip-flop on ``clk``. A change that needs a bridge register is left to
+       the metal-only change's own plan, and sign-off's crossing check judges it
+     - Open, for the metal-only change
+   * - B4
+     - The layout tool credits a driver's diffusion reached through a met4 jumper and sign-off does not, so an ECO
+       wire of up to about 150 um into a spare gate can pass the tool's check and fail sign-off's, with no diode
+       in the groups; the rerouted net is named, not found by query
+     - moderate
+     - The release's one net is routed below met4 by name; for the metal-only change, sign-off's ``antenna`` and the
+       rule report run on its layout before it lands
+     - Release 2.0 run, ``antenna`` passes; the metal-only change's own run (open)
+   * - B5
+     - The spares come in after the outline check's cell count, so placement holds about 8,500 um2 more than the
+       outline was sized for
+     - none
+     - The placed utilization is checked against its 68% ceiling with the spares in: 35.7% of the free core
+     - ``make check-floorplan`` on the release layout
+   * - B6
+     - If a spare flip-flop's scan enable were tied low with its scan input until the chains are ordered, each
+       chain would lose its data at its first spare in shift
+     - none
+     - The spare flip-flops take the nearest register's scan enable net when they are placed; only the scan input
+       is tied until the chains are ordered
+     - The scan shift simulation through all eight chains (1,286 shifts) and the floorplan check of the spare
+       flip-flops' scan enable, release 2.0 run
+   * - B7
+     - Siblings ordered by their mean arrival can still put a later leaf after an earlier one (leaves at 1.20 and
+       1.00 ns before leaves at 1.08 and 0.90 ns: the link from 1.00 to 1.08 captures 80 ps late), and the means
+       come from placement estimates
+     - minor
+     - Left as is: such links take hold buffers like any other, and 3 of the 168 hold-repair cells sit on scan
+       links
+     - ``make hold-cells`` on the release layout
+
+The reviewer found sound: the held outline, the groups' content against revision 2's patch (102 spare cells), the
+count of 51 groups with the farthest register at 150.5 um, the placement after the timing-driven placement, the
+spare flip-flops' reset from the core's synchronizer, the leaf order's assignment of parts to chains, and the
+design's own power within the spares' clock share of release 1.2's.
 
 Cases raised while reading the plan
 -----------------------------------
