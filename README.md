@@ -63,6 +63,9 @@ Not held or not done in release 2.0:
   plan keeps release 1.2's tree design, and a tighter balance would add delay cells and power, so no attempt was
   made. The design's own power is 104.594 mW against 104.592 with the spares' own cells taken out, and about
   104.55 mW when their flip-flops' clock pins are taken out too (`runs/release_2_0.rst`).
+- The spares hold revision 2's patch beside its own registers; a change of that size elsewhere finds one to three
+  groups within reach, and no spare flip-flop is on `apb_pclk` (findings B2 and B3 of the review of release 2.0 as
+  built, open for the metal-only change).
 - Review findings S1 and S4 are for the metal-only change after this release, which has not been made
   (`doc/design_review.rst`).
 - The layout tool's antenna check credits a driver's diffusion through a met4 jumper where sign-off does not; the
