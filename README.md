@@ -15,11 +15,13 @@ chains ordered by clock leaf (`runs/release_2_0.rst`). The release run is `make 
 commit 125d92f from a clean checkout (24 minutes on 8 threads: the flow to GDS, the whole sign-off, the
 project's checks and the hand-off views), and it exits 0:
 
-- `xcm`: SIGNOFF OPEN, 28 classes pass (the lock with revision 2's testbench, bench, gatesim, coverage, mutants, equiv, rtl, antenna, DRC and LVS among them); the only open item is the die area goal.
+- `xcm`: SIGNOFF OPEN, 28 classes pass (the lock with revision 2's testbench, bench, gatesim, coverage, mutants,
+  equiv, rtl, antenna, DRC and LVS among them); the only open item is the die area goal.
 - The rule report, the floorplan, spare and scan check, the scan shift simulation through all eight chains
-  (1,286 shifts), the four-state reset simulation and the spare map of revision 2's patch pass on the layout, and the
-  hand-off views are built from it in the same run (`runs/handoff_views.rst`).
-- `signoff run signoff/xcm.toml --release` on the same layout: SIGNOFF FAIL with 29 classes passing (the record among them) and `goals` failing on the die area alone, since the release bars admit no open item.
+  (1,286 shifts), the four-state reset simulation and the spare map of revision 2's patch pass on the layout,
+  and the hand-off views are built from it in the same run (`runs/handoff_views.rst`).
+- `signoff run signoff/xcm.toml --release` on the same layout: SIGNOFF FAIL with 29 classes passing (the record
+  among them) and `goals` failing on the die area alone, since the release bars admit no open item.
 
 The only open item stands in `signoff/pending`: the die area, 3,476,877 um2 against 3,000,000, since on the
 3.0 mm2 outline no macro arrangement fits the band budget; the outline is release 1.2's and does not change in
@@ -43,7 +45,7 @@ every count here.
 | Hold-repair cells | 643 (473 on scan inputs) | 168 (3 on scan inputs) | |
 | Scan links within one clock leaf | placement order | 7,962 of 8,628 links | |
 | Cell area | 444,859 um2 | 442,381 um2 | 8,489 um2 |
-| Total power at ss, workload activity | 104.59 mW | 104.91 mW | 0.31 (their own cells) mW |
+| Total power at ss, workload activity | 104.59 mW | 104.91 mW | 0.31 mW (their own cells) |
 | Leakage | 0.395 mW | 0.391 mW | 0.005 mW |
 | Setup at ss | +0.126 ns | +0.409 ns | |
 | Hold at ff / tt / ss | +0.062 / +0.135 / +0.378 ns | +0.105 / +0.162 / +0.386 ns | |
