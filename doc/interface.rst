@@ -398,6 +398,13 @@ Requests that meet
      - the log keeps the held error; ``[30]`` is set if the new error is on another exchange (see Context error log)
    * - an APB read of ``CTX_ERR_LOG`` served at the edge at which an error is logged
      - the read returns the log before that edge
+   * - revision 3: a heap error while ``HEAP_ERR_LOG`` holds an error
+     - the log keeps the held error; ``[30]`` is set if the new error's ``[10:0]`` differ (see Heap error log)
+   * - revision 3: a heap error and a clearing write to ``ERR_COUNT`` at one edge
+     - the counts are cleared and then count the error, and ``HEAP_ERR_LOG`` takes the error with ``[30]`` 0, or 1
+       for a step with both children upset
+   * - revision 3: a heap error reported between an APB read of ``HEAP_ERR_LOG`` and a clearing write
+     - cleared unseen by the write (see Heap error log)
    * - an injection mask armed and a write in the same cycle
      - the mask applies to the first write after the arm register is written
    * - an operation granted 1 to 5 cycles after an operation whose context write is injected, on the same exchange
@@ -449,7 +456,7 @@ core is out of reset.
      - ``ID``
      - RO
      - 0x58434D02
-     - block identity and version: revision 2 (revision 1 read 0x58434D01)
+     - block identity and version: revision 2 (revision 1 read 0x58434D01). Revision 3 reads 0x58434D03
    * - 0x004
      - ``STATUS``
      - RO
@@ -490,7 +497,8 @@ core is out of reset.
      - 0
      - last heap error: [9:0] heap slot, or exchange ID when bit 10 is set, [10] position table, [11] timer ID
        mismatch (else parity), [12] the timer was found by a search, [31] valid. A heap word in memory that
-       fails its parity check is logged and counted as a parity error, also when its timer ID does not match
+       fails its parity check is logged and counted as a parity error, also when its timer ID does not match.
+       Revision 3: holds the first heap error until a clearing write, with [30] overrun (see Heap error log)
    * - 0x060 + 4k
      - ``INJ_CTX0`` to ``INJ_CTX3``
      - RW
@@ -575,6 +583,81 @@ results report them.
 
 Revision 1 (``ID`` 0x58434D01) logged the last context error at every report, so a corrected error on another
 exchange could overwrite an uncorrectable one before the host read it, and bit [30] read 0.
+
+Heap error log
+~~~~~~~~~~~~~~
+
+This section is revision 3's (``ID`` 0x58434D03). In revision 2 ``HEAP_ERR_LOG`` takes every heap error as it is
+reported, with ``[30]`` 0, and a clearing write without an error sets it to 0.
+
+``HEAP_ERR_LOG`` changes only at a rising edge of ``clk``, as the table gives. A heap error is reported at the edge
+at which it is counted in ``ERR_COUNT`` (``[23:16]`` parity, ``[31:24]`` mismatch): once for each sift read of a
+heap word that fails its parity check, and once for each delete whose position check failed, when its search ends.
+A clearing write is any APB write to ``ERR_COUNT``. The log holds an error when ``[31]`` is set. The reported
+error's fields are those of the Registers table: ``[9:0]`` slot or exchange ID, ``[10]`` position table, ``[11]``
+mismatch, ``[12]`` found by the search. "Both children upset" is a sift-down step whose two children both fail
+their parity check; it is reported once, naming the even child, as in revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 14 40
+
+   * - Log before the edge
+     - Heap error reported at the edge
+     - Clearing write at the edge
+     - Log after the edge
+   * - empty (``[31]`` 0)
+     - yes, one child or one word
+     - no
+     - the new error, ``[31]`` 1, ``[30]`` 0
+   * - empty
+     - yes, both children upset
+     - no
+     - the new error (the even child), ``[31]`` 1, ``[30]`` 1
+   * - holding (``[31]`` 1)
+     - yes, with ``[10:0]`` equal to the log's ``[10:0]`` (a repeat of the held error), not both children upset
+     - no
+     - unchanged, ``[30]`` included
+   * - holding
+     - yes, with ``[10:0]`` that differ from the log's ``[10:0]``
+     - no
+     - ``[31]`` and ``[12:0]`` unchanged; ``[30]`` set to 1
+   * - holding
+     - yes, both children upset (whether or not the even child repeats the held error)
+     - no
+     - ``[31]`` and ``[12:0]`` unchanged; ``[30]`` set to 1
+   * - any
+     - no
+     - no
+     - unchanged
+   * - any
+     - yes, one child or one word
+     - yes
+     - the new error, ``[30]`` 0: the clear comes first
+   * - any
+     - yes, both children upset
+     - yes
+     - the new error (the even child), ``[30]`` 1: the clear comes first, and the odd child's report is lost
+   * - any
+     - no
+     - yes
+     - 0
+
+* Bits ``[29:13]`` read 0. While the log holds an error, ``[12:11]`` and ``[31]`` keep the held error's values:
+  a later report that differs only in ``[12:11]`` is a repeat and leaves ``[30]`` as it is.
+* ``[30]`` (overrun) means that at least one heap error was reported and not logged: a report that named another
+  slot, exchange or table while the log held an error, or the odd child of a step with both children upset. A
+  sift that reads the same upset word again (the word stays upset until it is rewritten) repeats the held error and
+  leaves ``[30]`` as it is.
+* The counts in ``ERR_COUNT`` count every report as before, held or not: a step with both children upset counts
+  one parity error.
+* An APB read of ``HEAP_ERR_LOG`` returns the log as it stands before the edge at which the read is served, so a
+  read served at the edge that logs an error returns the entry before that error.
+* A report that arrives after the edge that serves the host's read of the log and before the edge of its
+  clearing write is cleared unseen: the clear sets the log and the counts to 0, whatever was reported in that
+  window, as for the counts and ``CTX_ERR_LOG`` since revision 1. Neither the log nor ``[30]`` tells of it. A clear
+  of single fields is not offered in revision 3.
+* A core reset (``rst_n``) clears the log, ``[30]`` included. ``apb_presetn`` alone leaves it.
 
 Stored words
 ------------
