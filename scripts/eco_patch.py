@@ -108,6 +108,14 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+    def rename(self, old, new):
+        master, pins = self.instances.pop(old)
+        self.instances[new] = (master, pins)
+        for pin, net in pins.items():
+            if self.driver.get(net) == (old, pin):
+                self.driver[net] = (new, pin)
+            self.loads[net] = [(new if instance == old else instance, load_pin) for instance, load_pin in self.loads[net]]
+
     def is_state(self, name):
         master = self.instances[name][0]
         cell = self.cells[master]
@@ -337,6 +345,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
     parser.add_argument("--inserted", nargs="*", default=[], help="outputs that layout added or rewired (patterns)")
     parser.add_argument("--placed", help="DEF of the routed layout, for the places of its cells")
+    parser.add_argument("--register", action="append", default=[], metavar="NEW=ROUTED",
+                        help="a register of the new netlist that a spare flip-flop of the routed netlist becomes")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="patch in JSON")
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists, for the layout step")
@@ -345,6 +355,18 @@ def main():
     cells = read_liberty(arguments.liberty)
     routed = Netlist(arguments.routed, cells)
     new = Netlist(arguments.new, cells)
+    spare_names = {}
+    for pair in arguments.register:
+        new_name, _, routed_name = pair.partition("=")
+        # synthesis may add a suffix after a dollar sign to a register's name
+        named = [name for name in new.instances if name == new_name or name.startswith(new_name + "$")]
+        new_name = named[0] if len(named) == 1 else new_name
+        if new_name not in new.instances or not new.is_state(new_name):
+            sys.exit(f"eco_patch.py: the new netlist has no register {new_name}")
+        if routed_name not in routed.instances or not routed.is_state(routed_name):
+            sys.exit(f"eco_patch.py: the routed netlist has no register {routed_name}")
+        routed.rename(routed_name, new_name)
+        spare_names[new_name] = routed_name
 
     # the same drawn values for the sources of both netlists
     routed_sources = sources(routed)
@@ -443,7 +465,7 @@ def main():
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     ties = {}
     for name, (master, pins) in routed.instances.items():
-        if "conb" in master:
+        if "conb" in master and not name.startswith("spare_"):
             for pin, net in pins.items():
                 ties.setdefault(pin, net)
 
@@ -548,7 +570,13 @@ def main():
             if wanted in by_value:
                 tap = nearest(by_value[wanted], anchor_of([sink.split("/")[0]]))
                 return new_cell(master, {"A": old, "B": tap}, "X" if master == "xor2" else "Y", sink, target)
-        candidates = sorted({net for net in old_cone(old) if net in routed_values
+        # the old cones of the sink's siblings hold the decodes that a new constant bit reads (a new ID value, say)
+        stem = sink.split("[")[0]
+        siblings = [other for other in routed_sinks if other != sink and other.split("[")[0] == stem]
+        nets = set(old_cone(old))
+        for other in siblings[:8]:
+            nets.update(old_cone(routed_sinks[other], limit=150))
+        candidates = sorted({net for net in nets if net in routed_values
                              and routed_values[net] not in (0, mask) and rank(net) is not None})
         for first in candidates:
             for second in candidates:
@@ -679,6 +707,87 @@ def main():
             return net, loads, source, group
         return None
 
+    # Where no single net rights a group, two nets may: the select and the hold of a group of multiplexed
+    # registers, say. Their loads read a function of the routed or the new netlist that agrees wherever it matters.
+    def new_cone(net, limit=3000):
+        found = set()
+        stack = [net]
+        while stack and len(found) < limit:
+            current = stack.pop()
+            if current in found:
+                continue
+            found.add(current)
+            instance, _ = new.driver.get(current, (None, None))
+            if instance is None or new.is_state(instance):
+                continue
+            master, pins = new.instances[instance]
+            for input_pin, input_net in pins.items():
+                if cells[master]["pins"].get(input_pin, ("input",))[0] != "output":
+                    stack.append(input_net)
+        return found
+
+    def matching_net(required, care, anchor, new_nets):
+        existing = [net for value, nets in by_value.items() if (value ^ required) & care == 0 for net in nets]
+        if existing:
+            return nearest(existing, anchor)
+        for net in sorted(new_nets):
+            value = new_values.get(net)
+            if value is not None and value not in (0, mask) and (value ^ required) & care == 0:
+                return map_net(net, anchor)
+        return None
+
+    def rectify_pair(candidates, pending, top=12):
+        for first, second in itertools.combinations(candidates[:top], 2):
+            loads = {}
+            for net in (first, second):
+                loads[net] = [(load, pin) for load, pin in routed.loads.get(net, [])
+                              if load in exclusive and (load, pin) not in rewired]
+            if not loads[first] or not loads[second]:
+                continue
+            group = [sink for sink in pending if first in old_cone(routed_sinks[sink], limit=100000)
+                     and second in old_cone(routed_sinks[sink], limit=100000)]
+            if len(group) < 2:
+                continue
+            rights = {}
+            for forced in itertools.product((0, mask), repeat=2):
+                memo = {}
+                for sink in group:
+                    rights[(forced, sink)] = ~(evaluate(routed_sinks[sink], dict(zip((first, second), forced)), memo)
+                                               ^ new_values[new_sinks[sink]]) & mask
+            group = [sink for sink in group if rights[((0, 0), sink)] | rights[((0, mask), sink)]
+                     | rights[((mask, 0), sink)] | rights[((mask, mask), sink)] == mask]
+            if len(group) < 2:
+                continue
+            fixed = {}
+            for forced in itertools.product((0, mask), repeat=2):
+                fixed[forced] = mask
+                for sink in group:
+                    fixed[forced] &= rights[(forced, sink)]
+            if fixed[(0, 0)] | fixed[(0, mask)] | fixed[(mask, 0)] | fixed[(mask, mask)] != mask:
+                continue
+            new_nets = set()
+            for sink in group:
+                new_nets |= new_cone(new_sinks[sink])
+            options = sorted({value for value in by_value} | {new_values[net] for net in new_nets
+                                                              if new_values.get(net) not in (None, 0, mask)})
+            anchor = anchor_of([load for load, _ in loads[first] + loads[second]])
+            for value in options:
+                second_low = (~value & fixed[(0, 0)]) | (value & fixed[(mask, 0)])
+                second_high = (~value & fixed[(0, mask)]) | (value & fixed[(mask, mask)])
+                if (second_low | second_high) & mask != mask:
+                    continue
+                care = (second_low ^ second_high) & mask
+                if care == 0:
+                    continue
+                first_source = matching_net(value, mask, anchor, new_nets)
+                if first_source is None:
+                    continue
+                second_source = matching_net(second_high & care, care, anchor, new_nets)
+                if second_source is None:
+                    continue
+                return [(first, loads[first], first_source), (second, loads[second], second_source)], group
+        return None
+
     reconnect = []
     pending = list(changed)
     nets_by_reach = sorted({net for gate in exclusive for net in routed.instances[gate][1].values()
@@ -697,6 +806,18 @@ def main():
         rectified.append({"net": net, "source": source, "sinks": group, "loads": len(loads)})
         pending = [sink for sink in pending if sink not in group]
         nets_by_reach.remove(net)
+    while True:
+        found = rectify_pair(nets_by_reach, pending)
+        if found is None:
+            break
+        pairs, group = found
+        for net, loads, source in pairs:
+            for load, pin in loads:
+                reconnect.append({"instance": load, "pin": pin, "net": source, "was": net})
+                rewired[(load, pin)] = source
+            rectified.append({"net": net, "source": source, "sinks": group, "loads": len(loads)})
+            nets_by_reach.remove(net)
+        pending = [sink for sink in pending if sink not in group]
 
     for sink in pending:
         owner, pin = sink.split("/", 1)
@@ -780,7 +901,12 @@ def main():
     routed_again -= {net for net in routed_again if net.startswith(arguments.prefix) and net not in created_values
                      and not any(net in cell["pins"].values() for cell in added)}
 
+    for change in reconnect:
+        change["instance"] = spare_names.get(change["instance"], change["instance"])
+    changed = [spare_names.get(sink.split("/")[0], sink.split("/")[0]) + "/" + sink.split("/", 1)[1]
+               if "/" in sink else sink for sink in changed]
     patch = {
+        "spare_registers": spare_names,
         "changed": changed,
         "registers_only_routed": dropped,
         "registers_only_new": missing,
