@@ -11,3 +11,9 @@ proc keep_net_layers {nets range} {
 proc routed_hold_options {} {
     list -hold_missed_only
 }
+
+# Options of the detailed route in a change made in metal alone: the router cures antennas with jumpers on other
+# layers only, since such a change can add no diode.
+proc metal_only_route_options {} {
+    list -bridge_antennas
+}
