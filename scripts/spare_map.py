@@ -32,6 +32,9 @@ FUNCTIONS = {
     "a21oi": (("A1", "A2", "B1"), lambda a1, a2, b1: not ((a1 and a2) or b1)),
     "o21ai": (("A1", "A2", "B1"), lambda a1, a2, b1: not ((a1 or a2) and b1)),
     "a22o": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: (a1 and a2) or (b1 and b2)),
+    "nor4": (("A", "B", "C", "D"), lambda a, b, c, d: not (a or b or c or d)),
+    "a31o": (("A1", "A2", "A3", "B1"), lambda a1, a2, a3, b1: (a1 and a2 and a3) or b1),
+    "a32oi": (("A1", "A2", "A3", "B1", "B2"), lambda a1, a2, a3, b1, b2: not ((a1 and a2 and a3) or (b1 and b2))),
     "o22ai": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: not ((a1 or a2) and (b1 or b2))),
     "o2bb2ai": (("A1_N", "A2_N", "B1", "B2"), lambda a1, a2, b1, b2: (a1 and a2) or not (b1 or b2)),
 }
@@ -85,6 +88,18 @@ DECOMPOSITIONS = {
         "nand2(mux2(0, B, A), mux2(0, D, C))", "nand2(A, mux2(B, 0, nand2(C, D)))",
         "mux2(1, nand2(C, D), mux2(0, B, A))", "a21oi(mux2(0, B, A), mux2(0, D, C), 0)",
         "nand2(A, mux2(B, 0, a21oi(C, D, 0)))", "nand2(inv(nand2(A, B)), inv(nand2(C, D)))",
+    ],
+    "nor4": [
+        "mux2(0, nor2(C, D), nor2(A, B))", "nor2(mux2(B, 1, A), mux2(D, 1, C))", "inv(nand2(nor2(A, B), nor2(C, D)))",
+        "a21oi(mux2(B, 1, A), 1, mux2(D, 1, C))",
+    ],
+    "a31o": [
+        "mux2(mux2(0, mux2(0, A2, A1), A3), 1, B1)", "inv(a21oi(mux2(0, A2, A1), A3, B1))",
+        "nand2(nand2(mux2(0, A2, A1), A3), inv(B1))", "inv(a21oi(inv(nand2(A1, A2)), A3, B1))",
+    ],
+    "a32oi": [
+        "a21oi(B1, B2, mux2(0, mux2(0, A2, A1), A3))", "nor2(mux2(0, mux2(0, A2, A1), A3), mux2(0, B2, B1))",
+        "a21oi(B1, B2, inv(nand2(mux2(0, A2, A1), A3)))", "nor2(inv(nand2(mux2(0, A2, A1), A3)), inv(nand2(B1, B2)))",
     ],
     "mux2": ["mux2(A0, A1, S)", "nand2(nand2(A0, inv(S)), nand2(A1, S))", "a21oi(nand2(A0, inv(S)), nand2(A1, S), 0)"],
     "a21oi": [
