@@ -12,7 +12,14 @@ foreach view $::env(MACRO_LIBS) {
 }
 
 # design
-if {[info exists from_netlist]} {
+if {[info exists from_def]} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach view $::env(MACRO_LEFS) {
+        read_lef $view
+    }
+    read_def $from_def
+} elseif {[info exists from_netlist]} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
     foreach view $::env(MACRO_LEFS) {
