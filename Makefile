@@ -35,6 +35,8 @@ include tools/tools.mk
 include model/model.mk
 include mk/scan.mk
 include mk/eco.mk
+include mk/rev3.mk
+include mk/metal.mk
 
 .PHONY: kit rules synth floorplan pdn place cts route eco final gds picture maps rule-report rule-report-bad \
   check-floorplan check-floorplan-bad clean-flow FORCE
@@ -222,19 +224,19 @@ check-floorplan-bad: $(FLOW_DIR)/rules.tcl $(MACRO_LEFS)
 	@echo "check_floorplan fails the bad placement: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_floorplan.txt) failures, and the bad spares and chains: $$(grep -c '^FAIL' $(FLOW_DIR)/reports/bad_spares.txt)"
 
 # revision 2's placed patch mapped onto the spares within reach of its changed registers
-SPARE_MAP = python3 scripts/spare_map.py --patch tests/cases/rev2_patch.txt --settings flow/settings.tcl
-.PHONY: spare-map spare-map-bad
-spare-map: $(FLOW_DIR)/7_final.odb
+SPARE_REACH = python3 scripts/spare_map.py --patch tests/cases/rev2_patch.txt --settings flow/settings.tcl
+.PHONY: spare-reach spare-reach-bad
+spare-reach: $(FLOW_DIR)/7_final.odb
 	mkdir -p $(FLOW_DIR)/reports
-	$(SPARE_MAP) --def $(FLOW_DIR)/7_final.def > $(FLOW_DIR)/reports/spare_map.txt \
-	  || { cat $(FLOW_DIR)/reports/spare_map.txt; exit 1; }
-	tail -14 $(FLOW_DIR)/reports/spare_map.txt
+	$(SPARE_REACH) --def $(FLOW_DIR)/7_final.def > $(FLOW_DIR)/reports/spare_reach.txt \
+	  || { cat $(FLOW_DIR)/reports/spare_reach.txt; exit 1; }
+	tail -14 $(FLOW_DIR)/reports/spare_reach.txt
 
 # The same on a placement without spares must fail.
-spare-map-bad:
+spare-reach-bad:
 	mkdir -p $(FLOW_DIR)/reports
-	$(SPARE_MAP) --def tests/cases/bad_floorplan.def > $(FLOW_DIR)/reports/spare_map_bad.txt; test $$? -eq 1
-	grep -q "^SPARE MAP FAIL" $(FLOW_DIR)/reports/spare_map_bad.txt
+	$(SPARE_REACH) --def tests/cases/bad_floorplan.def > $(FLOW_DIR)/reports/spare_reach_bad.txt; test $$? -eq 1
+	grep -q "^SPARE MAP FAIL" $(FLOW_DIR)/reports/spare_reach_bad.txt
 	@echo "spare_map fails a layout without spares"
 
 # hold-repair cells of the routed layout, and their chains that end on scan inputs
@@ -298,20 +300,38 @@ ci-function:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
-# The whole sign-off on the rebuilt layout, the project's own checks on it, and the hand-off views from it with
-# the run's parasitics. Each runs even when one before it fails, and the target fails if any did.
+# Release 2.0 rebuilt and held to its committed digests, revision 3 made on it in metal alone, the whole sign-off
+# of both layouts side by side, the project's own checks on each, and the hand-off views of each from its run's
+# parasitics. Nothing of revision 3 starts when release 2.0 is not the signed layout. Each later step runs even when
+# one before it fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/xcm
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+SIGNOFF_THREADS ?= 7
+.PHONY: signoff release-checks
 signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
+	$(MAKE) --no-print-directory rev3-layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff_xcm.log 2>&1 & \
+	release=$$!; \
+	signoff run $(REV3_CONFIG) -j $(SIGNOFF_THREADS) --out $(REV3_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff_xcm_rev3.log 2>&1 & \
+	change=$$!; \
+	wait $$release || status=1; \
+	wait $$change || status=1; \
+	tail -3 build/signoff_xcm.log build/signoff_xcm_rev3.log; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(MAKE) --no-print-directory rev3-checks || status=1; \
+	$(MAKE) --no-print-directory rev3-handoff || status=1; \
+	exit $$status
+
+release-checks:
+	status=0; \
 	$(MAKE) --no-print-directory rule-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=7_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=7_final || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory spare-reach || status=1; \
 	$(MAKE) --no-print-directory spare-map || status=1; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
 	exit $$status
 
 # four-state simulation from reset, in which no control output may be unknown

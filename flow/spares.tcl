@@ -1,12 +1,3 @@
-# Spare cells for changes in metal alone, placed once the timing-driven placement has given the registers their
-# places. Groups stand in free sites of the logic regions, in proportion to each region's registers and so that
-# every register lies within spare_radius of one. A group is the cells of spare_group_cells, each named
-# spare_gNN_ROLE, and one tie cell, spare_gNN_tie, whose low output holds every input of the group (the flip-flops'
-# data among them) on a net of its own, spare_gNN_lo. The combinational cells' outputs stay unconnected, and they and
-# the tie are kept from optimization; the clock tree and the repairs may reconnect and size the flip-flops. The flip-flops take the clock port, so that the tree puts them on the
-# ungated leaf nearest them, and the reset and scan enable nets of the nearest register of the core clock whose
-# reset comes from the reset synchronizer, not from the reset port; their scan input is tied low until the chains
-# are ordered behind the tree. The groups are written to reports/spares.txt.
 source flow/regions.tcl
 
 set spare_tie_role tie
@@ -438,6 +429,8 @@ while {1} {
             $inst setPlacementStatus FIRM
             dict lappend obstacles $y [list $x [expr {$x + [$master getWidth]}]]
             lappend cells $role
+            # Each group has a tie of its own, so that freeing a spare input later cuts a branch of that group's
+            # net alone.
             if {$role eq $spare_tie_role} {
                 [$inst findITerm LO] connect $lo_net
                 $inst setDoNotTouch 1
@@ -447,6 +440,8 @@ while {1} {
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                # A flip-flop takes the reset of the nearest core register behind the reset synchronizer, so that a
+                # change that uses it resets with the logic round it.
                 switch $pin {
                     CLK { $iterm connect $clock_net }
                     RESET_B { $iterm connect [[$nearest findITerm RESET_B] getNet] }

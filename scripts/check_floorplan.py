@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used-spares", help="edit of a change in metal alone: the spare pins that it moved are "
+                        "held to the edit, not to their tie")
     args = parser.parse_args()
 
     failures = []
@@ -765,7 +767,16 @@ def main():
         check(farthest <= 1.1 * radius, f"{beyond} registers lie over {radius:g} um from every spare group, the "
               f"farthest {farthest_name} at {farthest:.1f} um")
 
-    # ties: every spare input on its group's low net, driven by the group's tie alone, and no spare output loaded
+    # ties: every spare input on its group's low net, driven by the group's tie alone, and no spare output loaded,
+    # but for the pins that a change in metal alone moved, which must be on the nets of its edit
+    moved = {}
+    if args.used_spares:
+        for move in json.load(open(args.used_spares))["moves"]:
+            moved[(move["inst"].replace("\\", ""), move["pin"])] = move["net"].replace("\\", "") \
+                if move["net"] else None
+    misplaced = [f"{name} {pin}" for (name, pin), net in sorted(moved.items()) if name.startswith("spare_g")
+                 and pin_net.get((name, pin)) != net]
+    check(not misplaced, f"{len(misplaced)} spare pins are not on the nets of the edit, such as {misplaced[:3]}")
     untied, loaded, tie_faults = [], [], []
     for number, group in sorted(spare_groups.items()):
         low_net = f"spare_g{number}_lo"
@@ -780,6 +791,8 @@ def main():
         if sources != [(tie, "LO")]:
             tie_faults.append(f"{low_net} is driven by {sources}")
         outside = [term for term in terms if term[0] not in group.values()]
+        if (tie, "HI") in moved:
+            sources = [term for term in sources if term != (tie, "HI")]
         if outside:
             tie_faults.append(f"{low_net} reaches {outside[:2]} outside the group")
         for role, name in group.items():
@@ -792,9 +805,10 @@ def main():
                 tied = sorted(masters[master]["inputs"])
                 for pin in masters[master]["outputs"]:
                     net = pin_net.get((name, pin))
-                    if net and len(nets[net]) > 1:
+                    if net and len(nets[net]) > 1 and (name, pin) not in moved:
                         loaded.append(f"{name} {pin}")
-            untied += [f"{name} {pin}" for pin in tied if pin_net.get((name, pin)) != low_net]
+            untied += [f"{name} {pin}" for pin in tied if pin_net.get((name, pin)) != low_net
+                       and (name, pin) not in moved]
     check(not tie_faults, f"{len(tie_faults)} faults of the spare ties, such as {tie_faults[:3]}")
     check(not untied, f"{len(untied)} spare inputs are not on their group's tie net, such as {untied[:3]}")
     check(not loaded, f"{len(loaded)} spare outputs drive a net, such as {loaded[:3]}")
