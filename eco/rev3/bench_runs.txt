@@ -1,0 +1,1 @@
++test=heaplog +seed=4
