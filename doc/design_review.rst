@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed seven times, each time by a reviewer or reviewers who had only the requirements and the plan
+The plan was reviewed eight times, each time by a reviewer or reviewers who had only the requirements and the plan
 and who worked concrete cases through it. The first review took the first plan. The second took the plan as changed
 for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
 two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
@@ -16,7 +16,8 @@ antenna reroute), with the release run's figures. Cases raised while the plan wa
 listed in a last table. Bench runs are named by their ``+test`` value, and the cases P1 to P4, E1 to E10 and H1 are
 those of the specification's Verification section, but in the review of revision 2, where E1 to E4 are that
 review's findings. S1 to S4 of the review of release 2.0 and B1 to B7 of the review of release 2.0 as built are
-those reviews' findings, not the cases of the last table.
+those reviews' findings, not the cases of the last table. The eighth review took revision 3 and release 2.1, and
+its findings M1 to M5 are listed under their own heading.
 
 First plan
 ----------
@@ -595,6 +596,54 @@ The reviewer found sound: the held outline, the groups' content against revision
 count of 51 groups with the farthest register at 150.5 um, the placement after the timing-driven placement, the
 spare flip-flops' reset from the core's synchronizer, the leaf order's assignment of parts to chains, and the
 design's own power within the spares' clock share of release 1.2's.
+
+Review of revision 3 and release 2.1
+------------------------------------
+
+Revision 3 (``HEAP_ERR_LOG`` holds its first error, made in metal alone on release 2.0's routed database) was
+added to the plan and read by one reviewer who had only the requirements and the plan. M1 to M5 here are that
+review's findings, not the readings of release 1.1's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - Freeing a spare input reroutes its group's whole tie net, and li1 then differs in every group used
+     - serious
+     - Tie nets are trimmed back to the junction of the freed branch and held; a spare whose branch cannot be cut
+       so, or whose pins have no place for a contact from met1 beside what is left, is left out of the assignment
+     - ``make spare-map`` (its list of spares left out); ``metal_splice.py``'s check of every trimmed net against
+       release 2.0's; sign-off's ``frozen`` (li1) and the changed-mask list on revision 3's layout
+   * - M2
+     - A sift-down step that reads two upset siblings loses the odd child's report without setting overrun
+     - moderate
+     - The step sets ``[30]`` through a flag registered beside the reported error, in spare flip-flop
+       ``spare_g47_dff0`` (scan chain 5); the counts still count one report
+     - Bench ``heaplog`` (both children upset into an empty log, a held log and with a clearing write);
+       ``make spare-map`` names the flip-flop and its chain; the scan shift simulation on revision 3's layout
+   * - M3
+     - The frozen start and the mask comparison use a rebuild of release 2.0, which could drift unseen
+     - moderate
+     - The digests of release 2.0's signed DEF and of each GDS layer are committed (``signoff/release_2_0.digests``)
+       with their generator; ``make signoff`` stops before revision 3 when the rebuild differs
+     - ``make release-check`` in ``make signoff``; ``make release-check-bad`` fails a DEF with one cell moved
+   * - M4
+     - A report between the host's read and its clearing write is cleared unseen
+     - moderate
+     - Not fixed, as for the counts and the context log since revision 1; the Interface document states the window
+     - Bench ``heaplog``: a report between a read and a clearing write, and sweeps of the read and of the clear
+       against a report
+   * - M5
+     - ``xcm_rev3`` fails the locked die area goal on every run
+     - minor
+     - The miss stands in ``signoff/pending`` for ``xcm_rev3`` with its figure and the cause of ``xcm``'s row
+     - ``signoff/pending``; ``xcm_rev3`` sign-off
 
 Cases raised while reading the plan
 -----------------------------------

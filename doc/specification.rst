@@ -11,7 +11,8 @@ This document gives the design at the logic level. What is seen at the ports and
 and command formats, the checks, the result and event formats and the register map, is given in the Interface
 document and is not repeated here.
 
-The design is revision 2, which reads ``ID`` 0x58434D02.
+The design is revision 2, which reads ``ID`` 0x58434D02. Revision 3, made in metal alone on release 2.0, changes
+only the heap error log and ``ID`` (see Logs and injection).
 
 Data flow
 ---------
@@ -479,13 +480,21 @@ Logs and injection
 ~~~~~~~~~~~~~~~~~~
 
 The counts saturate at 255. Any write to ``ERR_COUNT`` clears all four counts and both logs. ``HEAP_ERR_LOG``
-keeps the last heap error. ``CTX_ERR_LOG`` keeps the last context error until an uncorrectable one is logged, and
+keeps the last heap error (revision 3 holds the first; see below). ``CTX_ERR_LOG`` keeps the last context error until an uncorrectable one is logged, and
 then holds that one until a clearing write. A context error on another exchange meanwhile sets its overrun bit
 [30] (see the Interface document's Context error log). The hold is ``[31] & [10]`` of the log, and the
 overrun bit compares the reported exchange ID with the held one's nine bits. Each log register has its own enable
 in its data path, since the register file runs on the ungated ``clk``. A clearing write at the edge of a report
 comes first, so the report is logged. Revision 1 (``ID`` 0x58434D01) logged the last context error at every report
 and held bit [30] at 0.
+
+Revision 3 (``ID`` 0x58434D03) holds the first heap error in ``HEAP_ERR_LOG`` until a clearing write, as the
+Interface document's Heap error log gives. The hold is ``[31]`` of the log. A later report sets the overrun bit
+``[30]`` when its ``[10:0]`` differ from the held error's, which takes an 11-bit comparison, and so does a sift-down
+step that finds both children upset: the heap registers that case in a flag beside its reported error, and the
+report still names the even child. Bits ``[12:0]`` load only when the log is empty or cleared at the same edge,
+and ``[29:13]`` stay 0. The counts are unchanged. Revision 3 is made in metal alone on release 2.0's layout, so
+its RTL is a patch of this design (``eco/rev3/``) that make applies to a copy, and ``rtl/`` stays revision 2.
 
 The injection masks invert the chosen bits of the next write of their kind after ``INJ_ARM`` is written, and the
 arm bit clears when that write is made. A context mask acts on the four words sent to port 0, a heap mask

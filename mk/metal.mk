@@ -7,11 +7,13 @@ METAL_DIR ?= build/metal/$(METAL_NAME)
 METAL_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 METAL_SCRIPTS := scripts/metal_def.py scripts/metal_edit.py scripts/metal_splice.py scripts/metal_release.py
 # rounds in which held nets beside the router's last violations are released
-METAL_RELEASE_ROUNDS ?= 3
+METAL_RELEASE_ROUNDS ?= 5
 # changed nets that fail the antenna check are routed again under these top layers in turn
 METAL_ANTENNA_LAYERS ?= met3 met2
 # smallest span in um for the length check of a changed net
 METAL_SPAN_FLOOR ?= 10
+# open rows of the length check (metal:wire_span:NET), if any
+METAL_PENDING ?=
 
 $(METAL_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -39,43 +41,50 @@ $(METAL_DIR)/metal_route.stamp: STAMP_INPUTS = flow/metal_route.tcl flow/setting
   $(METAL_LEFS) --text $(METAL_RELEASE_ROUNDS)
 $(METAL_DIR)/metal_route.stamp: $(METAL_DIR)/metal_edit.def
 # Where the router leaves violations, the held nets beside them are released and routed again with the changed
-# nets, in at most METAL_RELEASE_ROUNDS rounds; the route fails if violations remain.
-$(METAL_DIR)/metal_route.def: export METAL_HELD = $(METAL_DIR)/metal_held.def
+# nets, in at most METAL_RELEASE_ROUNDS rounds; the route fails if violations remain. Short nets go first, since a
+# long net released into a crowded stretch comes back with a detour, and longer ones only where no short one lies.
+# The loop keeps its own edit with the released nets (metal_route_edit.*), from which the splice works.
+$(METAL_DIR)/metal_route.def: export METAL_HELD = $(METAL_DIR)/metal_route_held.def
 $(METAL_DIR)/metal_route.def: $(METAL_DIR)/metal_route.stamp
 	rm -f $(METAL_DIR)/metal_released.txt $(METAL_DIR)/metal_release_*.txt && touch $(METAL_DIR)/metal_released.txt
 	python3 scripts/metal_edit.py --def $(METAL_BASE)/7_final.def --edit $(METAL_EDIT) --lef $(METAL_LEFS) \
-	  --out $(METAL_DIR)/metal_edit.def --held $(METAL_DIR)/metal_held.def --report $(METAL_DIR)/metal_edit.json \
-	  --changed-list $(METAL_DIR)/metal_changed.txt > /dev/null
+	  --out $(METAL_DIR)/metal_route_edit.def --held $(METAL_DIR)/metal_route_held.def \
+	  --report $(METAL_DIR)/metal_route_edit.json --changed-list $(METAL_DIR)/metal_route_changed.txt > /dev/null
 	for round in $$(seq 0 $(METAL_RELEASE_ROUNDS)); do \
 	  $(MAKE) --no-print-directory metal-route-once || exit 1; \
 	  grep -q "^detailed route: 0 violations" $(METAL_DIR)/logs/metal_route.log && break; \
 	  test $$round -lt $(METAL_RELEASE_ROUNDS) || { echo "violations remain after $$round rounds of release"; exit 1; }; \
-	  python3 scripts/metal_release.py --def $(METAL_DIR)/metal_edit.def --lef $(METAL_LEFS) \
-	    --violations $(METAL_DIR)/reports/metal_route_drc.rpt --changed $(METAL_DIR)/metal_changed.txt \
-	    > $(METAL_DIR)/metal_release_$$round.txt || exit 1; \
+	  for longest in 200 400 800; do \
+	    python3 scripts/metal_release.py --def $(METAL_DIR)/metal_route_edit.def --lef $(METAL_LEFS) \
+	      --longest $$longest --violations $(METAL_DIR)/reports/metal_route_drc.rpt \
+	      --changed $(METAL_DIR)/metal_route_changed.txt \
+	      > $(METAL_DIR)/metal_release_$$round.txt || exit 1; \
+	    test -s $(METAL_DIR)/metal_release_$$round.txt && break; \
+	  done; \
 	  test -s $(METAL_DIR)/metal_release_$$round.txt || { echo "no held net lies at the violations"; exit 1; }; \
 	  echo "round $$round releases: $$(tr '\n' ' ' < $(METAL_DIR)/metal_release_$$round.txt)"; \
 	  cat $(METAL_DIR)/metal_release_$$round.txt >> $(METAL_DIR)/metal_released.txt; \
 	  python3 scripts/metal_edit.py --def $(METAL_BASE)/7_final.def --edit $(METAL_EDIT) \
-	    --reroute $$(cat $(METAL_DIR)/metal_released.txt) --lef $(METAL_LEFS) --out $(METAL_DIR)/metal_edit.def \
-	    --held $(METAL_DIR)/metal_held.def --report $(METAL_DIR)/metal_edit.json \
-	    --changed-list $(METAL_DIR)/metal_changed.txt > $(METAL_DIR)/metal_edit_$$round.txt || exit 1; \
+	    --reroute $$(cat $(METAL_DIR)/metal_released.txt) --lef $(METAL_LEFS) --out $(METAL_DIR)/metal_route_edit.def \
+	    --held $(METAL_DIR)/metal_route_held.def --report $(METAL_DIR)/metal_route_edit.json \
+	    --changed-list $(METAL_DIR)/metal_route_changed.txt > $(METAL_DIR)/metal_edit_$$round.txt || exit 1; \
 	done
 	grep "detailed route:" $(METAL_DIR)/logs/metal_route.log
 
 .PHONY: metal-route-once
-metal-route-once: export METAL_HELD = $(METAL_DIR)/metal_held.def
+metal-route-once: export METAL_HELD = $(METAL_DIR)/metal_route_held.def
 metal-route-once:
 	$(call layout_in,$(METAL_DIR),flow/metal_route.tcl,metal_route)
 
 # the routed nets spliced into the edited DEF, and the patched DEF checked against the release's
-$(METAL_DIR)/metal_splice.stamp: STAMP_INPUTS = $(METAL_SCRIPTS) $(METAL_BASE)/7_final.def $(METAL_DIR)/metal_edit.def \
-  $(METAL_DIR)/metal_route.def $(METAL_LEFS) --text $(METAL_SPAN_FLOOR)
+$(METAL_DIR)/metal_splice.stamp: STAMP_INPUTS = $(METAL_SCRIPTS) $(METAL_PENDING) $(METAL_BASE)/7_final.def \
+  $(METAL_DIR)/metal_route_edit.def $(METAL_DIR)/metal_route.def $(METAL_LEFS) --text $(METAL_SPAN_FLOOR)
 $(METAL_DIR)/metal_splice.stamp: $(METAL_DIR)/metal_route.def
 $(METAL_DIR)/metal_splice.def: $(METAL_DIR)/metal_splice.stamp
 	set -o pipefail; python3 scripts/metal_splice.py --base $(METAL_BASE)/7_final.def \
-	  --edit-report $(METAL_DIR)/metal_edit.json --edited $(METAL_DIR)/metal_edit.def \
-	  --routed $(METAL_DIR)/metal_route.def --lef $(METAL_LEFS) --floor $(METAL_SPAN_FLOOR) --out $@.tmp \
+	  --edit-report $(METAL_DIR)/metal_route_edit.json --edited $(METAL_DIR)/metal_route_edit.def \
+	  --routed $(METAL_DIR)/metal_route.def --lef $(METAL_LEFS) --floor $(METAL_SPAN_FLOOR) \
+	  $(METAL_PENDING:%=--pending %) --out $@.tmp \
 	  --summary $(METAL_DIR)/metal_splice.json | tee $(METAL_DIR)/metal_splice.txt
 	mv $@.tmp $@
 
@@ -103,7 +112,7 @@ METAL_ROUND ?= 0
 METAL_NEXT_ROUND = $(shell expr $(METAL_ROUND) + 1)
 .PHONY: metal-antenna-check metal-antenna-round
 metal-antenna-check: export METAL_CHECK_DEF = $(METAL_DIR)/metal_antenna_$(METAL_ROUND).def
-metal-antenna-check: export METAL_NETS = $(METAL_DIR)/metal_changed.txt
+metal-antenna-check: export METAL_NETS = $(METAL_DIR)/metal_route_changed.txt
 metal-antenna-check:
 	$(call layout_in,$(METAL_DIR),flow/metal_antenna.tcl,metal_antenna_$(METAL_ROUND))
 
@@ -115,11 +124,11 @@ metal-antenna-round:
 	  --out $(METAL_DIR)/metal_antenna_$(METAL_ROUND)_edit.def --held $(METAL_HELD) \
 	  --report $(METAL_DIR)/metal_antenna_$(METAL_ROUND)_edit.json
 	$(call layout_in,$(METAL_DIR),flow/metal_route.tcl,metal_route_antenna_$(METAL_ROUND))
-	python3 scripts/metal_splice.py --base $(METAL_BASE)/7_final.def --edit-report $(METAL_DIR)/metal_edit.json \
+	python3 scripts/metal_splice.py --base $(METAL_BASE)/7_final.def --edit-report $(METAL_DIR)/metal_route_edit.json \
 	  --edited $(METAL_DIR)/metal_antenna_$(METAL_ROUND)_edit.def \
 	  --routed $(METAL_DIR)/metal_route_antenna_$(METAL_ROUND).def \
 	  --nets $$(cat $(METAL_DIR)/reports/metal_antenna_$(METAL_ROUND).txt) --lef $(METAL_LEFS) \
-	  --floor $(METAL_SPAN_FLOOR) --out $(METAL_DIR)/metal_antenna_$(METAL_NEXT_ROUND).def \
+	  --floor $(METAL_SPAN_FLOOR) $(METAL_PENDING:%=--pending %) --out $(METAL_DIR)/metal_antenna_$(METAL_NEXT_ROUND).def \
 	  --summary $(METAL_DIR)/metal_antenna_$(METAL_NEXT_ROUND).json
 
 .PHONY: metal-edit metal-route metal-splice metal-antenna metal
@@ -144,7 +153,7 @@ metal-edit-bad: $(MACRO_LEFS)
 # Where the flow's timing misses, the repair may only use spare buffers and delay cells, by a further edit.
 $(METAL_DIR)/7_final.stamp: STAMP_INPUTS = $(LAYOUT_SETUP) flow/metal_final.tcl $(METAL_DIR)/metal_antenna.def
 $(METAL_DIR)/7_final.stamp: $(METAL_DIR)/metal_antenna.def $(METAL_DIR)/rules.tcl
-$(METAL_DIR)/7_final.odb: export METAL_CHANGED = $(METAL_DIR)/metal_changed.txt
+$(METAL_DIR)/7_final.odb: export METAL_CHANGED = $(METAL_DIR)/metal_route_changed.txt
 $(METAL_DIR)/7_final.odb: $(METAL_DIR)/7_final.stamp
 	cp $(METAL_DIR)/metal_antenna.def $(METAL_DIR)/7_final.def
 	$(call layout_in,$(METAL_DIR),flow/metal_final.tcl,metal_final)

@@ -39,18 +39,22 @@ rev3-patch: $(REV3_DESIGN) $(FLOW_DIR)/7_final.odb
 # Revision 3's patch on release 2.0's spares: the decomposition, each spare's place and load distance, the spare
 # flip-flop and its chain, the spares left and those left out, and the edit of the layout.
 REV3_REACH := 500
-# at most three cells of a group, since a fourth crowded the router round the register file's groups
-REV3_PER_GROUP := 3
+# At most four cells of a group, and groups with over 3,000 um of wire in the 30 um square round them count 300 um
+# farther, since the held-wire route could not close the changed nets round the register file's crowded groups.
+REV3_PER_GROUP := 4
+REV3_CROWDED := 3000
+REV3_PENALTY := 300
 # the longest-wire rule of the flow's repairs
 REV3_LONGEST := $(shell sed -n 's/^set max_wire_length //p' flow/settings.tcl)
 SPARE_ASSIGN = python3 scripts/spare_assign.py --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reach $(REV3_REACH) \
-  --per-group $(REV3_PER_GROUP) --prefix $(REV3_PREFIX) --longest $(REV3_LONGEST)
+  --per-group $(REV3_PER_GROUP) --crowded $(REV3_CROWDED) --penalty $(REV3_PENALTY) --prefix $(REV3_PREFIX) \
+  --longest $(REV3_LONGEST)
 .PHONY: spare-map spare-map-bad
 $(REV3_FLOW)/spare_edit.json: $(REV3_FLOW)/patch.json $(FLOW_DIR)/7_final.odb scripts/spare_assign.py scripts/spare_map.py \
-  scripts/metal_edit.py scripts/metal_def.py
+  scripts/metal_edit.py scripts/metal_def.py eco/rev3/spares_left_out.txt
 	mkdir -p $(REV3_FLOW)/reports
 	$(SPARE_ASSIGN) --patch $(REV3_FLOW)/patch.json --def $(FLOW_DIR)/7_final.def \
-	  --chains $(FLOW_DIR)/reports/scan_chains.txt --edit $@.tmp > $(REV3_FLOW)/reports/spare_map.txt \
+	  --leave-out eco/rev3/spares_left_out.txt --chains $(FLOW_DIR)/reports/scan_chains.txt --edit $@.tmp > $(REV3_FLOW)/reports/spare_map.txt \
 	  || { cat $(REV3_FLOW)/reports/spare_map.txt; exit 1; }
 	mv $@.tmp $@
 spare-map: $(REV3_FLOW)/spare_edit.json
@@ -95,7 +99,7 @@ release-check-bad: $(FLOW_DIR)/7_final.gds
 # revision 3's layout, made only once release 2.0 is the signed one
 .PHONY: rev3-layout rev3-masks rev3-masks-bad
 REV3_METAL = $(MAKE) --no-print-directory METAL_BASE=$(FLOW_DIR) METAL_EDIT=$(REV3_FLOW)/spare_edit.json \
-  METAL_DIR=$(REV3_FLOW)
+  METAL_DIR=$(REV3_FLOW) METAL_PENDING=signoff/pending
 rev3-layout: $(FLOW_DIR)/7_final.gds
 	$(MAKE) --no-print-directory release-check
 	$(MAKE) --no-print-directory rev3-patch

@@ -5,7 +5,8 @@ A GDS layer's digest covers every shape that the layer has in the top cell's tre
 layer, and each placement of a cell whose tree holds the layer, with its transformation. Dates and cell order in
 the file do not enter it, so two streams of the same layout give the same digests. The DEF's digest is that of its
 text. 'write' puts the digests into a file, 'check' compares a layout with such a file, and 'compare' lists the
-layers in which two layouts differ and fails if any lies outside the allowed layers."""
+layers in which two layouts differ, as merged geometry where their shapes differ, and fails if any lies outside
+the allowed layers."""
 
 import argparse
 import hashlib
@@ -74,6 +75,23 @@ def gds_digests(path):
         if digest is not None:
             digests[(info.layer, info.datatype)] = digest
     return digests
+
+
+def mask_equal(first_path, second_path, key):
+    # the layouts stay alive while their regions are compared
+    layouts = []
+    regions = []
+    for path in (first_path, second_path):
+        layout = db.Layout()
+        layout.read(str(path))
+        layouts.append(layout)
+        top = layout.top_cells()[0]
+        index = layout.find_layer(*key)
+        if index is None:
+            regions.append(db.Region())
+            continue
+        regions.append(db.Region(top.begin_shapes_rec(index)))
+    return (regions[0] ^ regions[1]).is_empty()
 
 
 def def_digest(path):
@@ -146,7 +164,13 @@ def main():
 
     base = gds_digests(args.base)
     changed_layout = gds_digests(args.changed)
-    changed = differences(base, changed_layout)
+    differing = differences(base, changed_layout)
+    # A layer outside the allowed ones whose shapes differ may still draw the same mask, as where a new contact's
+    # li1 square lies inside the pin that it lands on: such a layer is compared as merged geometry.
+    same_mask = [key for key in differing if not metal_only(key) and mask_equal(args.base, args.changed, key)]
+    changed = [key for key in differing if key not in same_mask]
+    for key in same_mask:
+        print(f"same mask {key[0]}/{key[1]} {layer_name(*key)}: other shapes, equal when merged")
     outside = [key for key in changed if not metal_only(key)]
     print(f"{len(base)} layers in the release, {len(changed_layout)} in the change; {len(changed)} differ")
     for key in changed:

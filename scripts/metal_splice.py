@@ -100,8 +100,10 @@ def splice(edited, routed, changed, geometry, out):
     return len(new_vias)
 
 
-def check(base, patched, report, geometry, floor):
+def check(base, patched, report, geometry, floor, open_rows):
     problems = []
+    notes = []
+    long_nets = []
     for section in ("PINS", "BLOCKAGES", "SPECIALNETS"):
         if base.section(section) != patched.section(section):
             problems.append(f"section {section} differs from the release's")
@@ -134,8 +136,13 @@ def check(base, patched, report, geometry, floor):
             net_span = span(new, geometry, dbu)
             limit = 2 * max(net_span, floor)
             if length > limit:
-                problems.append(f"changed net {name} runs {length:.2f} um, over twice its span "
-                                f"({net_span:.2f} um, floor {floor:g})")
+                long_nets.append(name)
+                text = (f"changed net {name} runs {length:.2f} um, over twice its span ({net_span:.2f} um, floor "
+                        f"{floor:g})")
+                if name in open_rows:
+                    notes.append(f"{text}: open ({open_rows[name]})")
+                else:
+                    problems.append(text)
             if len(new["connections"]) > 1 and not new["pieces"]:
                 problems.append(f"changed net {name} has no wiring")
             same_pins = old is not None and sorted(old["connections"]) == sorted(new["connections"])
@@ -175,7 +182,9 @@ def check(base, patched, report, geometry, floor):
         problems.append(f"net {name}: {write_piece(piece, geometry)} added on a frozen layer")
     for (name, piece), count in removed.items():
         problems.append(f"net {name}: {write_piece(piece, geometry)} removed from a frozen layer")
-    return problems, rerouted
+    for name in sorted(set(open_rows) - set(long_nets)):
+        problems.append(f"the open row of net {name} stands, but the net no longer runs over twice its span")
+    return problems, rerouted, notes
 
 
 def main():
@@ -189,6 +198,8 @@ def main():
     parser.add_argument("--out", required=True, help="patched DEF, written by a splice and checked")
     parser.add_argument("--summary", required=True, help="rerouted nets and check result (JSON)")
     parser.add_argument("--floor", type=float, default=10.0, help="smallest span in um for the length check")
+    parser.add_argument("--pending", help="open rows: metal:wire_span:NET with its reason, for nets left over twice "
+                        "their span after the attempts that the run record gives")
     args = parser.parse_args()
 
     report_path = Path(args.edit_report)
@@ -207,11 +218,18 @@ def main():
             new_vias = splice(edited, routed, nets, geometry, args.out)
         patched = Def(args.out)
         geometry = Geometry(lef, patched)
-        problems, rerouted = check(base, patched, report, geometry, args.floor)
+        open_rows = {}
+        if args.pending:
+            for line in Path(args.pending).read_text().splitlines():
+                key, _, reason = line.partition(" ")
+                if key.startswith("metal:wire_span:"):
+                    open_rows[key.split(":", 2)[2]] = reason.strip()
+        problems, rerouted, notes = check(base, patched, report, geometry, args.floor, open_rows)
     except DefError as error:
         sys.exit(f"metal splice failed: {error}")
 
-    summary = {"rerouted": rerouted, "new_vias": new_vias, "floor_um": args.floor, "problems": problems}
+    summary = {"rerouted": rerouted, "new_vias": new_vias, "floor_um": args.floor, "problems": problems,
+               "open": notes}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     counts = Counter(entry["reason"] for entry in rerouted)
     print(f"rerouted nets: {len(rerouted)} ({counts['changed']} changed, {counts['released']} released, "
@@ -222,6 +240,8 @@ def main():
                   f"span {entry['span']:.2f} um, release {entry['release_length']} um")
         else:
             print(f"  trimmed {entry['net']}: {entry['length']:.2f} um left of {entry['release_length']:.2f} um")
+    for note in notes:
+        print(f"note: {note}")
     for problem in problems:
         print(f"error: {problem}")
     if problems:

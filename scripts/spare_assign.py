@@ -65,6 +65,12 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="farthest a spare cell may stand from where its "
                         "patch cell belongs, in um (Manhattan)")
     parser.add_argument("--prefix", required=True, help="prefix of new net names")
+    parser.add_argument("--window", type=float, default=15.0, help="half width in um of the square round a group "
+                        "in which its wire is counted")
+    parser.add_argument("--crowded", type=float, default=3500.0, help="um of met1 to met4 wire in the square above "
+                        "which a group is crowded")
+    parser.add_argument("--penalty", type=float, default=150.0, help="um by which a crowded group counts as farther")
+    parser.add_argument("--leave-out", help="spares to leave out, one a line with its reason")
     parser.add_argument("--per-group", type=int, required=True, help="spare cells of one group that the patch may "
                         "use, so that its new wires do not crowd one place")
     parser.add_argument("--longest", type=float, required=True, help="longest wire in um that a connection of the "
@@ -179,31 +185,76 @@ def main():
                             found.add(owner[0])
         return sorted(found)
 
-    def has_access(inst, pin, ignored):
+    def access_pads(inst, pin, ignored, first_only=False, extra=()):
+        """Met1 pads of contacts on the pin that clear every other met1 shape by the spacing."""
         candidates = [rect for layer, rect in geometry.pin_shapes(inst, pin) if layer == "li1"]
-        nearby = []
+        nearby = list(extra)
         for rect in candidates:
             for bx in range(rect[0] // bucket, rect[2] // bucket + 1):
                 for by in range(rect[1] // bucket, rect[3] // bucket + 1):
                     nearby += [shape for shape, owner in met1.get((bx, by), [])
                                if owner not in ignored and owner != (inst, pin)]
         step = 5
+        found = []
         for x1, y1, x2, y2 in candidates:
             for x in range(x1 - via_cut[0], x2 - via_cut[2] + 1, step):
                 for y in range(y1 - via_cut[1], y2 - via_cut[3] + 1, step):
                     for a, b, c, d in via_pads:
                         pad = (x + a - spacing + 1, y + b - spacing + 1, x + c + spacing - 1, y + d + spacing - 1)
                         if not any(metal_def.overlap(pad, shape) for shape in nearby):
-                            return True
-        return False
+                            found.append((x + a, y + b, x + c, y + d))
+                            if first_only:
+                                return found
+        return found
 
+    def has_access(inst, pin, ignored, extra=()):
+        return bool(access_pads(inst, pin, ignored, first_only=True, extra=extra))
+
+    # Whether a spare serves with the given inputs taken off its tie and the rest left on it: the tie's branches to
+    # them can be cut, and each of them and the output has a place for a contact beside what is left of the tie.
+    usable_cache = {}
+
+    def usable(spare, freed):
+        key = (spare, frozenset(freed))
+        if key in usable_cache:
+            return usable_cache[key]
+        low_net = f"spare_{spare.split('_')[1]}_lo"
+        tie = design.nets[low_net]
+        lost = [(spare, pin) for pin in freed]
+        kept = [connection for connection in tie["connections"] if connection not in lost]
+        result = True
+        left = tie["pieces"]
+        if lost:
+            try:
+                left, _ = metal_edit.trim(low_net, tie, lost, kept, geometry)
+            except metal_edit.Refused:
+                result = False
+        if result:
+            whole_tie = {(low_net, piece) for piece in tie["pieces"]}
+            extra = [rect for piece in left for layer, rect in geometry.shapes(piece) if layer == "met1"]
+            output = OUTPUT_OF.get(function_of(design.components[spare][0]))
+            result = all(has_access(spare, pin, whole_tie, extra) for pin in list(freed) + ([output] if output else []))
+        usable_cache[key] = result
+        return result
+
+    # spares that an earlier held-wire route could not reach, each with the route's reason
     left_out = {}
+    if args.leave_out:
+        for number, line in enumerate(open(args.leave_out).read().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            name, _, reason = line.partition(" ")
+            if name not in components or not reason.strip():
+                print(f"spare_assign: cannot run: {args.leave_out}:{number}: no spare {name}, or no reason",
+                      file=sys.stderr)
+                return 2
+            left_out[name] = reason.strip()
     free = defaultdict(list)
     for group_name, group in sorted(groups.items()):
         low_net = f"spare_{group_name}_lo"
         for cell in group["cells"]:
             name = cell["name"]
-            if not cell["free"]:
+            if not cell["free"] or name in left_out:
                 continue
             if not args.unrouted and not REGISTER.match(cell["function"]):
                 inputs = [(name, pin) for pin, net in pins_of[name].items() if net == low_net]
@@ -211,17 +262,8 @@ def main():
                 if reason:
                     left_out[name] = reason
                     continue
-                tie = design.nets[low_net]
-                kept = [connection for connection in tie["connections"] if connection not in inputs]
-                left, cut = metal_edit.trim(low_net, tie, inputs, kept, geometry)
-                ignored = {(low_net, piece) for piece in cut} | {(low_net, piece) for piece in tie["pieces"]
-                                                                  if piece not in left}
-                output = OUTPUT_OF.get(cell["function"])
-                shut = [pin for _, pin in inputs if not has_access(name, pin, ignored)]
-                if output and not has_access(name, output, ignored):
-                    shut.append(output)
-                if shut:
-                    left_out[name] = f"no place for a contact from met1 on pin {', '.join(shut)}"
+                if not usable(name, [pin for _, pin in inputs]):
+                    left_out[name] = f"no place for a contact from met1 on a pin, with every input freed"
                     continue
             free[cell["function"]].append(name)
     spare_places = {name: centre(name) for names in free.values() for name in names}
@@ -284,6 +326,30 @@ def main():
 
     order = sorted(added, key=lambda cell: (-(depth(cell["name"]) + height(cell["name"])), cell["name"]))
 
+    # The held-wire route detoured round the groups whose neighbourhood is full of wire, so such a group counts as
+    # farther by the crowding penalty: a square of twice the window's half width round the group's centre with more
+    # than the crowding limit of met1 to met4 wire.
+    crowding = Counter()
+    if not args.unrouted:
+        window = args.window * design.dbu
+        centres = {}
+        for group_name in groups:
+            places = [design.components[name][1] for name in design.components
+                      if name.startswith(f"spare_{group_name}_") and design.components[name][1]]
+            centres[group_name] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        wire = Counter()
+        for net in design.nets.values():
+            for piece in net["pieces"]:
+                if piece[0] != "wire" or piece[1] not in ("met1", "met2", "met3", "met4"):
+                    continue
+                x, y = (piece[2] + piece[4]) / 2, (piece[3] + piece[5]) / 2
+                for group_name, (cx, cy) in centres.items():
+                    if abs(x - cx) < window and abs(y - cy) < window:
+                        wire[group_name] += metal_def.piece_length(piece) / design.dbu
+        for group_name in groups:
+            if wire[group_name] > args.crowded:
+                crowding[group_name] = args.penalty
+
     # decomposition and spare of each patch cell
     taken = set()
     group_use = Counter()
@@ -302,17 +368,33 @@ def main():
         target = place[cell["name"]]
         best = None
         for text, parts in table[function]:
-            need = Counter(parts)
-            picks = {}
+            tree = spare_map.parse_tree(text)
+            nodes = []
+
+            def walk(node):
+                function_name, arguments = node
+                freed = [pin for pin, argument in zip(FUNCTIONS[function_name][0], arguments) if argument != "0"]
+                nodes.append((function_name, freed))
+                for argument in arguments:
+                    if isinstance(argument, tuple):
+                        walk(argument)
+
+            walk(tree)
+            picks = defaultdict(list)
+            chosen = set()
             cost = 0.0
-            for part, count in need.items():
-                nearest = sorted((manhattan(spare_places[name], target), name)
-                                 for name in free.get(part, []) if name not in taken
-                                 and group_use[name.split("_")[1]] < args.per_group)[:count]
-                if len(nearest) < count or nearest[-1][0] > args.reach:
+            for function_name, freed in nodes:
+                options = sorted((manhattan(spare_places[name], target) + crowding[name.split("_")[1]], name)
+                                 for name in free.get(function_name, []) if name not in taken and name not in chosen
+                                 and group_use[name.split("_")[1]] + sum(1 for other in chosen if other.split("_")[1]
+                                                                        == name.split("_")[1]) < args.per_group
+                                 and manhattan(spare_places[name], target) <= args.reach)
+                pick = next((name for _, name in options if usable(name, freed)), None)
+                if pick is None:
                     break
-                picks[part] = [name for _, name in nearest]
-                cost += sum(span for span, _ in nearest)
+                chosen.add(pick)
+                picks[function_name].append(pick)
+                cost += manhattan(spare_places[pick], target)
             else:
                 ones = text.count("1")
                 key = (len(parts), ones, cost)
@@ -476,11 +558,19 @@ def main():
             # A buffer, or else a multiplexer whose select and other input stay tied low, that splits the way into
             # two pieces, the longer of them as short as can be; a piece still over the rule is split again.
             end = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-            choice = sorted((max(manhattan(origin, spare_places[name]), manhattan(spare_places[name], end)),
+            choice = sorted((max(manhattan(origin, spare_places[name]), manhattan(spare_places[name], end))
+                             + crowding[name.split("_")[1]],
                              manhattan(origin, spare_places[name]) + manhattan(spare_places[name], end),
                              function != "buf", name)
                             for function in ("buf", "mux2") for name in free.get(function, []) if name not in taken)
-            if not choice or choice[0][0] >= max(manhattan(origin, point) for point in points):
+            if not choice or choice[0][0] - crowding[choice[0][3].split("_")[1]] >= max(
+                    manhattan(origin, point) for point in points):
+                print(f"SPARE ASSIGNMENT FAIL: no spare buffer shortens the way from the driver of {net} to its "
+                      f"loads over {args.longest:.0f} um")
+                return 1
+            choice = [entry for entry in choice if usable(entry[3], ["A0" if entry[2] else "A"])]
+            if not choice or choice[0][0] - crowding[choice[0][3].split("_")[1]] >= max(
+                    manhattan(origin, point) for point in points):
                 print(f"SPARE ASSIGNMENT FAIL: no spare buffer shortens the way from the driver of {net} to its "
                       f"loads over {args.longest:.0f} um")
                 return 1
@@ -564,6 +654,7 @@ def main():
         f"{buffer} on {net} for {count} loads, {span:.0f} um from its driver" for buffer, net, count, span in buffered)
         or "none"))
     print("neighbouring nets released: " + (", ".join(f"{net} (for {pin})" for net, pin in released) or "none"))
+    print("crowded groups, counted " + f"{args.penalty:.0f} um farther: " + (" ".join(sorted(crowding)) or "none"))
     print(f"SPARE ASSIGNMENT PASS: {len(used)} spare cells and {len(patch.get('spare_registers', {}))} spare "
           f"flip-flops in {len({entry['spare'].split('_')[1] for entry in used})} groups, "
           f"{len(new_nets)} new nets, {len(moves)} pins moved")
