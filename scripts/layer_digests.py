@@ -77,20 +77,21 @@ def gds_digests(path):
     return digests
 
 
+LOADED = {}
+
+
 def mask_equal(first_path, second_path, key):
-    # the layouts stay alive while their regions are compared
-    layouts = []
     regions = []
     for path in (first_path, second_path):
-        layout = db.Layout()
-        layout.read(str(path))
-        layouts.append(layout)
+        # each layout is read once and stays alive while its regions are compared
+        if path not in LOADED:
+            layout = db.Layout()
+            layout.read(str(path))
+            LOADED[path] = (layout, db.DeepShapeStore())
+        layout, store = LOADED[path]
         top = layout.top_cells()[0]
         index = layout.find_layer(*key)
-        if index is None:
-            regions.append(db.Region())
-            continue
-        regions.append(db.Region(top.begin_shapes_rec(index)))
+        regions.append(db.Region() if index is None else db.Region(top.begin_shapes_rec(index), store))
     return (regions[0] ^ regions[1]).is_empty()
 
 
