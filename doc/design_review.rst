@@ -553,14 +553,17 @@ had only the requirements and the changed plan.
      - Not fixed in this release: a group count that holds such a change at every register cluster would be
        several times the spares' 2.2% of the cells, against the plan's about 1%. The metal-only change states its
        size and place, and ``make spare-map`` maps it before it is made
-     - The metal-only change after release 2.0, by ``make spare-map`` on its own patch (open)
+     - Revision 3 (release 2.1 record): its 27-cell patch took 55 spare cells and one flip-flop in 19 groups, up
+       to 500 um away, since 389 spares near the register file cannot be freed in metal alone; a change of that
+       size fits, but a larger one beside the register file would not (open)
    * - B3
      - There is no spare flip-flop on ``apb_pclk``; a change that needs one more bridge register would take a
        ``clk`` spare and cross the clocks unsynchronized
      - moderate
      - Not fixed: the plan puts every spare flip-flop on ``clk``. A change that needs a bridge register is left to
        the metal-only change's own plan, and sign-off's crossing check judges it
-     - Open, for the metal-only change
+     - Revision 3 needed no ``apb_pclk`` flip-flop; its flag is ``clk`` spare ``spare_g47_dff0``. A change that
+       needs a bridge register still has none (open)
    * - B4
      - The layout tool credits a driver's diffusion reached through a met4 jumper and sign-off does not, so an ECO
        wire of up to about 150 um into a spare gate can pass the tool's check and fail sign-off's, with no diode
@@ -568,7 +571,8 @@ had only the requirements and the changed plan.
      - moderate
      - The release's one net is routed below met4 by name; for the metal-only change, sign-off's ``antenna`` and the
        rule report run on its layout before it lands
-     - Release 2.0 run, ``antenna`` passes; the metal-only change's own run (open)
+     - Release 2.0 run, ``antenna`` passes; revision 3's sign-off ``antenna`` passes on its layout and no
+       changed net needed a layer change (release 2.1 record)
    * - B5
      - The spares come in after the outline check's cell count, so placement holds about 8,500 um2 more than the
        outline was sized for

@@ -43,6 +43,12 @@ the pins and the supply straps are placed as in release 1.2, and the constraints
 The layout adds groups of spare cells for later changes in metal alone, and its scan chains are ordered by clock
 leaf (see Spare cells and Scan).
 
+Release 2.1 is revision 3 of the design (``ID`` 0x58434D03), made in metal alone on release 2.0's layout: for
+the chip it changes only the value of ``ID`` and the behaviour of ``HEAP_ERR_LOG`` (see the Interface document,
+Heap error log). Its pins, outline and obstructions are release 2.0's, and only the masks from mcon to met4
+differ. Its timing is not closed (run record "Release 2.1"), so its views were not built and the views below are
+release 2.0's.
+
 The figures in this document that depend on the layout (the reserved tracks' pieces, the models' accuracy, the
 clock latencies, the static drop and the results under What was run) are those of the release 2.0 run (layout of
 commit 125d92f, views built by ``make signoff`` with that run's parasitics), which the run record "Hand-off views"

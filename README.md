@@ -9,11 +9,17 @@ for the lower heap levels and one position table) at 12.55 ns (79.69 MHz).
 
 ![layout of release 2.0: the eight SRAM macros, the keep-out, cell density, clock cells and the spare cell groups](runs/layout.png)
 
-**Status: not signed off.** Release 2.0 is a new layout of release 1.2's floorplan with revision 2 of the design
-in the RTL (the held context error log, `ID` 0x58434D02), spare cells for a later change in metal alone, and scan
-chains ordered by clock leaf (`runs/release_2_0.rst`). The release run is `make signoff SIGNOFF_FLAGS=--record` at
-commit 125d92f from a clean checkout (24 minutes on 8 threads: the flow to GDS, the whole sign-off, the
-project's checks and the hand-off views), and it exits 0:
+**Status: not signed off.** Release 2.0 (layout of commit 125d92f) is signed off but for the die area. Release 2.1,
+revision 3 of the design made in metal alone on release 2.0's layout (the held heap error log, `ID` 0x58434D03,
+`runs/release_2_1.rst`), is laid out but open: its routing, DRC, LVS, antennas, equivalence, bench, coverage and
+mutants pass, with no cell added, removed, resized or moved and only mcon to met4 changed, but setup, slew and
+load fail on its long connections, which were not repaired after the route.
+
+Release 2.0 is a new layout of release 1.2's floorplan with revision 2 of the design in the RTL (the held context
+error log, `ID` 0x58434D02), spare cells for a later change in metal alone, and scan chains ordered by clock leaf
+(`runs/release_2_0.rst`). Its release run is `make signoff SIGNOFF_FLAGS=--record` at commit 125d92f from a clean
+checkout (24 minutes on 8 threads: the flow to GDS, the whole sign-off, the project's checks and the hand-off
+views), and it exits 0:
 
 - `xcm`: SIGNOFF OPEN, 28 classes pass (the lock with revision 2's testbench, bench, gatesim, coverage, mutants,
   equiv, rtl, antenna, DRC and LVS among them); the only open item is the die area goal.
@@ -23,11 +29,24 @@ project's checks and the hand-off views), and it exits 0:
 - `signoff run signoff/xcm.toml --release` on the same layout: SIGNOFF FAIL with 29 classes passing (the record
   among them) and `goals` failing on the die area alone, since the release bars admit no open item.
 
-The only open item stands in `signoff/pending`: the die area, 3,476,877 um2 against 3,000,000, since on the
-3.0 mm2 outline no macro arrangement fits the band budget; the outline is release 1.2's and does not change in
-this release.
+The die area stands open in `signoff/pending` for both levels: 3,476,877 um2 against 3,000,000, since on the
+3.0 mm2 outline no macro arrangement fits the band budget; the outline is release 1.2's.
 
-Setup and hold are met at every corner in both modes (setup +0.409 ns at ss, hold +0.105 ns at ff), with no
+Release 2.1 (`signoff run signoff/xcm_rev3.toml` on the layout that the working tree at commit 5573acb builds,
+`runs/release_2_1.rst`): SIGNOFF FAIL with 26 classes passing. Revision 3's 27-cell patch is assigned to 55 spare
+cells and one spare flip-flop in 19 groups; 137 nets are rerouted (goal 200), and cells added, removed, resized
+and moved are all 0. Open, each under a row of `signoff/pending`:
+
+- setup -8.244 ns at ss on 62 endpoints, and 216 slew and 31 capacitance misses at ss: the connections to the heap
+  log's bits [30] and [31], which stand about 1 mm from the rest of the log, are detoured to 2.3 mm by the
+  held-wire route and driven by spares and a flip-flop of drive 1; no repair was made after the route;
+- six rerouted nets run over twice the span of their pins (rows `metal:wire_span:*`, three attempts recorded);
+- sign-off's `frozen` counts the li1 square of each of the 120 new contacts as an li1 change (a `tool:` row);
+  merged, the li1 mask equals release 2.0's (`make rev3-masks`);
+- `make signoff` from a clean checkout with both levels, revision 3's hand-off views and the `--release` run on
+  its layout were not run for release 2.1.
+
+In release 2.0, setup and hold are met at every corner in both modes (setup +0.409 ns at ss, hold +0.105 ns at ff), with no
 slew, capacitance or fanout miss at any corner. Clocks, routing, antennas, DRC, LVS, gate-level simulation,
 equivalence with the synthesized netlist and the RTL, IR drop, power, coverage and mutants pass.
 
@@ -84,6 +103,7 @@ Not held or not done in release 2.0:
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
+| 2.1 | revision 3 in metal alone on release 2.0, built by the working tree at commit 5573acb | the commit that adds this line's figures | not run; `xcm_rev3` in the working tree: SIGNOFF FAIL, 26 pass; slack, electrical and frozen (li1, a tool row) fail | not run |
 | 2.0 | commit 125d92f | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 and builds the views from the layout | SIGNOFF FAIL: 29 pass (the record among them); goals fails on the die area |
 | 1.3 | release 1.2 (commit 44df8eb) and revision 2 (the ECO of commit fffd08e on it) | commit 20e93ee | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF OPEN, 28 pass, die area and rerouted nets open; `make signoff` exits 0 | `xcm_rev2`: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the two open items |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
@@ -118,7 +138,8 @@ to build it. The general functional ECO flow stays (`make eco-synth`, `eco-patch
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% and 100% | release 2.0 run |
 | Hold-repair cells | at most 300 | 168 (3 on links that end on a scan input) | `make hold-cells`, release 2.0 run |
 | Scan chains | seven `clk` chains within one register, the `apb_pclk` chain alone, ordered by clock leaf | seven `clk` chains of 1,221 or 1,222 registers (spare flip-flops among them), 87 in the `apb_pclk` chain; 7,962 of 8,628 links | `make check-floorplan`, release 2.0 run |
-| Spare cells | about 1% of the placed cells; every register within about 150 um of a group; revision 2's patch held by the groups near its registers | 765 cells and 51 ties in 51 groups, 2.2% (not held); farthest register 150.5 um; the patch on 102 spare cells of 13 groups | `make check-floorplan`, `make spare-map`, release 2.0 run |
+| Spare cells | about 1% of the placed cells; every register within about 150 um of a group; revision 2's patch held by the groups near its registers | 765 cells and 51 ties in 51 groups, 2.2% (not held); farthest register 150.5 um; the patch on 102 spare cells of 13 groups | `make check-floorplan`, `make spare-reach`, release 2.0 run |
+| Revision 3 in metal alone | no cell added, removed, resized or moved; at most 200 rerouted nets; only mcon to met4 changed; timing met | 0, 0, 0, 0; 137 nets; mcon, met1 to met4 and their vias; setup -8.244 ns at ss and 216 slew misses (open) | `signoff run signoff/xcm_rev3.toml`, `make rev3-masks`, release 2.1 record |
 | Rule report: clock trunk on met3 and met4 | none below met3 | none of 902 trunk nets | `make rule-report` on the release 2.0 layout |
 | Rule report: padding of 4:1 muxes and 5-input cells | none missing | none missing of 3,008 | `make rule-report`, same layout |
 | Rule report: reserved met4 tracks | no block wire | none | `make rule-report`, same layout |
@@ -136,18 +157,24 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, the ECO patch's refusal of a bad netlist, the
-flow through the clock tree with the band budget, the placement checks, the floorplan, spare and chain checks
-behind the tree and the scan shift simulation through the chains on their leaf order, the floorplan and spare map
-checks on bad inputs, the equivalence proof of the placed netlist and sign-off's early checks of the placed
-design. On a fresh clone of commit 125d92f with an empty HOME it passed in 8.0 minutes on 6 threads beside a sign-off run (12 of 12 steps; the sign-off function checks took 5.3 of them). Other targets:
+It runs sign-off's lock, design, bench, coverage and mutants checks, revision 3's lock, design and bench on its
+patched copy, the ECO patch's refusal of a bad netlist, the flow through the clock tree with the band budget, the
+placement checks, the floorplan, spare and chain checks behind the tree and the scan shift simulation through the
+chains on their leaf order, the floorplan, spare reach and spare assignment checks on bad inputs, the equivalence
+proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 0569979
+with an empty HOME it passed in 10.7 minutes on 6 threads beside a layout run (14 of 14 steps). Other targets:
 
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `budget`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stage by stage, each redone when its inputs' content changes |
 | `make budget-bad` | the band budget on arrangement D at the goal outline, which must fail |
-| `make signoff` | builds the layout to GDS and runs the whole sign-off, the rule report, the floorplan check, the scan shift simulation of the routed netlist, the four-state reset simulation and the spare map, then builds the hand-off views from that layout with the run's parasitics |
-| `make spare-map`, `spare-map-bad` | revision 2's placed patch mapped onto the spares near its registers; the same on a layout without spares, which must fail |
+| `make signoff` | builds release 2.0 to GDS and holds it to its digests, makes revision 3 on it, runs both levels' sign-off side by side, the project's checks on both layouts and both levels' hand-off views from their runs' parasitics |
+| `make spare-reach`, `spare-reach-bad` | revision 2's placed patch mapped onto the spares near its registers; the same on a layout without spares, which must fail |
+| `make rev3-src`, `rev3-patch`, `spare-map`, `rev3-layout` | revision 3: the patched copy of `rtl/` and `tb/` (`eco/rev3/`), its patch against release 2.0's routed netlist, the assignment to release 2.0's spares, and the layout in metal alone after the digest check |
+| `make spare-map-bad` | the assignment of a patch larger than the spares in reach, and of a layout without spares, which must fail |
+| `make release-check`, `release-check-bad` | release 2.0's rebuilt DEF and GDS layers against `signoff/release_2_0.digests`; a DEF with one cell moved, which must fail |
+| `make metal-edit`, `metal-route`, `metal-splice`, `metal-antenna`, `metal-final`, `metal-gds`, `metal-edit-bad` | a change in metal alone on a released layout (`METAL_BASE`, `METAL_EDIT`): the edit, the held-wire route with released neighbours, the splice and its checks, antenna rounds, final views and stream; an edit onto a clock net, which must be refused |
+| `make rev3-checks`, `rev3-masks`, `rev3-masks-bad`, `rev3-signoff`, `rev3-handoff` | revision 3's project checks and changed masks, a GDS with one cell moved (must fail), its sign-off and views |
 | `make hold-cells`, `spare-share`, `constant-registers` | the hold-repair cells and their chains on scan inputs; the spares' share of cells, area and power; the registers whose next state is a constant, against their list |
 | `make eco-synth`, `eco-patch`, `eco-layout`, `eco-gds`, `eco-patch-bad` | a functional ECO of the working tree's RTL on a released layout (`ECO_BASE`), and the patch's refusal of a bad netlist |
 | `make model` | both Murphi models (outside CI) |
