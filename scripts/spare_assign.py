@@ -215,6 +215,8 @@ def main():
     usable_cache = {}
 
     def usable(spare, freed):
+        if args.unrouted:
+            return True
         key = (spare, frozenset(freed))
         if key in usable_cache:
             return usable_cache[key]
