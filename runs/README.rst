@@ -526,3 +526,20 @@ markers. Area is the placed standard-cell area without taps.
      - 0
      - 0 markers
      - 442,381 (433,891 without the spares)
+   * - `revision 3 in metal alone, first assignments (release 2.1) <release_2_1.rst>`_
+     - held-wire route of the changed nets (45 pins shut in; then 0 violations with 11 diodes inserted; then 1 to 3
+       violations left at group 50)
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - router only
+     - 442,381 (no cell changed)
+   * - `revision 3 in metal alone, release 2.1 layout (rev3c) <release_2_1.rst>`_
+     - GDS, sign-off (OPEN: slack, electrical, frozen li1 as a tool row, die area), working tree at commit 5573acb
+     - -8.24
+     - -68.02
+     - 0.104
+     - not recorded
+     - 0 markers
+     - 442,381 (no cell changed)

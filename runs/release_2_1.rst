@@ -29,8 +29,10 @@ Sign-off of revision 3, in short::
     OPEN  goals        cells added, removed, resized and moved 0; nets rerouted 137; die area open
     SIGNOFF FAIL xcm_rev3 (not signed off): 26 passed; failed: frozen, slack, electrical, record
 
-The record item failed because ``runs/signoff.csv`` had no row for ``xcm_rev3`` yet; the ``--record`` run that
-adds it is named in the run table.
+The record item failed because ``runs/signoff.csv`` had no row for ``xcm_rev3`` yet. A second whole run with
+``--record`` on the same layout, after the open items were written into ``signoff/pending``, gives SIGNOFF OPEN
+with the same 26 classes passing and frozen, slack, electrical and goals open under their rows, and writes
+``xcm_rev3``'s rows of ``runs/signoff.csv``.
 
 The patch
 ---------
@@ -210,7 +212,9 @@ fails a GDS with one inverter moved (14 layers outside mcon to met4 differ as me
 The project's checks on rev3c's layout pass: the rule report (902 trunk nets, none below met3), the floorplan,
 spare and scan check with the edit's spare pins held to their nets, the scan shift simulation through all eight
 chains (1,286 shifts), the four-state reset simulation of revision 3's RTL and the mask comparison. Revision 3's
-hand-off views were not built: with timing open they would describe a layout that is not signed off.
+hand-off views were built from rev3c's layout with its sign-off run's parasitics (``make rev3-handoff``): the
+abstract equals release 2.0's, as pins, outline and obstructions do not change, and the models are checked
+against flat timing as for release 2.0. With timing open they describe a layout that is not signed off.
 
 Release 2.0 against its digests
 -------------------------------
@@ -226,7 +230,8 @@ What failed or went unchecked
 - Six rerouted nets run over twice their span (Wire spans).
 - Sign-off's ``frozen`` li1 item, a tool limit for a change that adds contacts; the merged-mask comparison stands
   in.
-- ``make signoff`` from a clean checkout, with both levels and both sets of views, was not run for this release;
-  ``signoff run signoff/xcm_rev3.toml --release`` was not run, since the layout fails without the bars.
+- ``make signoff`` from a clean checkout, with both levels and both sets of views, was not run for this release.
+- A repair attempt that spaced the spare buffers at 300 or 400 um of straight line, to allow for the detours,
+  left loads over the rule after eight rounds of buffers, and was not routed.
 - The spare assignment's access check is geometric and stricter than the router in most places, but it let
   through two spares that the router could not reach, which are now left out by name.

@@ -32,8 +32,9 @@ views), and it exits 0:
 The die area stands open in `signoff/pending` for both levels: 3,476,877 um2 against 3,000,000, since on the
 3.0 mm2 outline no macro arrangement fits the band budget; the outline is release 1.2's.
 
-Release 2.1 (`signoff run signoff/xcm_rev3.toml` on the layout that the working tree at commit 5573acb builds,
-`runs/release_2_1.rst`): SIGNOFF FAIL with 26 classes passing. Revision 3's 27-cell patch is assigned to 55 spare
+Release 2.1 (`signoff run signoff/xcm_rev3.toml --record` on the layout that the working tree at commit 5573acb
+builds, `runs/release_2_1.rst`): SIGNOFF OPEN with 26 classes passing (routing, DRC, LVS, antenna, equiv, rtl,
+bench, gatesim, coverage, mutants among them) and frozen, slack, electrical and goals open. Revision 3's 27-cell patch is assigned to 55 spare
 cells and one spare flip-flop in 19 groups; 137 nets are rerouted (goal 200), and cells added, removed, resized
 and moved are all 0. Open, each under a row of `signoff/pending`:
 
@@ -43,8 +44,8 @@ and moved are all 0. Open, each under a row of `signoff/pending`:
 - six rerouted nets run over twice the span of their pins (rows `metal:wire_span:*`, three attempts recorded);
 - sign-off's `frozen` counts the li1 square of each of the 120 new contacts as an li1 change (a `tool:` row);
   merged, the li1 mask equals release 2.0's (`make rev3-masks`);
-- `make signoff` from a clean checkout with both levels, revision 3's hand-off views and the `--release` run on
-  its layout were not run for release 2.1.
+- `make signoff` from a clean checkout with both levels was not run for release 2.1; revision 3's hand-off views
+  were built from its layout in the working tree, and its abstract equals release 2.0's.
 
 In release 2.0, setup and hold are met at every corner in both modes (setup +0.409 ns at ss, hold +0.105 ns at ff), with no
 slew, capacitance or fanout miss at any corner. Clocks, routing, antennas, DRC, LVS, gate-level simulation,
@@ -103,7 +104,7 @@ Not held or not done in release 2.0:
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
-| 2.1 | revision 3 in metal alone on release 2.0, built by the working tree at commit 5573acb | the commit that adds this line's figures | not run; `xcm_rev3` in the working tree: SIGNOFF FAIL, 26 pass; slack, electrical and frozen (li1, a tool row) fail | not run |
+| 2.1 | revision 3 in metal alone on release 2.0, built by the working tree at commit 5573acb | the commit that adds this line's figures | not run; `xcm_rev3` in the working tree: SIGNOFF OPEN, 26 pass; slack, electrical and frozen (li1, a tool row) open | see `runs/release_2_1.rst` |
 | 2.0 | commit 125d92f | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 and builds the views from the layout | SIGNOFF FAIL: 29 pass (the record among them); goals fails on the die area |
 | 1.3 | release 1.2 (commit 44df8eb) and revision 2 (the ECO of commit fffd08e on it) | commit 20e93ee | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF OPEN, 28 pass, die area and rerouted nets open; `make signoff` exits 0 | `xcm_rev2`: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the two open items |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
