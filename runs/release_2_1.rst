@@ -32,7 +32,9 @@ Sign-off of revision 3, in short::
 The record item failed because ``runs/signoff.csv`` had no row for ``xcm_rev3`` yet. A second whole run with
 ``--record`` on the same layout, after the open items were written into ``signoff/pending``, gives SIGNOFF OPEN
 with the same 26 classes passing and frozen, slack, electrical and goals open under their rows, and writes
-``xcm_rev3``'s rows of ``runs/signoff.csv``.
+``xcm_rev3``'s rows of ``runs/signoff.csv``. ``signoff run signoff/xcm_rev3.toml --release`` on the same layout
+gives SIGNOFF FAIL with 27 classes passing (the record among them) and frozen, slack, electrical and goals
+failing, since the release bars admit no open item.
 
 The patch
 ---------

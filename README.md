@@ -104,7 +104,7 @@ Not held or not done in release 2.0:
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
-| 2.1 | revision 3 in metal alone on release 2.0, built by the working tree at commit 5573acb | the commit that adds this line's figures | not run; `xcm_rev3` in the working tree: SIGNOFF OPEN, 26 pass; slack, electrical and frozen (li1, a tool row) open | see `runs/release_2_1.rst` |
+| 2.1 | revision 3 in metal alone on release 2.0, built by the working tree at commit 5573acb | the commit that adds this line's figures | not run; `xcm_rev3` in the working tree: SIGNOFF OPEN, 26 pass; slack, electrical and frozen (li1, a tool row) open | `xcm_rev3`: SIGNOFF FAIL, 27 pass (the record among them); frozen, slack, electrical and goals fail |
 | 2.0 | commit 125d92f | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 and builds the views from the layout | SIGNOFF FAIL: 29 pass (the record among them); goals fails on the die area |
 | 1.3 | release 1.2 (commit 44df8eb) and revision 2 (the ECO of commit fffd08e on it) | commit 20e93ee | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF OPEN, 28 pass, die area and rerouted nets open; `make signoff` exits 0 | `xcm_rev2`: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the two open items |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
@@ -162,8 +162,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, revision 3'
 patched copy, the ECO patch's refusal of a bad netlist, the flow through the clock tree with the band budget, the
 placement checks, the floorplan, spare and chain checks behind the tree and the scan shift simulation through the
 chains on their leaf order, the floorplan, spare reach and spare assignment checks on bad inputs, the equivalence
-proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 0569979
-with an empty HOME it passed in 10.7 minutes on 6 threads beside a layout run (14 of 14 steps). Other targets:
+proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 80c3272
+with an empty HOME it passed in 9.6 minutes on 6 threads beside a sign-off run (14 of 14 steps). Other targets:
 
 | Target | Does |
 |---|---|
