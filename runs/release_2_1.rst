@@ -221,6 +221,10 @@ abstract equals release 2.0's, as pins, outline and obstructions do not change, 
 Release 2.0 against its digests
 -------------------------------
 
+``signoff run signoff/xcm.toml`` at commit a93498a, on the working tree's rebuild of release 2.0 and with the
+shared settings moved to ``signoff/xcm.common.toml``, gives SIGNOFF OPEN with 29 classes passing (the record among
+them) and only the die area open, as release 2.0's own run did.
+
 ``signoff/release_2_0.digests`` holds the digests of release 2.0's DEF and of its 56 GDS layers, written from the
 clean-checkout build of commit 125d92f. A rebuild in the working tree and that build give the same digests; the
 check fails a DEF with one cell moved by a site (``make release-check-bad``).

@@ -29,6 +29,10 @@ views), and it exits 0:
 - `signoff run signoff/xcm.toml --release` on the same layout: SIGNOFF FAIL with 29 classes passing (the record
   among them) and `goals` failing on the die area alone, since the release bars admit no open item.
 
+At commit a93498a, with the shared settings moved to `signoff/xcm.common.toml`, `signoff run signoff/xcm.toml` on
+the working tree's rebuild of that layout (same DEF and GDS layer digests) again gives SIGNOFF OPEN, 29 pass, die
+area open.
+
 The die area stands open in `signoff/pending` for both levels: 3,476,877 um2 against 3,000,000, since on the
 3.0 mm2 outline no macro arrangement fits the band budget; the outline is release 1.2's.
 
