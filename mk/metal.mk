@@ -42,7 +42,8 @@ $(METAL_DIR)/metal_route.stamp: STAMP_INPUTS = flow/metal_route.tcl flow/setting
 $(METAL_DIR)/metal_route.stamp: $(METAL_DIR)/metal_edit.def
 # Where the router leaves violations, the held nets beside them are released and routed again with the changed
 # nets, in at most METAL_RELEASE_ROUNDS rounds; the route fails if violations remain. Short nets go first, since a
-# long net released into a crowded stretch comes back with a detour, and longer ones only where no short one lies.
+# long net released into a crowded stretch comes back with a detour, and longer ones only where no short one lies;
+# where only changed nets meet, the held nets within 3 um make room.
 # The loop keeps its own edit with the released nets (metal_route_edit.*), from which the splice works.
 $(METAL_DIR)/metal_route.def: export METAL_HELD = $(METAL_DIR)/metal_route_held.def
 $(METAL_DIR)/metal_route.def: $(METAL_DIR)/metal_route.stamp
@@ -54,9 +55,10 @@ $(METAL_DIR)/metal_route.def: $(METAL_DIR)/metal_route.stamp
 	  $(MAKE) --no-print-directory metal-route-once || exit 1; \
 	  grep -q "^detailed route: 0 violations" $(METAL_DIR)/logs/metal_route.log && break; \
 	  test $$round -lt $(METAL_RELEASE_ROUNDS) || { echo "violations remain after $$round rounds of release"; exit 1; }; \
-	  for longest in 200 400 800; do \
+	  for reach in "1 200" "1 400" "1 800" "3 200" "3 400"; do \
+	    set -- $$reach; \
 	    python3 scripts/metal_release.py --def $(METAL_DIR)/metal_route_edit.def --lef $(METAL_LEFS) \
-	      --longest $$longest --violations $(METAL_DIR)/reports/metal_route_drc.rpt \
+	      --margin $$1 --longest $$2 --violations $(METAL_DIR)/reports/metal_route_drc.rpt \
 	      --changed $(METAL_DIR)/metal_route_changed.txt \
 	      > $(METAL_DIR)/metal_release_$$round.txt || exit 1; \
 	    test -s $(METAL_DIR)/metal_release_$$round.txt && break; \
