@@ -121,6 +121,24 @@ rev3-masks-bad:
 	grep "outside mcon to met4" $(REV3_DIR)/masks_bad/masks.txt | head -3
 	@echo "the mask comparison fails a GDS with one cell moved"
 
+# The li1 of each net that revision 3 changes differs from release 2.0's only by contacts inside the pins of its
+# net, and sign-off's [frozen] except list names exactly those nets; a layout with a patched spare moved must fail.
+.PHONY: rev3-contacts rev3-contacts-bad
+rev3-contacts:
+	python3 scripts/new_contacts.py --base $(FLOW_DIR)/7_final.def --changed $(REV3_FLOW)/7_final.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --toml $(REV3_CONFIG) > $(REV3_FLOW)/reports/contacts.txt \
+	  || { cat $(REV3_FLOW)/reports/contacts.txt; exit 1; }
+	tail -1 $(REV3_FLOW)/reports/contacts.txt
+rev3-contacts-bad:
+	mkdir -p $(REV3_DIR)/contacts_bad
+	python3 tests/cases/moved_cell.py --def $(REV3_FLOW)/7_final.def --sites 10 \
+	  --cell $$(awk '$$1 ~ /^spare_g/ && $$3 ~ /^rev3_/ {print $$1; exit}' $(REV3_FLOW)/reports/spare_map.txt) \
+	  --out $(REV3_DIR)/contacts_bad/moved.def
+	python3 scripts/new_contacts.py --base $(FLOW_DIR)/7_final.def --changed $(REV3_DIR)/contacts_bad/moved.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(REV3_DIR)/contacts_bad/contacts.txt; test $$? -eq 1
+	grep -q "reaches li1 outside the pins of its net" $(REV3_DIR)/contacts_bad/contacts.txt
+	@echo "the contact check fails a layout with a patched spare moved"
+
 # Sign-off of revision 3, and the project's checks on its layout. The layout keeps release 2.0's floorplan, so the
 # floorplan check reads release 2.0's netlist, with the spare pins of the edit held to it.
 REV3_SIGNOFF_OUT ?= build/signoff/xcm_rev3
@@ -140,6 +158,7 @@ rev3-checks:
 	$(MAKE) --no-print-directory rev3-scan-sim || status=1; \
 	$(MAKE) --no-print-directory rev3-xprop || status=1; \
 	$(MAKE) --no-print-directory rev3-masks || status=1; \
+	$(MAKE) --no-print-directory rev3-contacts || status=1; \
 	exit $$status
 
 rev3-rule-report:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of a layout with one cell moved right by one site (0.46 um), as a bad case for the checks that hold
-a layout to release 2.0's: a DEF, or a GDS, whose top cell places that cell."""
+"""Write a copy of a layout with one cell moved right by one site (0.46 um) or more, as a bad case for the checks that
+hold a layout to release 2.0's: a DEF, or a GDS, whose top cell places that cell."""
 
 import argparse
 import re
@@ -9,14 +9,14 @@ import sys
 SITE_DBU = 460
 
 
-def move_def(source, cell, out):
+def move_def(source, cell, out, sites=1):
     pattern = re.compile(r"^(\s*- " + re.escape(cell) + r" \S+ \+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \).*)$")
     moved = 0
     with open(source) as handle, open(out, "w") as result:
         for line in handle:
             found = pattern.match(line)
             if found and not moved:
-                line = f"{found.group(1)}{int(found.group(2)) + SITE_DBU}{found.group(3)}\n"
+                line = f"{found.group(1)}{int(found.group(2)) + sites * SITE_DBU}{found.group(3)}\n"
                 moved = 1
             result.write(line)
     return moved
@@ -43,8 +43,10 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--sites", type=int, default=1, help="sites to move a cell of a DEF by")
     args = parser.parse_args()
-    moved = move_def(args.def_path, args.cell, args.out) if args.def_path else move_gds(args.gds, args.cell, args.out)
+    moved = move_def(args.def_path, args.cell, args.out, args.sites) if args.def_path \
+        else move_gds(args.gds, args.cell, args.out)
     if not moved:
         sys.exit(f"moved_cell: {args.cell} is not placed in the layout")
 
