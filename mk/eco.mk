@@ -6,6 +6,8 @@ ECO_DIR ?= build/eco/$(ECO_NAME)
 ECO_PREFIX ?= eco_$(ECO_NAME)_
 # new registers that spare flip-flops of the release become, as NEW=SPARE
 ECO_REGISTERS ?=
+# registers far from the rest of their new logic, whose own outputs feed no new logic (eco_patch.py --local-output)
+ECO_LOCAL_OUTPUTS ?=
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/arrangements.tcl $(ECO_FLOW)/rules.tcl constraints/func.sdc \
   $(MACRO_LIBS)
@@ -33,12 +35,12 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
 
 # The patch: the new netlist's cones of the changed registers, read into the release's routed netlist.
 $(ECO_FLOW)/patch.stamp: STAMP_INPUTS = scripts/eco_patch.py $(ECO_FLOW)/1_synth.v $(ECO_BASE)/7_final.v \
-  $(ECO_BASE)/7_final.def $(SLOW_LIB) $(MACRO_LIBS) --text $(ECO_PREFIX) $(ECO_REGISTERS)
+  $(ECO_BASE)/7_final.def $(SLOW_LIB) $(MACRO_LIBS) --text $(ECO_PREFIX) $(ECO_REGISTERS) $(ECO_LOCAL_OUTPUTS)
 $(ECO_FLOW)/patch.stamp: eco-base $(ECO_FLOW)/1_synth.v
 $(ECO_FLOW)/patch.json: $(ECO_FLOW)/patch.stamp
 	set -o pipefail; python3 scripts/eco_patch.py --routed $(ECO_BASE)/7_final.v --placed $(ECO_BASE)/7_final.def \
 	  --new $(ECO_FLOW)/1_synth.v --liberty $(SLOW_LIB) $(MACRO_LIBS) --prefix $(ECO_PREFIX) --inserted 'scan_out*' \
-	  $(ECO_REGISTERS:%=--register '%') \
+	  $(ECO_REGISTERS:%=--register '%') $(ECO_LOCAL_OUTPUTS:%=--local-output '%') \
 	  --out $@.tmp --tcl $(ECO_FLOW)/patch.tcl \
 	  | tee $(ECO_FLOW)/patch.txt
 	mv $@.tmp $@

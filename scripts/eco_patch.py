@@ -5,7 +5,8 @@ Registers, macros and ports keep their names between the two netlists, while gat
 of both netlists is simulated from the same random values of the registers, macro outputs and inputs (scan and test
 inputs held at 0). A register, macro or output port whose data input differs is a changed sink. The new netlist's
 fan-in cone of each changed sink is copied, and the copy stops at every net that has the same values as a net of the
-routed netlist, which it then reads. Gates of the routed netlist left without loads are removed. The patch is a
+routed netlist, which it then reads; a register far from the rest of its logic (--local-output) keeps its own output
+out of the copy. Gates of the routed netlist left without loads are removed. The patch is a
 JSON file of cells to add, pins to reconnect and cells to remove. The equivalence check of the patched layout with
 the new netlist is the proof: the simulation only chooses the nets to reuse."""
 
@@ -347,6 +348,10 @@ def main():
     parser.add_argument("--placed", help="DEF of the routed layout, for the places of its cells")
     parser.add_argument("--register", action="append", default=[], metavar="NEW=ROUTED",
                         help="a register of the new netlist that a spare flip-flop of the routed netlist becomes")
+    parser.add_argument("--local-output", action="append", default=[], metavar="REGISTER",
+                        help="a register far from the rest of its new logic, whose own output is to feed no new "
+                        "logic: its next state is the old one joined with a cone that does not read the output, or "
+                        "two such cones selected by the output beside it")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="patch in JSON")
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists, for the layout step")
@@ -593,6 +598,219 @@ def main():
                                             sink, target)
         return None
 
+    # A register named by --local-output stands far from the rest of its new logic, so its own output is to feed
+    # none of it. Where its new next state differs from the old one only in one direction (new = old OR h, or new =
+    # old AND h), the old cone stays and one gate joins it with h, the new cone with the register's output held at
+    # the value that makes h exact; otherwise the new cones with the output held at 0 and at 1 are selected by a
+    # multiplexer that the output drives beside the register. Gates of the copies that read the held value are
+    # reduced to library cells of their remaining inputs.
+    functions_by_inputs = {}
+
+    def library_match(table, count):
+        """A single-output combinational cell of the given number of inputs whose output has the truth table, and
+        the order of its input pins, or None."""
+        if count not in functions_by_inputs:
+            found = []
+            for master in sorted(cells):
+                cell = cells[master]
+                if cell["sequential"] or not master.startswith("sky130_fd_sc_hd__") or not master.endswith("_1"):
+                    continue
+                outputs = [(pin, function) for pin, (direction, function) in cell["pins"].items()
+                           if direction == "output"]
+                inputs = [pin for pin, (direction, _) in cell["pins"].items() if direction == "input"]
+                if len(outputs) != 1 or outputs[0][1] is None or len(inputs) != count:
+                    continue
+                found.append((master, outputs[0][0], inputs, compile_function(outputs[0][1], inputs)))
+            functions_by_inputs[count] = found
+        rows = 1 << count
+        full = (1 << rows) - 1
+        columns = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(count)]
+        for master, output_pin, inputs, code in functions_by_inputs[count]:
+            for order in itertools.permutations(range(count)):
+                scope = {"ONE": full, "ZERO": 0}
+                for pin_index, pin in enumerate(inputs):
+                    scope[pin] = columns[order[pin_index]]
+                if eval(code, {}, scope) & full == table:
+                    return master, output_pin, [(inputs[pin_index], order[pin_index]) for pin_index in range(count)]
+        return None
+
+    def self_patch(sink):
+        owner = sink.split("/", 1)[0]
+        if owner not in new.instances or sink not in routed_sinks:
+            return None
+        master, pins = new.instances[owner]
+        outputs = {net for output_pin, net in pins.items() if is_output(master, output_pin)}
+        sink_net = new_sinks[sink]
+        if not outputs & new_cone(sink_net, limit=100000):
+            return None
+        old = routed_sinks[sink]
+        old_value = current_value(old)
+        new_value = new_values[sink_net]
+        keys = [key for net, key in new_sources.items() if net in outputs]
+        held_sets = {}
+        for held in (0, mask):
+            held_drawn = dict(drawn)
+            for key in keys:
+                held_drawn[key] = held if "Q_N" not in key[1] else held ^ mask
+            held_sets[held] = net_values(new, held_drawn, mask)
+
+        def copier(held_values):
+            copied = {}
+
+            def copy(net):
+                """The held cone's net: a net of the patch or layout, or a constant 0 or 1."""
+                if net in copied:
+                    return copied[net]
+                if net in outputs:
+                    result = ("const", held_values[net] and 1)
+                elif held_values.get(net) == new_values.get(net):
+                    result = ("net", map_net(net, anchor_of([owner])))
+                else:
+                    instance, out_pin = new.driver.get(net, (None, None))
+                    if instance is None or new.is_state(instance):
+                        return None
+                    gate_master, gate_pins = new.instances[instance]
+                    function = cells[gate_master]["pins"][out_pin][1]
+                    inputs = [name for name, (direction, _) in cells[gate_master]["pins"].items()
+                              if direction == "input"]
+                    mapped_inputs = {}
+                    for name in inputs:
+                        mapped_inputs[name] = copy(gate_pins.get(name))
+                        if mapped_inputs[name] is None:
+                            return None
+                    free = [name for name in inputs if mapped_inputs[name][0] == "net"]
+                    rows = 1 << len(free)
+                    full = (1 << rows) - 1
+                    scope = {"ONE": full, "ZERO": 0}
+                    for name in inputs:
+                        if mapped_inputs[name][0] == "const":
+                            scope[name] = full if mapped_inputs[name][1] else 0
+                        else:
+                            index = free.index(name)
+                            scope[name] = sum(1 << row for row in range(rows) if row >> index & 1)
+                    table = eval(compile_function(function, inputs), {}, scope) & full
+                    # inputs that the reduced function no longer reads are dropped
+                    for name in list(free):
+                        index = free.index(name)
+                        low_rows = [row for row in range(rows) if not row >> index & 1]
+                        if all((table >> row & 1) == (table >> (row | 1 << index) & 1) for row in low_rows) \
+                                and len(free) > 1:
+                            kept = [row for row in low_rows]
+                            table = sum((table >> row & 1) << position for position, row in enumerate(kept))
+                            free.remove(name)
+                            mapped_inputs[name] = ("const", 0)
+                            rows = 1 << len(free)
+                            full = (1 << rows) - 1
+                    value = held_values[net]
+                    if table in (0, full):
+                        result = ("const", 1 if table else 0)
+                    elif len(free) == len(inputs):
+                        counter[0] += 1
+                        name = f"{arguments.prefix}net_{counter[0]}"
+                        connections = {pin_name: mapped_inputs[pin_name][1] for pin_name in inputs}
+                        connections[out_pin] = name
+                        added.append({"name": f"{arguments.prefix}{counter[0]}", "master": gate_master,
+                                      "pins": connections, "from": instance})
+                        created_values[name] = value
+                        result = ("net", name)
+                    else:
+                        columns = [sum(1 << row for row in range(rows) if row >> index & 1)
+                                   for index in range(len(free))]
+                        same = next((name for name, column in zip(free, columns) if column == table), None)
+                        if same is not None:
+                            result = mapped_inputs[same]
+                        else:
+                            match = library_match(table, len(free))
+                            if match is None:
+                                return None
+                            cell_master, cell_output, order = match
+                            counter[0] += 1
+                            name = f"{arguments.prefix}net_{counter[0]}"
+                            connections = {pin_name: mapped_inputs[free[index]][1] for pin_name, index in order}
+                            connections[cell_output] = name
+                            added.append({"name": f"{arguments.prefix}{counter[0]}", "master": cell_master,
+                                          "pins": connections, "from": instance})
+                            created_values[name] = value
+                            result = ("net", name)
+                copied[net] = result
+                return result
+
+            return copy
+
+        def attempt(build):
+            added_before = len(added)
+            counter_before = counter[0]
+            mapped_before = dict(mapped)
+            created_before = dict(created_values)
+            result = build()
+            if result is None:
+                del added[added_before:]
+                counter[0] = counter_before
+                mapped.clear()
+                mapped.update(mapped_before)
+                created_values.clear()
+                created_values.update(created_before)
+            return result
+
+        # the old next state joined with one held cone
+        for held, gate, joins in ((0, "or2", lambda a, b: a | b), (mask, "and2", lambda a, b: a & b)):
+            if (joins(old_value, new_value) ^ new_value) & mask:
+                continue
+            if joins(old_value, held_sets[held][sink_net]) != new_value:
+                continue
+
+            def joined():
+                held_net = copier(held_sets[held])(sink_net)
+                if held_net is None or held_net[0] == "const":
+                    return None
+                return new_cell(gate, {"A": old, "B": held_net[1]}, "X", sink, new_value)
+
+            result = attempt(joined)
+            if result is not None:
+                return result
+
+        # otherwise both held cones, selected by the register's own output beside it
+        def selected():
+            low = copier(held_sets[0])(sink_net)
+            high = copier(held_sets[mask])(sink_net)
+            if low is None or high is None:
+                return None
+            q_routed = routed.instances[owner][1].get("Q") if owner in routed.instances else None
+            if q_routed is None:
+                return None
+            if low[0] == "net" and high[0] == "net":
+                counter[0] += 1
+                name = f"{arguments.prefix}net_{counter[0]}"
+                added.append({"name": f"{arguments.prefix}{counter[0]}", "master": "sky130_fd_sc_hd__mux2_1",
+                              "pins": {"A0": low[1], "A1": high[1], "S": q_routed, "X": name}, "from": sink})
+                created_values[name] = new_value
+                return name
+            inputs = [q_routed] + [side[1] for side in (low, high) if side[0] == "net"]
+            rows = 1 << len(inputs)
+            table = 0
+            for row in range(rows):
+                q = row & 1
+                other = row >> 1 & 1
+                side = high if q else low
+                bit = side[1] if side[0] == "const" else other
+                table |= (bit & 1) << row
+            if table in (0, (1 << rows) - 1):
+                return None
+            match = library_match(table, len(inputs))
+            if match is None:
+                return None
+            cell_master, cell_output, order = match
+            counter[0] += 1
+            name = f"{arguments.prefix}net_{counter[0]}"
+            connections = {pin_name: inputs[index] for pin_name, index in order}
+            connections[cell_output] = name
+            added.append({"name": f"{arguments.prefix}{counter[0]}", "master": cell_master, "pins": connections,
+                          "from": sink})
+            created_values[name] = new_value
+            return name
+
+        return attempt(selected)
+
     # A net of the old cones whose loads reach changed sinks only may take a new function that rights all of them
     # at once (the enable of a group of registers, say). Such a net is tried first, from the one that reaches the
     # most sinks, and its loads in the old cones read the new function, which is a net of the routed netlist or a
@@ -822,6 +1040,10 @@ def main():
     for sink in pending:
         owner, pin = sink.split("/", 1)
         target = difference_patch(sink) if owner != "port" else None
+        if target is None and any(owner == name or owner.startswith(name + "$") for name in arguments.local_output):
+            target = self_patch(sink)
+            if target is None:
+                sys.exit(f"eco_patch.py: no patch of {sink} keeps its register's output out of the new logic")
         if target is None:
             target = map_net(new_sinks[sink])
         if owner == "port":

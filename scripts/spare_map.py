@@ -33,6 +33,7 @@ FUNCTIONS = {
     "o21ai": (("A1", "A2", "B1"), lambda a1, a2, b1: not ((a1 or a2) and b1)),
     "a22o": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: (a1 and a2) or (b1 and b2)),
     "nor4": (("A", "B", "C", "D"), lambda a, b, c, d: not (a or b or c or d)),
+    "a21o": (("A1", "A2", "B1"), lambda a1, a2, b1: (a1 and a2) or b1),
     "a31o": (("A1", "A2", "A3", "B1"), lambda a1, a2, a3, b1: (a1 and a2 and a3) or b1),
     "a32oi": (("A1", "A2", "A3", "B1", "B2"), lambda a1, a2, a3, b1, b2: not ((a1 and a2 and a3) or (b1 and b2))),
     "o22ai": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2: not ((a1 or a2) and (b1 or b2))),
@@ -92,6 +93,10 @@ DECOMPOSITIONS = {
     "nor4": [
         "mux2(0, nor2(C, D), nor2(A, B))", "nor2(mux2(B, 1, A), mux2(D, 1, C))", "inv(nand2(nor2(A, B), nor2(C, D)))",
         "a21oi(mux2(B, 1, A), 1, mux2(D, 1, C))",
+    ],
+    "a21o": [
+        "inv(a21oi(A1, A2, B1))", "mux2(mux2(0, A2, A1), 1, B1)", "nand2(nand2(A1, A2), inv(B1))",
+        "mux2(1, mux2(0, A2, A1), nor2(B1, B1))",
     ],
     "a31o": [
         "mux2(mux2(0, mux2(0, A2, A1), A3), 1, B1)", "inv(a21oi(mux2(0, A2, A1), A3, B1))",
