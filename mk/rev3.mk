@@ -28,8 +28,12 @@ $(REV3_DESIGN): $(REV3_DIR)/src.stamp
 # The patch against release 2.0's routed netlist, by the general ECO flow on the patched copy's synthesis.
 # The flag of a sift step with both children upset is the spare flip-flop nearest the heap's reported error.
 REV3_REGISTERS := u_heap.heap_error_lost=spare_g47_dff0
+# The overrun bit [30] stands about 1 mm from the rest of the log (it was a constant register in release 2.0, placed
+# by the read path): its next state is built from two cones that do not read it, selected by its output beside it.
+REV3_LOCAL_OUTPUTS := u_regs.heap_error_log[30]
 REV3_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(REV3_DESIGN) ECO_NAME=rev3 ECO_DIR=$(REV3_DIR) \
-  ECO_BASE=$(FLOW_DIR) ECO_PREFIX=$(REV3_PREFIX) ECO_REGISTERS='$(REV3_REGISTERS)'
+  ECO_BASE=$(FLOW_DIR) ECO_PREFIX=$(REV3_PREFIX) ECO_REGISTERS='$(REV3_REGISTERS)' \
+  ECO_LOCAL_OUTPUTS='$(REV3_LOCAL_OUTPUTS)'
 .PHONY: rev3-synth rev3-patch
 rev3-synth: $(REV3_DESIGN)
 	$(REV3_MAKE) eco-synth
@@ -46,9 +50,14 @@ REV3_CROWDED := 3000
 REV3_PENALTY := 300
 # the longest-wire rule of the flow's repairs
 REV3_LONGEST := $(shell sed -n 's/^set max_wire_length //p' flow/settings.tcl)
+# A new load over 150 um from every pin of the net of release 2.0 that it reads is fed by a spare buffer beside those
+# pins, so that the net's own driver, sized for its own loads, does not drive the new wire. A decomposition's further
+# part counts as 100 um of wire, about a gate's delay at ss beside a drive-2 spare.
+REV3_TAP_AT := 150
+REV3_PART_COST := 100
 SPARE_ASSIGN = python3 scripts/spare_assign.py --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reach $(REV3_REACH) \
   --per-group $(REV3_PER_GROUP) --crowded $(REV3_CROWDED) --penalty $(REV3_PENALTY) --prefix $(REV3_PREFIX) \
-  --longest $(REV3_LONGEST)
+  --longest $(REV3_LONGEST) --tap-at $(REV3_TAP_AT) --part-cost $(REV3_PART_COST)
 .PHONY: spare-map spare-map-bad
 $(REV3_FLOW)/spare_edit.json: $(REV3_FLOW)/patch.json $(FLOW_DIR)/7_final.odb scripts/spare_assign.py scripts/spare_map.py \
   scripts/metal_edit.py scripts/metal_def.py eco/rev3/spares_left_out.txt
@@ -59,6 +68,24 @@ $(REV3_FLOW)/spare_edit.json: $(REV3_FLOW)/patch.json $(FLOW_DIR)/7_final.odb sc
 	mv $@.tmp $@
 spare-map: $(REV3_FLOW)/spare_edit.json
 	cat $(REV3_FLOW)/reports/spare_map.txt
+
+# A repair round after the route, as a trial: the places on revision 3's routed wires over REV3_CUT_LENGTH um from
+# their drivers or the last cut, and the assignment again with a spare buffer at each, for a further metal-only
+# route (METAL_DIR=$(REV3_CUT_DIR)/flow METAL_EDIT=$(REV3_CUT_DIR)/flow/spare_edit.json). It is not part of the
+# layout of record: in its trial the worst slack did not improve (run record "Release 2.1").
+REV3_CUT_DIR := $(REV3_DIR)/cut_trial
+REV3_CUT_LENGTH := 400
+.PHONY: rev3-cut-trial
+rev3-cut-trial:
+	mkdir -p $(REV3_CUT_DIR)/flow/reports
+	python3 scripts/metal_cuts.py --def $(REV3_FLOW)/7_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --changed $(REV3_FLOW)/metal_route_changed.txt --length $(REV3_CUT_LENGTH) \
+	  --report $(REV3_FLOW)/reports/spare_map.txt --out $(REV3_CUT_DIR)/cuts.json | tail -1
+	$(SPARE_ASSIGN) --patch $(REV3_FLOW)/patch.json --def $(FLOW_DIR)/7_final.def \
+	  --leave-out eco/rev3/spares_left_out.txt --chains $(FLOW_DIR)/reports/scan_chains.txt \
+	  --cuts $(REV3_CUT_DIR)/cuts.json --edit $(REV3_CUT_DIR)/flow/spare_edit.json \
+	  > $(REV3_CUT_DIR)/flow/reports/spare_map.txt || { cat $(REV3_CUT_DIR)/flow/reports/spare_map.txt; exit 1; }
+	tail -1 $(REV3_CUT_DIR)/flow/reports/spare_map.txt
 
 # A patch larger than the spares in reach must not fit, and a layout without spares has none to give.
 # On the placement before routing, where the tie nets have no wires yet, the freeing of inputs is not checked.

@@ -2,11 +2,15 @@
 """Assign a functional patch to the spare cells of a routed layout, for a change in metal alone.
 
 Each cell that the patch adds is decomposed onto the spare functions and its parts are taken from the free spare
-cells nearest to where the cell's connections pull it, the cells of the longest paths first. Constant inputs of a
-decomposition stay on their group's tie net (0) or join the tie cell's high output (1). A spare input whose tie
-branch runs on li1, or that the tie net reaches without a contact from met1, cannot be freed in metal alone and
-its cell is left out. The result is the edit of the layout (pins moved to nets) and a report; the script fails
-when the patch does not fit the spares within reach of where its cells belong."""
+cells nearest to where the cell's connections pull it (a cell that closes a register's own loop beside that
+register), the cells that reach the most changed registers first, then those of the longest paths. New loads far
+from the net of the layout that they read take a spare buffer beside that net, long connections take spare
+buffers on the way, and places that an earlier route of the change found too far from their drivers (--cuts)
+take the usable buffer nearest them. Constant inputs of a decomposition stay on their group's tie net (0) or join
+the tie cell's high output (1). A spare input whose tie branch runs on li1, or that the tie net reaches without a
+contact from met1, cannot be freed in metal alone and its cell is left out. The result is the edit of the layout
+(pins moved to nets) and a report; the script fails when the patch does not fit the spares within reach of where
+its cells belong."""
 
 import argparse
 import itertools
@@ -21,6 +25,9 @@ import spare_map
 from spare_map import FUNCTIONS, OUTPUT_PINS, REGISTER, InputError, checked_decompositions, function_of
 
 RELAXATION_ROUNDS = 40
+# Spare types that serve as a buffer, with the input that takes the signal while the others stay tied low, and the
+# um by which each counts as farther: a delay cell is slow, and serves only where nothing else is left.
+BUFFER_TYPES = (("buf", "A", 0.0), ("mux2", "A0", 0.0), ("dlygate4sd3", "A", 150.0))
 OUTPUT_OF = {"inv": "Y", "nand2": "Y", "nor2": "Y", "a21oi": "Y", "buf": "X", "dlygate4sd3": "X", "xor2": "X",
              "mux2": "X"}
 
@@ -75,6 +82,17 @@ def main():
                         "use, so that its new wires do not crowd one place")
     parser.add_argument("--longest", type=float, required=True, help="longest wire in um that a connection of the "
                         "change may need before a spare buffer takes its far loads (Manhattan, cell centres)")
+    parser.add_argument("--buffer-at", type=float, help="length in um above which a connection of the change takes "
+                        "a spare buffer where one shortens its longest piece (Manhattan, cell centres); a connection "
+                        "over --longest that no buffer shortens fails the assignment. Default: --longest")
+    parser.add_argument("--part-cost", type=float, default=0.0, help="um of distance that a decomposition's "
+                        "each further part costs, against the farthest part's distance from where the cell belongs")
+    parser.add_argument("--tap-at", type=float, help="a new load of a net of the layout that lies farther than this "
+                        "many um from the net's own pins is fed by a spare buffer near them (default: none)")
+    parser.add_argument("--cuts", help="places on the routed wires of an earlier route of this change where a spare "
+                        "buffer takes the loads beyond (from metal_cuts.py), in JSON")
+    parser.add_argument("--cut-reach", type=float, default=80.0, help="farthest in um that a cut's buffer may stand "
+                        "from its place")
     parser.add_argument("--edit", required=True, help="edit of the layout, in JSON")
     parser.add_argument("--unrouted", action="store_true", help="a layout before routing: the tie nets have no "
                         "wires, and whether an input can be freed is not checked")
@@ -301,8 +319,20 @@ def main():
         points = [point for net in cell["pins"].values() for point in fixed_points.get(net, [])]
         place[cell["name"]] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) \
             if points else None
+    # A cell that reads a register's output and drives the same register's input closes that register's own loop:
+    # it belongs beside the register, so that only its other inputs come from afar.
+    pinned = {}
+    for cell in added:
+        output = next(net for pin, net in cell["pins"].items() if pin in OUTPUT_PINS)
+        for inst, pin in moved.get(output, []):
+            if inst in components and any(net in cell["pins"].values() for output_pin, net in pins_of[inst].items()
+                                          if output_pin in ("Q", "Q_N")):
+                pinned[cell["name"]] = centre(inst)
+    place.update(pinned)
     for _ in range(RELAXATION_ROUNDS):
         for cell in added:
+            if cell["name"] in pinned:
+                continue
             points = []
             for net in cell["pins"].values():
                 points += fixed_points.get(net, [])
@@ -326,7 +356,22 @@ def main():
         return 1 + max([height(other, seen + (name,)) for other in loads_of.get(output, []) if other not in seen]
                        or [0])
 
-    order = sorted(added, key=lambda cell: (-(depth(cell["name"]) + height(cell["name"])), cell["name"]))
+    # Cells whose output reaches the most changed register inputs go first, since a slow control net, such as the
+    # select of a group of registers, delays all of them; then the cells of the longest paths.
+    moved_of = defaultdict(set)
+    for change in patch["reconnect"]:
+        moved_of[change["net"]].add((change["instance"], change["pin"]))
+
+    def sinks_reached(name, seen=()):
+        output = next(net for pin, net in by_name[name]["pins"].items() if pin in OUTPUT_PINS)
+        found = set(moved_of.get(output, set()))
+        for other in loads_of.get(output, []):
+            if other not in seen:
+                found |= sinks_reached(other, seen + (name,))
+        return found
+
+    order = sorted(added, key=lambda cell: (-len(sinks_reached(cell["name"])),
+                                            -(depth(cell["name"]) + height(cell["name"])), cell["name"]))
 
     # The held-wire route detoured round the groups whose neighbourhood is full of wire, so such a group counts as
     # farther by the crowding penalty: a square of twice the window's half width round the group's centre with more
@@ -385,8 +430,12 @@ def main():
             picks = defaultdict(list)
             chosen = set()
             cost = 0.0
+            farthest = 0.0
+            # the first part goes nearest where the cell belongs, and the rest nearest the first, so that the
+            # decomposition's own connections stay short
+            anchor = target
             for function_name, freed in nodes:
-                options = sorted((manhattan(spare_places[name], target) + crowding[name.split("_")[1]], name)
+                options = sorted((manhattan(spare_places[name], anchor) + crowding[name.split("_")[1]], name)
                                  for name in free.get(function_name, []) if name not in taken and name not in chosen
                                  and group_use[name.split("_")[1]] + sum(1 for other in chosen if other.split("_")[1]
                                                                         == name.split("_")[1]) < args.per_group
@@ -396,10 +445,15 @@ def main():
                     break
                 chosen.add(pick)
                 picks[function_name].append(pick)
-                cost += manhattan(spare_places[pick], target)
+                cost += manhattan(spare_places[pick], anchor)
+                farthest = max(farthest, manhattan(spare_places[pick], anchor) + (
+                    manhattan(anchor, target) if anchor is not target else 0.0))
+                if anchor is target:
+                    anchor = spare_places[pick]
             else:
                 ones = text.count("1")
-                key = (len(parts), ones, cost)
+                # a part more costs a gate's delay, counted as part_cost um of wire; the farthest part counts
+                key = (farthest + args.part_cost * (len(parts) - 1), len(parts), ones, cost)
                 if best is None or key < best[0]:
                     best = (key, text, picks)
         if best is None:
@@ -534,7 +588,61 @@ def main():
     # longest-wire rule from loads that the change gave it, those loads move to a spare buffer halfway.
     moved_pins = {(move["inst"], move["pin"]) for move in moves if move["net"]}
     buffered = []
-    for _ in range(4):
+
+    def buffer_options(points, anchor_points):
+        """Usable spare buffers (a buffer, or a multiplexer with its select and other input tied low), by the
+        longest of the pieces from the nearest anchor point to the buffer and from the buffer to the points."""
+        options = []
+        for function, input_pin, penalty in BUFFER_TYPES:
+            for name in free.get(function, []):
+                if name in taken:
+                    continue
+                place = spare_places[name]
+                near = min(manhattan(anchor, place) for anchor in anchor_points) + penalty
+                options.append((near, max(manhattan(place, point) for point in points), input_pin, name))
+        return sorted(options)
+
+    # A new load far from every pin of a net of the layout would load that net's driver, which was sized for its
+    # own loads, with the whole new wire: such loads take a spare buffer as near the net's pins as serves.
+    isolated = []
+    if args.tap_at is not None:
+        gained = defaultdict(list)
+        for move in moves:
+            if move["net"] in nets and move["pin"] not in OUTPUT_PINS and move["net"] not in highs.values():
+                gained[move["net"]].append((move["inst"], move["pin"]))
+        for net, taps in sorted(gained.items()):
+            own = [centre(inst) for inst, pin in nets[net] if inst in components and (inst, pin) not in taps]
+            if not own:
+                continue
+            far = [(inst, pin) for inst, pin in taps if min(manhattan(centre(inst), point) for point in own)
+                   > args.tap_at]
+            if not far:
+                continue
+            points = [centre(inst) for inst, _ in far]
+            span = max(min(manhattan(point, place) for place in own) for point in points)
+            choice = next((entry for entry in buffer_options(points, own)
+                           if entry[0] <= args.tap_at and entry[1] < span
+                           and usable(entry[3], [entry[2]])), None)
+            if choice is None:
+                continue
+            buffer = choice[3]
+            input_pin = choice[2]
+            taken.add(buffer)
+            counter[0] += 1
+            buffered_net = f"{args.prefix}buffer_{counter[0]}"
+            moves.append({"inst": buffer, "pin": input_pin, "net": net})
+            moves.append({"inst": buffer, "pin": "X", "net": buffered_net})
+            for inst, pin in far:
+                moves[:] = [move for move in moves if (move["inst"], move["pin"]) != (inst, pin)]
+                moves.append({"inst": inst, "pin": pin, "net": buffered_net})
+            moved_pins |= {(buffer, input_pin), (buffer, "X")} | set(far)
+            used.append({"spare": buffer, "master": components[buffer][0],
+                         "function": function_of(components[buffer][0]), "cell": "(tap)",
+                         "net": buffered_net})
+            isolated.append((buffer, net, len(far), choice[0]))
+    buffer_at = args.buffer_at if args.buffer_at is not None else args.longest
+    unshortened = {}
+    for _ in range(8):
         final = {}
         for net, pins in nets.items():
             for inst, pin in pins:
@@ -546,38 +654,52 @@ def main():
             if net and inst in components and not pin.startswith(("VP", "VG", "VN")):
                 by_net[net].append((inst, pin))
         inserted = 0
-        for net, pins in sorted(by_net.items()):
+
+        def reach(item):
+            pins = item[1]
+            drivers = [inst for inst, pin in pins if pin in OUTPUT_PINS]
+            if len(drivers) != 1:
+                return 0.0
+            return max([manhattan(centre(drivers[0]), centre(inst)) for inst, pin in pins if pin not in OUTPUT_PINS]
+                       or [0.0])
+
+        # the longest connections first, so that they take the buffers that lie best
+        for net, pins in sorted(by_net.items(), key=lambda item: (-reach(item), item[0])):
             drivers = [(inst, pin) for inst, pin in pins if pin in OUTPUT_PINS]
             if len(drivers) != 1:
                 continue
             origin = centre(drivers[0][0])
             new_driver = drivers[0] in moved_pins
             far = [(inst, pin) for inst, pin in pins if pin not in OUTPUT_PINS
-                   and (new_driver or (inst, pin) in moved_pins) and manhattan(origin, centre(inst)) > args.longest]
-            if not far:
+                   and (new_driver or (inst, pin) in moved_pins) and manhattan(origin, centre(inst)) > buffer_at]
+            if not far or net in unshortened:
                 continue
+            over_rule = any(manhattan(origin, centre(inst)) > args.longest for inst, _ in far)
             points = [centre(inst) for inst, _ in far]
             # A buffer, or else a multiplexer whose select and other input stay tied low, that splits the way into
             # two pieces, the longer of them as short as can be; a piece still over the rule is split again.
             end = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-            choice = sorted((max(manhattan(origin, spare_places[name]), manhattan(spare_places[name], end))
-                             + crowding[name.split("_")[1]],
+            choice = sorted((max([manhattan(origin, spare_places[name])]
+                                 + [manhattan(spare_places[name], point) for point in points])
+                             + crowding[name.split("_")[1]] + penalty,
                              manhattan(origin, spare_places[name]) + manhattan(spare_places[name], end),
-                             function != "buf", name)
-                            for function in ("buf", "mux2") for name in free.get(function, []) if name not in taken)
-            if not choice or choice[0][0] - crowding[choice[0][3].split("_")[1]] >= max(
-                    manhattan(origin, point) for point in points):
-                print(f"SPARE ASSIGNMENT FAIL: no spare buffer shortens the way from the driver of {net} to its "
-                      f"loads over {args.longest:.0f} um")
-                return 1
-            choice = [entry for entry in choice if usable(entry[3], ["A0" if entry[2] else "A"])]
-            if not choice or choice[0][0] - crowding[choice[0][3].split("_")[1]] >= max(
-                    manhattan(origin, point) for point in points):
-                print(f"SPARE ASSIGNMENT FAIL: no spare buffer shortens the way from the driver of {net} to its "
-                      f"loads over {args.longest:.0f} um")
-                return 1
+                             input_pin, name, penalty)
+                            for function, input_pin, penalty in BUFFER_TYPES for name in free.get(function, [])
+                            if name not in taken)
+            choice = [entry for entry in choice if usable(entry[3], [entry[2]])]
+            # below the rule, a buffer must take a fifth off the longest piece to be worth its delay
+            longest_now = max(manhattan(origin, point) for point in points)
+            if not choice or choice[0][0] - crowding[choice[0][3].split("_")[1]] - choice[0][4] >= longest_now * (
+                    1.0 if over_rule else 0.8):
+                if over_rule:
+                    print(f"SPARE ASSIGNMENT FAIL: no spare buffer shortens the way from the driver of {net} "
+                          f"({drivers[0][0]}) to its loads over {args.longest:.0f} um: "
+                          + ", ".join(f"{inst} {manhattan(origin, centre(inst)):.0f} um" for inst, _ in far))
+                    return 1
+                unshortened[net] = max(manhattan(origin, point) for point in points)
+                continue
             buffer = choice[0][3]
-            input_pin = "A0" if choice[0][2] else "A"
+            input_pin = choice[0][2]
             taken.add(buffer)
             counter[0] += 1
             buffered_net = f"{args.prefix}buffer_{counter[0]}"
@@ -587,16 +709,64 @@ def main():
                 moves[:] = [move for move in moves if (move["inst"], move["pin"]) != (inst, pin)]
                 moves.append({"inst": inst, "pin": pin, "net": buffered_net})
             moved_pins |= {(buffer, input_pin), (buffer, "X")} | set(far)
-            used.append({"spare": buffer, "master": components[buffer][0], "function": "buf", "cell": "(repair)",
+            used.append({"spare": buffer, "master": components[buffer][0],
+                         "function": function_of(components[buffer][0]), "cell": "(repair)",
                          "net": buffered_net})
             buffered.append((buffer, net, len(far), manhattan(origin, spare_places[buffer])))
             inserted += 1
         if not inserted:
             break
     else:
-        print(f"SPARE ASSIGNMENT FAIL: loads still lie over {args.longest:.0f} um from their drivers after four rounds "
+        print(f"SPARE ASSIGNMENT FAIL: loads still lie over {buffer_at:.0f} um from their drivers after eight rounds "
               "of spare buffers")
         return 1
+
+    # Buffers at the places where an earlier route of the change ran too far: the nearest usable buffer to each
+    # place takes the loads beyond it.
+    cut_report = []
+    if args.cuts:
+        try:
+            cuts = json.load(open(args.cuts))
+        except (OSError, json.JSONDecodeError) as error:
+            print(f"spare_assign: cannot run: {args.cuts}: {error}", file=sys.stderr)
+            return 2
+        for cut in cuts:
+            final = {}
+            for net, pins in nets.items():
+                for inst, pin in pins:
+                    final[(inst, pin)] = net
+            for move in moves:
+                final[(move["inst"], move["pin"])] = move["net"]
+            loads = [tuple(load) for load in cut["loads"]]
+            current = {final.get(load) for load in loads}
+            if len(current) != 1 or None in current:
+                cut_report.append(f"{cut['net']} at {cut['at'][0]:.0f} {cut['at'][1]:.0f}: its loads are no longer "
+                                  "on one net")
+                continue
+            net = current.pop()
+            place = tuple(cut["at"])
+            options = sorted((manhattan(spare_places[name], place) + penalty, input_pin, name)
+                             for function, input_pin, penalty in BUFFER_TYPES for name in free.get(function, [])
+                             if name not in taken and manhattan(spare_places[name], place) <= args.cut_reach)
+            choice = next((entry for entry in options if usable(entry[2], [entry[1]])), None)
+            if choice is None:
+                cut_report.append(f"{cut['net']} at {cut['at'][0]:.0f} {cut['at'][1]:.0f}: no usable spare buffer "
+                                  f"within {args.cut_reach:.0f} um")
+                continue
+            _, input_pin, buffer = choice
+            taken.add(buffer)
+            counter[0] += 1
+            buffered_net = f"{args.prefix}cut_{counter[0]}"
+            moves.append({"inst": buffer, "pin": input_pin, "net": net})
+            moves.append({"inst": buffer, "pin": "X", "net": buffered_net})
+            for inst, pin in loads:
+                moves[:] = [move for move in moves if (move["inst"], move["pin"]) != (inst, pin)]
+                moves.append({"inst": inst, "pin": pin, "net": buffered_net})
+            used.append({"spare": buffer, "master": components[buffer][0],
+                         "function": function_of(components[buffer][0]), "cell": "(cut)",
+                         "net": buffered_net})
+            cut_report.append(f"{cut['net']} at {cut['at'][0]:.0f} {cut['at'][1]:.0f}: {buffer}, "
+                              f"{manhattan(spare_places[buffer], place):.0f} um away, for {len(loads)} loads")
 
     new_nets = sorted({move["net"] for move in moves if move["net"] and move["net"] not in nets})
 
@@ -655,6 +825,13 @@ def main():
     print("spare buffers on long connections: " + (", ".join(
         f"{buffer} on {net} for {count} loads, {span:.0f} um from its driver" for buffer, net, count, span in buffered)
         or "none"))
+    print("spare buffers on taps of the layout's nets: " + (", ".join(
+        f"{buffer} on {net} for {count} loads, {near:.0f} um from its pins" for buffer, net, count, near in isolated)
+        or "none"))
+    print(f"connections over {buffer_at:.0f} um that no spare buffer shortens: " + (", ".join(
+        f"{net} ({span:.0f} um)" for net, span in sorted(unshortened.items())) or "none"))
+    if args.cuts:
+        print("spare buffers at the cuts of an earlier route:" + "".join(f"\n  {line}" for line in cut_report))
     print("neighbouring nets released: " + (", ".join(f"{net} (for {pin})" for net, pin in released) or "none"))
     print("crowded groups, counted " + f"{args.penalty:.0f} um farther: " + (" ".join(sorted(crowding)) or "none"))
     print(f"SPARE ASSIGNMENT PASS: {len(used)} spare cells and {len(patch.get('spare_registers', {}))} spare "
