@@ -148,6 +148,13 @@ rev3-masks-bad:
 	grep "outside mcon to met4" $(REV3_DIR)/masks_bad/masks.txt | head -3
 	@echo "the mask comparison fails a GDS with one cell moved"
 
+# revision 3's layout with the wires of the nets that its route made drawn over it
+.PHONY: rev3-picture
+rev3-picture: $(REV3_FLOW)/reports/7_final_change.png
+$(REV3_FLOW)/reports/7_final_change.png: $(REV3_FLOW)/7_final.def scripts/layout_picture.py scripts/layout_maps.py
+	python3 scripts/layout_picture.py --def $(REV3_FLOW)/7_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --nets $(REV3_FLOW)/metal_route_changed.txt --out $@
+
 # The li1 of each net that revision 3 changes differs from release 2.0's only by contacts inside the pins of its
 # net, and sign-off's [frozen] except list names exactly those nets; a layout with a patched spare moved must fail.
 .PHONY: rev3-contacts rev3-contacts-bad

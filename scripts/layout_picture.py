@@ -47,6 +47,7 @@ KEEPOUT_FILL = (250, 215, 200)
 KEEPOUT_HATCH = (200, 60, 30)
 PIN_SHADE = (150, 30, 150)
 SPARE_SHADE = (20, 150, 60)
+CHANGE_SHADE = (240, 120, 0)
 
 
 def read_sizes(paths):
@@ -173,6 +174,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--bin", type=int, default=4, help="density bin in pixels")
+    parser.add_argument("--nets", help="nets whose wires are drawn over the picture, one a line (a change's nets)")
     args = parser.parse_args()
 
     die, core, macros, cells, flops, clock, keepouts, pins, groups = read_def(args.def_file, read_sizes(args.lef))
@@ -181,7 +183,7 @@ def main():
     if not cells or core is None:
         sys.exit(f"layout_picture: {args.def_file} has no standard cells or no rows")
 
-    margin, legend_height = 14, 62
+    margin, legend_height = 14, 62 + (26 if args.nets else 0)
     scale = (args.width - 2 * margin) / (die[2] - die[0])
     die_height = int(round((die[3] - die[1]) * scale))
     height = die_height + 2 * margin + legend_height
@@ -240,6 +242,28 @@ def main():
     frame(pixels, core_box, CORE_EDGE)
     frame(pixels, die_box, INK, 2)
 
+    # the wires of the nets given, as lines two pixels wide
+    drawn = 0
+    if args.nets:
+        names = set(Path(args.nets).read_text().split())
+        whole = Path(args.def_file).read_text()
+        scale_def = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", whole, re.M).group(1))
+        text = section(whole, "NETS")
+        for block in re.split(r"^\s*- ", text, flags=re.M)[1:]:
+            name = block.split(None, 1)[0]
+            if name not in names:
+                continue
+            drawn += 1
+            for statement in re.findall(r"(?:ROUTED|NEW) \S+ ((?:\( [-\d*]+ [-\d*]+(?: -?\d+)? \) ?)+)", block):
+                points = []
+                for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+)", statement):
+                    px = points[-1][0] if x == "*" else int(x) / scale_def
+                    py = points[-1][1] if y == "*" else int(y) / scale_def
+                    points.append((px, py))
+                for (ax, ay), (bx, by) in zip(points, points[1:]):
+                    (c1, r1), (c2, r2) = to_pixel(ax, ay), to_pixel(bx, by)
+                    pixels[min(r1, r2):max(r1, r2) + 2, min(c1, c2):max(c1, c2) + 2] = CHANGE_SHADE
+
     # pins as ticks out from the nearest die edge
     x1, y1, x2, y2 = die_box
     for x, y in pins:
@@ -258,7 +282,7 @@ def main():
     entries = [("fill", MACRO_FILL, "SRAM MACRO"), ("hatch", KEEPOUT_HATCH, "KEEP-OUT"),
                ("fill", CELL_DARK, "CELL DENSITY"), ("fill", FLOP_SHADE, "FLIP-FLOP SHARE"),
                ("fill", CLOCK_SHADE, "CLOCK BUFFER OR GATE"), ("outline", SPARE_SHADE, "SPARE GROUP"),
-               ("fill", PIN_SHADE, "PIN"),
+               ("fill", PIN_SHADE, "PIN")] + ([("fill", CHANGE_SHADE, "CHANGED WIRES")] if drawn else []) + [
                ("outline", CORE_EDGE, "CORE"),
                ("outline", INK, f"DIE {die[2] - die[0]:.0f} X {die[3] - die[1]:.0f} UM")]
     left, top = margin, die_height + 2 * margin + 8
@@ -278,7 +302,7 @@ def main():
     write_png(args.out, pixels)
     print(f"layout_picture: {len(macros)} macros, {len(all_cells)} cells ({len(flops)} flip-flops, "
           f"{len(clock)} clock buffers and gates), {len(groups)} spare groups, {len(pins)} pins, "
-          f"{len(keepouts)} keep-out boxes")
+          f"{len(keepouts)} keep-out boxes" + (f", wires of {drawn} nets" if args.nets else ""))
 
 
 if __name__ == "__main__":

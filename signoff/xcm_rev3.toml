@@ -20,11 +20,9 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["li1", "met5", "via4"]
 reason = "each listed net gains or loses a contact on a pin of its own cells, and the contact's li1 square lies inside that pin, so the li1 mask is unchanged"
 except = [
-  "_02941_",
+  "_02615_",
   "_03003_",
   "_03928_",
-  "_03986_",
-  "_04327_",
   "_04753_",
   "_04758_",
   "_04760_",
@@ -32,22 +30,26 @@ except = [
   "_05219_",
   "_05538_",
   "antnet19074",
-  "net10324",
+  "net10326",
+  "net10328",
   "net10520",
-  "net13281",
-  "net15431",
+  "net12650",
+  "net16640",
   "net17416",
-  "net1846",
-  "net3322",
   "net5398",
-  "net7960",
-  "net8763",
+  "net6987",
+  "net9622",
   "net996",
-  "rev3_buffer_25",
   "rev3_buffer_26",
   "rev3_buffer_27",
   "rev3_buffer_28",
+  "rev3_buffer_29",
+  "rev3_high_g04",
   "rev3_high_g08",
+  "rev3_high_g12",
+  "rev3_high_g20",
+  "rev3_high_g46",
+  "rev3_high_g48",
   "rev3_net_1",
   "rev3_net_10",
   "rev3_net_11",
@@ -68,6 +70,8 @@ except = [
   "rev3_net_25",
   "rev3_net_26",
   "rev3_net_27",
+  "rev3_net_28",
+  "rev3_net_29",
   "rev3_net_3",
   "rev3_net_4",
   "rev3_net_5",
@@ -92,6 +96,7 @@ except = [
   "rev3_spare_22",
   "rev3_spare_23",
   "rev3_spare_24",
+  "rev3_spare_25",
   "rev3_spare_3",
   "rev3_spare_4",
   "rev3_spare_5",
@@ -99,7 +104,6 @@ except = [
   "rev3_spare_7",
   "rev3_spare_8",
   "rev3_spare_9",
-  "spare_g00_lo",
   "spare_g01_lo",
   "spare_g04_lo",
   "spare_g06_lo",
@@ -112,9 +116,9 @@ except = [
   "spare_g19_lo",
   "spare_g20_lo",
   "spare_g21_lo",
-  "spare_g44_lo",
+  "spare_g30_lo",
+  "spare_g43_lo",
   "spare_g46_lo",
-  "spare_g47_dff0_scan_q",
   "spare_g47_lo",
   "spare_g48_lo",
   "spare_g49_lo",
@@ -124,11 +128,12 @@ except = [
   "u_heap.heap_error_info[1]",
   "u_heap.heap_error_info[2]",
   "u_heap.heap_error_info[3]",
+  "u_heap.heap_error_info[4]",
   "u_heap.heap_error_info[5]",
-  "u_heap.heap_error_info[7]",
-  "u_heap.heap_error_info[8]",
+  "u_heap.heap_error_info[6]",
+  "u_heap.heap_error_info[9]",
   "u_heap.heap_error_valid",
-  "u_regs.heap_error_log[0]",
+  "u_pipe.u_result_queue.g_entry[6].stored[5]",
   "u_regs.heap_error_log[10]",
   "u_regs.heap_error_log[1]",
   "u_regs.heap_error_log[2]",
@@ -139,7 +144,6 @@ except = [
   "u_regs.heap_error_log[5]",
   "u_regs.heap_error_log[6]",
   "u_regs.heap_error_log[7]",
-  "u_regs.heap_error_log[8]",
 ]
 
 [[goal]]
