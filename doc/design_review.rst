@@ -553,9 +553,10 @@ had only the requirements and the changed plan.
      - Not fixed in this release: a group count that holds such a change at every register cluster would be
        several times the spares' 2.2% of the cells, against the plan's about 1%. The metal-only change states its
        size and place, and ``make spare-map`` maps it before it is made
-     - Revision 3 (release 2.1 record): its 27-cell patch took 55 spare cells and one flip-flop in 19 groups, up
+     - Revision 3 (release 2.1 record): its 29-cell patch took 58 spare cells and one flip-flop in 21 groups, up
        to 500 um away, since 389 spares near the register file cannot be freed in metal alone; a change of that
-       size fits, but a larger one beside the register file would not (open)
+       size fits, but not at speed: its connections to the heap log's far bits run over 300 to 600 um of wire
+       from drive-2 spares and miss setup (open)
    * - B3
      - There is no spare flip-flop on ``apb_pclk``; a change that needs one more bridge register would take a
        ``clk`` spare and cross the clocks unsynchronized
@@ -623,7 +624,9 @@ review's findings, not the readings of release 1.1's reports.
      - Tie nets are trimmed back to the junction of the freed branch and held; a spare whose branch cannot be cut
        so, or whose pins have no place for a contact from met1 beside what is left, is left out of the assignment
      - ``make spare-map`` (its list of spares left out); ``metal_splice.py``'s check of every trimmed net against
-       release 2.0's; sign-off's ``frozen`` (li1) and the changed-mask list on revision 3's layout
+       release 2.0's; sign-off's ``frozen`` (li1, with the nets that gain or lose a contact inside their pins
+       listed under ``except`` and held to the layout by ``make rev3-contacts``) and the changed-mask list on
+       revision 3's layout
    * - M2
      - A sift-down step that reads two upset siblings loses the odd child's report without setting overrun
      - moderate

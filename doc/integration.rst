@@ -46,8 +46,9 @@ leaf (see Spare cells and Scan).
 Release 2.1 is revision 3 of the design (``ID`` 0x58434D03), made in metal alone on release 2.0's layout: for
 the chip it changes only the value of ``ID`` and the behaviour of ``HEAP_ERR_LOG`` (see the Interface document,
 Heap error log). Its pins, outline and obstructions are release 2.0's, and only the masks from mcon to met4
-differ. Its timing is not closed (run record "Release 2.1"), so its views were not built and the views below are
-release 2.0's.
+differ. Its views are built by ``make signoff`` from its layout (its abstract equals release 2.0's, and its models
+lie within 0.009 ns of flat timing), but its timing is not closed (run record "Release 2.1"): setup misses on the
+heap log's own registers at ss, which the views carry. The views below are release 2.0's.
 
 The figures in this document that depend on the layout (the reserved tracks' pieces, the models' accuracy, the
 clock latencies, the static drop and the results under What was run) are those of the release 2.0 run (layout of

@@ -535,11 +535,29 @@ markers. Area is the placed standard-cell area without taps.
      - not recorded
      - router only
      - 442,381 (no cell changed)
-   * - `revision 3 in metal alone, release 2.1 layout (rev3c) <release_2_1.rst>`_
-     - GDS, sign-off (OPEN: slack, electrical, frozen li1 as a tool row, die area), working tree at commit 5573acb
+   * - `revision 3 in metal alone, nearest-first assignment (rev3c) <release_2_1.rst>`_
+     - GDS, sign-off (OPEN: slack, electrical, frozen li1 as a tool row, die area), working tree at commit 5573acb;
+       the same from a clean checkout of 02d1772
      - -8.24
      - -68.02
      - 0.104
      - not recorded
+     - 0 markers
+     - 442,381 (no cell changed)
+   * - `revision 3 in metal alone, repair round on the routed wires (trial) <release_2_1.rst>`_
+     - GDS of the trial route, the layout tool's timing on its extraction (62 cuts, 21 served); not signed off
+     - -8.83
+     - -40.4
+     - 0.108
+     - routed in five rounds
+     - not run
+     - 442,381 (no cell changed)
+   * - `release 2.1 run, revision 3 on the timing-driven assignment (rev3t) <release_2_1.rst>`_
+     - GDS, sign-off of both (``xcm`` OPEN: die area; ``xcm_rev3`` OPEN: slack on 14 endpoints, electrical, die
+       area), commit 7e10ba1 from a clean checkout, ``make signoff`` exits 0 and builds both levels' views
+     - -8.92
+     - -53.97
+     - 0.105
+     - routed in five rounds, 19 short neighbours released
      - 0 markers
      - 442,381 (no cell changed)

@@ -23,11 +23,11 @@ xcm_rev3,core_area_um2,3.43506e+06
 xcm_rev3,die_area_um2,3.47688e+06
 xcm_rev3,excepted_endpoints,2110
 xcm_rev3,exceptions,16
-xcm_rev3,hold_slack_ns,0.104372
+xcm_rev3,hold_slack_ns,0.105055
 xcm_rev3,max_delays_ns,12.55
 xcm_rev3,period_ns,12.55
-xcm_rev3,power_mw,104.954
-xcm_rev3,setup_slack_ns,-8.24398
+xcm_rev3,power_mw,104.939
+xcm_rev3,setup_slack_ns,-8.91769
 xcm_rev3,synth_cells,24344
 xcm_rev3,timed_endpoints,36576
-xcm_rev3,wire_length_um,3.15717e+06
+xcm_rev3,wire_length_um,3.15206e+06

@@ -11,9 +11,9 @@ for the lower heap levels and one position table) at 12.55 ns (79.69 MHz).
 
 **Status: not signed off.** Release 2.0 (layout of commit 125d92f) is signed off but for the die area. Release 2.1,
 revision 3 of the design made in metal alone on release 2.0's layout (the held heap error log, `ID` 0x58434D03,
-`runs/release_2_1.rst`), is laid out but open: its routing, DRC, LVS, antennas, equivalence, bench, coverage and
-mutants pass, with no cell added, removed, resized or moved and only mcon to met4 changed, but setup, slew and
-load fail on its long connections, which were not repaired after the route.
+`runs/release_2_1.rst`), is laid out but open: its routing, DRC, LVS, antennas, frozen, equivalence, bench,
+coverage and mutants pass, with no cell added, removed, resized or moved and only mcon to met4 changed, but setup,
+slew and load miss on the heap log's own 14 changed registers, whose connections cross a full routing channel.
 
 Release 2.0 is a new layout of release 1.2's floorplan with revision 2 of the design in the RTL (the held context
 error log, `ID` 0x58434D02), spare cells for a later change in metal alone, and scan chains ordered by clock leaf
@@ -36,20 +36,27 @@ area open.
 The die area stands open in `signoff/pending` for both levels: 3,476,877 um2 against 3,000,000, since on the
 3.0 mm2 outline no macro arrangement fits the band budget; the outline is release 1.2's.
 
-Release 2.1 (`signoff run signoff/xcm_rev3.toml --record` on the layout that the working tree at commit 5573acb
-builds, `runs/release_2_1.rst`): SIGNOFF OPEN with 26 classes passing (routing, DRC, LVS, antenna, equiv, rtl,
-bench, gatesim, coverage, mutants among them) and frozen, slack, electrical and goals open. Revision 3's 27-cell patch is assigned to 55 spare
-cells and one spare flip-flop in 19 groups; 137 nets are rerouted (goal 200), and cells added, removed, resized
-and moved are all 0. Open, each under a row of `signoff/pending`:
+Release 2.1 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7e10ba1, 65 minutes on 8
+threads, exits 0; `runs/release_2_1.rst`): release 2.0 is rebuilt and equals its digests, and `xcm` gives SIGNOFF
+OPEN with the die area alone open. `xcm_rev3` gives SIGNOFF OPEN with 27 classes passing (frozen, routing, DRC,
+LVS, antenna, equiv, rtl, bench, gatesim, coverage, mutants among them) and slack, electrical and goals open.
+Revision 3's 29-cell patch is assigned to 58 spare cells and one spare flip-flop in 21 groups; 143 nets are
+rerouted (goal 200), and cells added, removed, resized and moved are all 0. The project's checks pass on both
+layouts (with the changed masks mcon to met4 only, and the contact check that holds sign-off's li1 except list to
+the layout), and both levels' hand-off views are built from them; revision 3's abstract equals release 2.0's.
+Open, each under a row of `signoff/pending`:
 
-- setup -8.244 ns at ss on 62 endpoints, and 216 slew and 31 capacitance misses at ss: the connections to the heap
-  log's bits [30] and [31], which stand about 1 mm from the rest of the log, are detoured to 2.3 mm by the
-  held-wire route and driven by spares and a flip-flop of drive 1; no repair was made after the route;
-- six rerouted nets run over twice the span of their pins (rows `metal:wire_span:*`, three attempts recorded);
-- sign-off's `frozen` counts the li1 square of each of the 120 new contacts as an li1 change (a `tool:` row);
-  merged, the li1 mask equals release 2.0's (`make rev3-masks`);
-- `make signoff` from a clean checkout with both levels was not run for release 2.1; revision 3's hand-off views
-  were built from its layout in the working tree, and its abstract equals release 2.0's.
+- setup -8.918 ns at ss on the heap log's 14 changed registers (no other endpoint misses), and 174 slew and 23
+  capacitance misses at ss: the log's bits [31:30] stand about 1 mm west of the rest of the log behind word 3, the
+  channel between word 2 and word 3 is full on met3 (126 of 127 tracks), so their connections are detoured round
+  word 3 to 2.3 mm, and few spares on the way can be freed to buffer them. Three assignments were routed and
+  timed (nearest first, -8.244 ns on 62 endpoints; timing-driven, this layout; a repair round with buffers on the
+  routed wires, -8.83 ns by the layout tool's timing), none closes;
+- three rerouted nets run over twice the span of their pins (rows `metal:wire_span:*`, attempts recorded);
+- the die area, as for `xcm`.
+
+`signoff run signoff/xcm_rev3.toml --release` on the same layout gives SIGNOFF FAIL, 28 pass (the record among
+them); slack, electrical and goals fail, since the release bars admit no open item.
 
 In release 2.0, setup and hold are met at every corner in both modes (setup +0.409 ns at ss, hold +0.105 ns at ff), with no
 slew, capacitance or fanout miss at any corner. Clocks, routing, antennas, DRC, LVS, gate-level simulation,
@@ -108,7 +115,7 @@ Not held or not done in release 2.0:
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
-| 2.1 | revision 3 in metal alone on release 2.0, built by the working tree at commit 5573acb | the commit that adds this line's figures | not run; `xcm_rev3` in the working tree: SIGNOFF OPEN, 26 pass; slack, electrical and frozen (li1, a tool row) open | `xcm_rev3`: SIGNOFF FAIL, 27 pass (the record among them); frozen, slack, electrical and goals fail |
+| 2.1 | revision 3 in metal alone on release 2.0, built by commit 7e10ba1 | the commit that adds this line's figures | `xcm`: SIGNOFF OPEN, die area only, digests equal release 2.0's; `xcm_rev3`: SIGNOFF OPEN, 27 pass, slack, electrical and die area open; `make signoff` exits 0 and builds both levels' views | `xcm_rev3`: SIGNOFF FAIL, 28 pass (the record among them); slack, electrical and goals fail |
 | 2.0 | commit 125d92f | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 and builds the views from the layout | SIGNOFF FAIL: 29 pass (the record among them); goals fails on the die area |
 | 1.3 | release 1.2 (commit 44df8eb) and revision 2 (the ECO of commit fffd08e on it) | commit 20e93ee | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF OPEN, 28 pass, die area and rerouted nets open; `make signoff` exits 0 | `xcm_rev2`: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the two open items |
 | 1.2 | commit 44df8eb | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 | SIGNOFF FAIL: 28 pass (the record among them); goals fails on the die area, since the bars admit no open item |
@@ -144,7 +151,7 @@ to build it. The general functional ECO flow stays (`make eco-synth`, `eco-patch
 | Hold-repair cells | at most 300 | 168 (3 on links that end on a scan input) | `make hold-cells`, release 2.0 run |
 | Scan chains | seven `clk` chains within one register, the `apb_pclk` chain alone, ordered by clock leaf | seven `clk` chains of 1,221 or 1,222 registers (spare flip-flops among them), 87 in the `apb_pclk` chain; 7,962 of 8,628 links | `make check-floorplan`, release 2.0 run |
 | Spare cells | about 1% of the placed cells; every register within about 150 um of a group; revision 2's patch held by the groups near its registers | 765 cells and 51 ties in 51 groups, 2.2% (not held); farthest register 150.5 um; the patch on 102 spare cells of 13 groups | `make check-floorplan`, `make spare-reach`, release 2.0 run |
-| Revision 3 in metal alone | no cell added, removed, resized or moved; at most 200 rerouted nets; only mcon to met4 changed; timing met | 0, 0, 0, 0; 137 nets; mcon, met1 to met4 and their vias; setup -8.244 ns at ss and 216 slew misses (open) | `signoff run signoff/xcm_rev3.toml`, `make rev3-masks`, release 2.1 record |
+| Revision 3 in metal alone | no cell added, removed, resized or moved; at most 200 rerouted nets; only mcon to met4 changed; timing met | 0, 0, 0, 0; 143 nets; mcon, met1 to met4 and their vias; setup -8.918 ns at ss on 14 endpoints and 174 slew misses (open) | release 2.1 run: `signoff run signoff/xcm_rev3.toml`, `make rev3-masks` |
 | Rule report: clock trunk on met3 and met4 | none below met3 | none of 902 trunk nets | `make rule-report` on the release 2.0 layout |
 | Rule report: padding of 4:1 muxes and 5-input cells | none missing | none missing of 3,008 | `make rule-report`, same layout |
 | Rule report: reserved met4 tracks | no block wire | none | `make rule-report`, same layout |
@@ -166,8 +173,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, revision 3'
 patched copy, the ECO patch's refusal of a bad netlist, the flow through the clock tree with the band budget, the
 placement checks, the floorplan, spare and chain checks behind the tree and the scan shift simulation through the
 chains on their leaf order, the floorplan, spare reach and spare assignment checks on bad inputs, the equivalence
-proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 80c3272
-with an empty HOME it passed in 9.6 minutes on 6 threads beside a sign-off run (14 of 14 steps). Other targets:
+proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of commit 7e10ba1
+with an empty HOME it passed in 11.2 minutes on 6 threads beside the release 2.1 run (14 of 14 steps). Other targets:
 
 | Target | Does |
 |---|---|
@@ -180,6 +187,8 @@ with an empty HOME it passed in 9.6 minutes on 6 threads beside a sign-off run (
 | `make release-check`, `release-check-bad` | release 2.0's rebuilt DEF and GDS layers against `signoff/release_2_0.digests`; a DEF with one cell moved, which must fail |
 | `make metal-edit`, `metal-route`, `metal-splice`, `metal-antenna`, `metal-final`, `metal-gds`, `metal-edit-bad` | a change in metal alone on a released layout (`METAL_BASE`, `METAL_EDIT`): the edit, the held-wire route with released neighbours, the splice and its checks, antenna rounds, final views and stream; an edit onto a clock net, which must be refused |
 | `make rev3-checks`, `rev3-masks`, `rev3-masks-bad`, `rev3-signoff`, `rev3-handoff` | revision 3's project checks and changed masks, a GDS with one cell moved (must fail), its sign-off and views |
+| `make rev3-contacts`, `rev3-contacts-bad` | revision 3's li1 differs from release 2.0's only by contacts inside the pins of their nets, which sign-off's frozen except list names exactly; a layout with a patched spare moved (must fail) |
+| `make rev3-picture`, `rev3-cut-trial` | the layout with revision 3's wires drawn over it (`runs/release_2_1_change.png`); a repair round after the route as a trial (cuts on the routed wires and the assignment with buffers there) |
 | `make hold-cells`, `spare-share`, `constant-registers` | the hold-repair cells and their chains on scan inputs; the spares' share of cells, area and power; the registers whose next state is a constant, against their list |
 | `make eco-synth`, `eco-patch`, `eco-layout`, `eco-gds`, `eco-patch-bad` | a functional ECO of the working tree's RTL on a released layout (`ECO_BASE`), and the patch's refusal of a bad netlist |
 | `make model` | both Murphi models (outside CI) |
