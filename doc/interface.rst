@@ -164,7 +164,8 @@ check changes nothing in its context.
 A header that passes updates its context. The expected sequence count becomes SEQ_CNT + 1, modulo 2^16. A frame
 with end of sequence closes the sequence and sets the expected offset to 0, and with the initiative bit as well it
 hands the sequence initiative to the other side. Any other frame opens or continues the sequence under its SEQ_ID
-and adds the context's payload size to the expected offset, modulo 2^32.
+and adds the context's payload size to the expected offset, modulo 2^32. Every frame that passes stores its SEQ_ID,
+one with end of sequence included.
 
 Host commands
 -------------
@@ -420,8 +421,12 @@ Registers
 ---------
 
 The registers are reached over APB3 at byte addresses and are 32 bits wide. They live in the ``clk`` domain. An
-access takes a few cycles of ``apb_pclk`` (``apb_pready`` is low meanwhile), and completes as follows while the
-core is out of reset.
+access completes 6 to 8 cycles of ``apb_pclk`` after its setup cycle begins (``apb_pready`` is low meanwhile), and up
+to 3 cycles later where it follows the completion of the access before it at once, since the core's acknowledge of
+that access must first fall. It acts at one edge of ``clk``, the third or the fourth after the ``apb_pclk`` edge at which
+the bridge takes it (the edge that ends the setup cycle when the bridge is idle), and either may be the one. These
+bounds hold at the nominal periods of both clocks and at any phase between them. The access completes as follows
+while the core is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -496,14 +501,16 @@ core is out of reset.
      - RO
      - 0
      - last heap error: [9:0] heap slot, or exchange ID when bit 10 is set, [10] position table, [11] timer ID
-       mismatch (else parity), [12] the timer was found by a search, [31] valid. A heap word in memory that
+       mismatch (else parity), [12] the timer was found by a search, [31] valid. A mismatch logs the slot that the
+       position named, with [10] 0. A heap word in memory that
        fails its parity check is logged and counted as a parity error, also when its timer ID does not match.
        Revision 3: holds the first heap error until a clearing write, with [30] overrun (see Heap error log)
    * - 0x060 + 4k
      - ``INJ_CTX0`` to ``INJ_CTX3``
      - RW
      - 0
-     - bits inverted in context word k of the next context write (words 0 and 1 are codeword 0, 2 and 3 codeword 1)
+     - bits inverted in context word k of the next context write (the initialization sweep's writes excepted). Word
+       2k holds bits [31:0] of codeword k, and word 2k + 1 bits [63:32]
    * - 0x070
      - ``INJ_HEAP``
      - RW
@@ -665,7 +672,7 @@ Stored words
 These words are not visible at the ports, but the injection masks act on them.
 
 A context is two codewords of a (64,57) SEC-DED code, each stored as data in bits [56:0] and check bits in
-[63:57]. Data bit i takes the i-th position of 1 to 63 that is not a power of two. Check bit k (k = 0 to 5) is
+[63:57]. Word 2k of a context holds bits [31:0] of codeword k, and word 2k + 1 bits [63:32]. Data bit i takes the i-th position of 1 to 63 that is not a power of two. Check bit k (k = 0 to 5) is
 the XOR of the data bits whose position has bit k set, and check bit 6 is the XOR of all 63 other bits.
 
 .. list-table::

@@ -74,7 +74,8 @@ Result room
 
 The result queue holds 8 results. An entry is reserved at the grant and freed when its result is accepted, so the
 count of reservations covers the results waiting in the queue and every operation in stages A to C. A grant is
-allowed while fewer than 8 entries are reserved after the current edge. The pipeline never stalls, and this rule is
+allowed while fewer than 8 entries are reserved in the cycle of the grant, where a result accepted at the edge that
+ends that cycle still counts. The pipeline never stalls, and this rule is
 what keeps the queue from overflowing.
 
 Seven entries are the least that keep one grant a cycle while ``res_ready`` stays high, because each of the five
@@ -89,7 +90,9 @@ The heap operation queue holds 8 operations. The arbiter keeps a credit count th
 takes 2 credits. The pipeline returns the credits of operations that a command does not push in the cycle that the
 command sits in stage W (2 for a command that fails, 1 for an open that arms one timer), and the heap returns one
 credit for every operation that leaves its queue. Headers take no credits. At most four commands can therefore hold
-operations between the grant and the heap, and the queue cannot overflow however long a sift runs.
+operations between the grant and the heap, and the queue cannot overflow however long a sift runs. A credit
+returned in a cycle, by W or by the heap, counts for grants from the next cycle. An operation pushed at the edge
+that ends W can start in the next cycle.
 
 The heap's credit return is a register loaded from the dequeue in IDLE. A core reset puts the heap in INIT at once,
 where nothing is dequeued, and every core reset lasts for at least two ``clk`` edges (its minimum length is 16
@@ -181,7 +184,7 @@ Write-back
 
 An operation writes its context when it passes and is not a rearm, or when its read was used and a single-bit error
 in it was corrected while neither codeword was uncorrectable. A failing operation and a passing rearm write nothing
-otherwise, and they are not forwarding sources. Both codewords are written on every write. The context injection
+otherwise, and they are forwarding sources only for a corrected write-back. Both codewords are written on every write. The context injection
 masks act on the data sent to port 0 only, so the update that is forwarded never carries an injected error.
 
 Commands
@@ -342,17 +345,24 @@ start, where m is the number of levels that an entry moves up and d the number i
    * - pop, sift-down stopped by a compare
      - 2d + 6
    * - pop, sift-down ends at a leaf
-     - 2d + 5 (23 at most)
+     - 2d + 5 (23 at most, 4 for a heap of two)
    * - delete of an unarmed timer
      - 3
    * - delete of the last node
      - 6
    * - delete, moved entry goes up
-     - 2m + 10 (27 at most)
+     - 2m + 10 (2m + 9 when it becomes the root, 27 at most)
    * - delete, moved entry goes down
-     - 2d + 12 (2d + 11 at a leaf, 2d + 10 at the root)
+     - 2d + 12 (2d + 11 at a leaf, 2d + 10 at the root, 2d + 9 at the root where it ends at a leaf, 8 for a heap
+       of two)
    * - delete with a search
-     - 5 (3 after a position parity error), plus 2 for each pair searched, plus the removal
+     - 5 (3 after a position parity error or a slot beyond the size), plus 2 for each pair searched, plus the
+       removal
+
+A moved entry that stays in its hole counts as going up (m = 0) at a leaf, and as going down (d = 0) elsewhere.
+The pairs of a search run from pair 0, which holds the root, to the pair where the timer is found, or to the last
+pair within the size. The removal then adds the table's count for that removal less 5, and a search that removes
+nothing adds 1.
 
 A search of a full heap visits 512 pairs, so the longest operation, a delete whose search finds the timer in the
 last pair, takes at most 5 + 1,024 + 30 = 1,059 cycles.
@@ -376,7 +386,8 @@ The timebase stops while either of the following holds, and it goes on in the fi
 The root is judged only while the engine is free (IDLE with the write register empty). During an operation the
 last judgement is kept, so a root that is being sifted never stops the timebase, and one that was popped or deleted
 releases it in the first free cycle. With ``TICK_DIV`` at 0 and the engine free, the timebase stops exactly 2^17
-ticks after the deadline.
+ticks after the deadline. While the timebase is held, the divider counts down to 0 and waits there, so the timebase
+advances in the first cycle after the hold ends.
 
 The hold rule keeps every deadline in the heap, and the timebase, within a span of less than 2^19 ticks, so that
 serial comparison gives the true order even when ``evt_ready`` stays low indefinitely. The span is derived as
@@ -562,8 +573,8 @@ therefore cannot be seen at the ports.
        there. The acknowledge synchronizer resets to the raised level, so no new request starts until the core's
        real acknowledge level has been sampled, which is 2 ``apb_pclk`` edges after the synchronized release.
    * - both
-     - Both sides are cleared. After release the first access waits for both of the above, and an access made
-       before the core-down flag clears completes with ``apb_pslverr`` high.
+     - Both sides are cleared. After release the first access waits for both of the above, and an access
+       that the APB side takes before the core-down flag clears completes with ``apb_pslverr`` high.
 
 The minimum lengths are 16 cycles of ``clk`` and 8 of ``apb_pclk`` for ``rst_n``, and 8 cycles of ``apb_pclk`` for
 ``apb_presetn``. They are derived below from what each reset must clear, at the nominal clock periods.
@@ -735,7 +746,7 @@ counterexample is a bench case in Verification.
 
 The following were decided while the models were written:
 
-* A failing operation and a passing rearm are not forwarding sources, since they write nothing.
+* A failing operation and a passing rearm are forwarding sources only for a corrected write-back.
 * An event that waits on the link is named by every result that deletes its timer while it waits, and not only by
   the first. The host discards it once, since a timer ID and a deadline name exactly one event.
 * Upsets in the models strike one at a time, and a new one only once the last has been cleared.

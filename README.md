@@ -143,7 +143,7 @@ to build it. The general functional ECO flow stays (`make eco-synth`, `eco-patch
 | Clock slew, skew and latency | within the limits | latency 3.84 ns at ss (4.02 in release 1.2), skew 0.507 ns (0.500), port registers 0.18 ns (0.22), clock-pin slew 111 ps (107) | release 2.0 run |
 | Static IR drop per rail, 5 mW added per SRAM | <= 3% | 0.154% on the worse rail (power 104.91 mW) | release 2.0 run |
 | Routing, antennas, DRC, LVS | clean | clean | release 2.0 run |
-| Headers per cycle | >= 0.99 | 1.0013 | bench `+test=workload`, release 2.0 run |
+| Headers per cycle | >= 0.99 | 1.0000 sustained: the arbiter grants at most one queue head a cycle (the workload run's 1.0013 counts the 8,000 headers from the first acceptance to the last, with the queues filling at the start) | bench `+test=workload`, release 2.0 run |
 | Header latency | <= 8 cycles | 7 | bench `+test=latency`, release 2.0 run |
 | Expiry latency | <= 3 cycles | 2 | bench `+test=latency`, release 2.0 run |
 | Coverage | 90% of lines and branches | 98.05% and 98.34% | release 2.0 run |
