@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed eight times, each time by a reviewer or reviewers who had only the requirements and the plan
+The plan was reviewed nine times, each time by a reviewer or reviewers who had only the requirements and the plan
 and who worked concrete cases through it. The first review took the first plan. The second took the plan as changed
 for the heap search, the timebase hold, the deadline in events and results, the order of equal deadlines, the
 two-cycle sift step, the two-entry write history and the header queue depth. The third took the Floorplan section
@@ -17,7 +17,8 @@ listed in a last table. Bench runs are named by their ``+test`` value, and the c
 those of the specification's Verification section, but in the review of revision 2, where E1 to E4 are that
 review's findings. S1 to S4 of the review of release 2.0 and B1 to B7 of the review of release 2.0 as built are
 those reviews' findings, not the cases of the last table. The eighth review took revision 3 and release 2.1, and
-its findings M1 to M5 are listed under their own heading.
+its findings M1 to M5 are listed under their own heading. The ninth took the heap's handling of upset words, with
+findings D1 to D8.
 
 First plan
 ----------
@@ -117,10 +118,12 @@ Changed plan
      - An upset heap word carries another timer's ID; the delete's search finds nothing, and the word later fires
        as the other timer
      - serious
-     - When the search finds nothing, the word in the slot that a good position names is removed. A word that has
-       already moved into the register levels before its timer is deleted or expires is not covered, since those
-       levels hold no parity
-     - E3 (``heap``)
+     - A word that fails its parity check is never compared, moved or written again. It is removed when a sift,
+       the take of the last entry or a rebuild first reads it, and its timer is lost without an event, logged with
+       its slot. When a delete's search finds nothing, an upset word in the slot that a good position names is
+       removed, and a good word of another timer there stays. An upset word never reaches the register levels,
+       since an entry rises only through a sift that reads it
+     - E3 (``heap``), U1 to U3 (upset bench), the heap unit bench
    * - C2
      - An open that arms fewer than two timers leaks heap credits until no command is granted
      - serious
@@ -651,6 +654,73 @@ review's findings, not the readings of release 1.1's reports.
      - minor
      - The miss stands in ``signoff/pending`` for ``xcm_rev3`` with its figure and the cause of ``xcm``'s row
      - ``signoff/pending``; ``xcm_rev3`` sign-off
+
+Review of upset heap words
+--------------------------
+
+A heap word that fails its parity check is never compared, moved or written again: an upset last word is dropped,
+and a sift that meets an upset word ends, replaces it by the last entry and rebuilds the heap. The Timer heap,
+Timebase and Heap and position words sections of the specification and the Timers and Heap error log sections of
+the Interface document, so changed, were read by one reviewer who had only the requirements and those sections.
+The reviewer found the rules sound for one upset word in every case worked (an ID or a deadline bit, met by each
+state, at and beside the last node, both children, a second upset during the rebuild, a stale position reused, a
+close before and after the word is met), and the following faults in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - "Nothing is granted until the rebuild ends" stops the header streams for 4,580 cycles, against the header
+       latency limit
+     - serious
+     - The text was wrong and the design never did so: the heap takes no operation and no expiry, and the arbiter
+       goes on granting headers, and commands as far as their credits allow
+     - not covered by a test: the grant rule reads no state of the heap
+   * - D2
+     - The Interface said that no other timer is delayed, while a rebuild holds every expiry for up to 4,579 cycles
+     - minor
+     - The Interface gives the hold for each upset word met, and speaks of a timer held behind a later one
+     - U3 (``upset_c``)
+   * - D3
+     - "Checked on every read" would count, and act on, words that a step reads and drops, such as nodes beyond the
+       size that hold power-up data
+     - minor
+     - The specification lists the words whose parity counts; others are not checked
+     - heap unit bench (both children, upset last word)
+   * - D4
+     - The state table did not say that REMOVE_TAKE writes the position of the entry that it moves
+     - minor
+     - Stated; the write of an entry carries its position in every state
+     - heap unit bench (positions checked after every case)
+   * - D5
+     - After a dropped last word, "the node before it" can be the delete's own hole
+     - minor
+     - Stated: where the hole is then the last node, the operation ends with one shrink
+     - not covered by a test of its own
+   * - D6
+     - The Interface gave a mismatch for the upset timer's own delete, which counts a parity error where the delete
+       comes before any sift meets the word
+     - minor
+     - The Interface gives both outcomes
+     - heap unit bench (slot check), U1 (``upset_a``)
+   * - D7
+     - The span table counted 7 operations ahead of an insert, where 7 can be queued and one running, and left out
+       the insert's own sift
+     - minor
+     - Recomputed: 36,580 ticks; the span is set by the root bound and is unchanged
+     - none (arithmetic)
+   * - D8
+     - ``ID`` 0x58434D03 names revision 3 with and without the rebuild, since release 2.1 was made without it
+     - minor
+     - Not changed: the register map and formats are unchanged, and the README names the layouts that carry the
+       rebuild
+     - none
 
 Cases raised while reading the plan
 -----------------------------------

@@ -361,6 +361,16 @@ taken only between heap operations, so it can wait for a running insert or delet
 the result of an open or rearm of its exchange waits in the result queue, so that no event is accepted before the
 result of the command that armed its timer.
 
+A timer whose heap word is upset in memory (see Stored words) cannot be restored. When the heap first uses that
+word, in a sift, in the take of the last entry, in a rebuild or in the slot check of the timer's own delete, the
+timer is removed without an event, and the use is counted and logged as a parity error with the slot
+(``ERR_COUNT``, ``HEAP_ERR_LOG``). ``STATUS[26:16]`` no longer counts it. No other timer is removed, doubled, held
+behind a later timer or sent under another ID because of it. A sift that meets the word ends with a rebuild of the
+heap, so expiries and heap operations wait up to 4,579 cycles for each upset word met. A close or abort of the
+upset timer's exchange completes as usual, and no event of that timer follows. Where its delete comes first, it
+removes the word and counts one parity error with the slot. Where the word was removed before, the delete finds
+another timer's word at the slot, or a slot beyond the size, and counts and logs a mismatch.
+
 While the earliest timer, or the event that waits on the link, is at least 2^17 ticks overdue (for example while
 ``evt_ready`` stays low), the timebase stops, and it goes on once that timer has left or been deleted and that
 event has been accepted. Deadlines in the heap therefore never lie more than 2^19 ticks apart. A class register
@@ -414,8 +424,9 @@ Requests that meet
        more cycles after reads the stored words and sees the error. The gap is counted in cycles, not in grants,
        and equals the gap between the two acceptances when neither waits in its queue
    * - a delete whose position is good but whose slot holds an upset word or another timer
-     - the heap is searched for the timer; if it is not found, the entry in the slot that the position names is
-       removed, since a good position is taken to be right
+     - the heap is searched for the timer, passing over upset words. If it is not found, an upset word in the slot
+       that the position names is removed, since a good position is taken to be right, and another timer's word
+       there stays
 
 Registers
 ---------
@@ -515,7 +526,7 @@ while the core is out of reset.
      - ``INJ_HEAP``
      - RW
      - 0
-     - bits inverted in the next write to a heap level in memory (levels 7 to 9)
+     - bits inverted in the next write to a heap level in memory (levels 7 to 9), a write of a rebuild included
    * - 0x074
      - ``INJ_POS``
      - RW
@@ -598,8 +609,9 @@ This section is revision 3's (``ID`` 0x58434D03). In revision 2 ``HEAP_ERR_LOG``
 reported, with ``[30]`` 0, and a clearing write without an error sets it to 0.
 
 ``HEAP_ERR_LOG`` changes only at a rising edge of ``clk``, as the table gives. A heap error is reported at the edge
-at which it is counted in ``ERR_COUNT`` (``[23:16]`` parity, ``[31:24]`` mismatch): once for each sift read of a
-heap word that fails its parity check, and once for each delete whose position check failed, when its search ends.
+at which it is counted in ``ERR_COUNT`` (``[23:16]`` parity, ``[31:24]`` mismatch): once for each read of an upset
+heap word by a sift, by the take of the last entry or by a rebuild, and once for each delete whose position check
+failed, when its search ends.
 A clearing write is any APB write to ``ERR_COUNT``. The log holds an error when ``[31]`` is set. The reported
 error's fields are those of the Registers table: ``[9:0]`` slot or exchange ID, ``[10]`` position table, ``[11]``
 mismatch, ``[12]`` found by the search. "Both children upset" is a sift-down step whose two children both fail
@@ -644,7 +656,7 @@ their parity check; it is reported once, naming the even child, as in revision 2
    * - any
      - yes, both children upset
      - yes
-     - the new error (the even child), ``[30]`` 1: the clear comes first, and the odd child's report is lost
+     - the new error (the even child), ``[30]`` 1: the clear comes first
    * - any
      - no
      - yes
@@ -653,9 +665,10 @@ their parity check; it is reported once, naming the even child, as in revision 2
 * Bits ``[29:13]`` read 0. While the log holds an error, ``[12:11]`` and ``[31]`` keep the held error's values:
   a later report that differs only in ``[12:11]`` is a repeat and leaves ``[30]`` as it is.
 * ``[30]`` (overrun) means that at least one heap error was reported and not logged: a report that named another
-  slot, exchange or table while the log held an error, or the odd child of a step with both children upset. A
-  sift that reads the same upset word again (the word stays upset until it is rewritten) repeats the held error and
-  leaves ``[30]`` as it is.
+  slot, exchange or table while the log held an error, or a step with both children upset, whose odd child is
+  reported later in the same operation. An upset word is removed when a sift, the take of the last entry or a
+  rebuild reads it. One that a delete's slot check met and left, because the search found the timer elsewhere,
+  repeats the held error when it is read again, and leaves ``[30]`` as it is.
 * The counts in ``ERR_COUNT`` count every report as before, held or not: a step with both children upset counts
   one parity error.
 * An APB read of ``HEAP_ERR_LOG`` returns the log as it stands before the edge at which the read is served, so a

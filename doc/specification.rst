@@ -305,25 +305,57 @@ Operations
      - compare the timer ID with both words of pair k, k = 0, 1, and so on up to the size
      - as SLOT_CHECK, or IDLE
    * - TAKE_LAST
-     - load the moving entry, and issue its children at the root or its parent elsewhere
-     - DOWN_STEP or UP_STEP
+     - load the moving entry, and issue its children at the root or its parent elsewhere. An upset last word is
+       dropped, and the node before it is read as the last
+     - DOWN_STEP, UP_STEP, TAKE_LAST or IDLE
    * - UP_STEP
      - compare the moving entry with its parent, then promote the parent and issue the next parent, or write the
-       moving entry. After a removal, a failed first compare turns into a sift-down
-     - UP_STEP, DOWN_STEP, FINISH or IDLE
+       moving entry. After a removal, a failed first compare turns into a sift-down. An upset parent ends the sift
+       with the moving entry written into the hole
+     - UP_STEP, DOWN_STEP, FINISH, REMOVE_UPSET or IDLE
    * - DOWN_STEP
      - compare both children with each other and with the moving entry, then promote the earlier child and issue
-       its children, or write the moving entry
-     - DOWN_STEP, FINISH or IDLE
+       its children, or write the moving entry. An upset child ends the sift as an upset parent does
+     - DOWN_STEP, FINISH, REMOVE_UPSET, REBUILD or IDLE
    * - FINISH
      - write the moving entry into the last hole
-     - IDLE
+     - IDLE or REBUILD
+   * - REMOVE_UPSET
+     - once the write register is empty, issue the read of the last node, or shrink where the upset word is the
+       last
+     - REMOVE_TAKE or REBUILD
+   * - REMOVE_TAKE
+     - write the last entry and its position over the upset word and shrink, or drop an upset last word and shrink
+     - REBUILD or REMOVE_UPSET
+   * - REBUILD
+     - once the write register is empty, issue the read of node k, from the last node with children down to the
+       root
+     - REBUILD_TAKE or IDLE
+   * - REBUILD_TAKE
+     - load node k's entry as the moving entry and issue its children, or remove an upset word there
+     - DOWN_STEP or REMOVE_UPSET
 
 An insert places the new entry in the next free node and sifts it up. A delete reads the position word of its
 timer, checks that the node there holds that timer, writes the half-word as unarmed and moves the last entry into
 the hole, which then sifts up or down. Where the hole is the last node, the heap only shrinks. A pop removes the
 root and sifts the last entry down from the root. Every promoted entry's position is written with it, and the moving
 entry and its position are written when the sift ends.
+
+A word of levels 7 to 9 that fails its parity check is an upset word. It is never compared, moved or written
+again, and no position is written under the timer ID that it holds. An upset last word is dropped, and the node
+before it becomes the last. Where a sift meets an upset parent or child, the moving entry is written into the hole,
+the last entry is written over the upset word, and the heap is rebuilt: every node with children, from the last
+such node up to the root, sifts its entry down as a pop does. This restores the order whatever the moving and the
+last entry were, since every other word was placed by a compare of good entries. An upset word that the rebuild
+meets is removed in the same way, and the rebuild then starts again from the last node with children. The heap
+takes no operation from its queue and no expiry until the rebuild ends, while the arbiter goes on granting headers,
+and commands as far as their credits allow. An insert's new node counts in the size from the start of the insert, so
+the last entry that a removal takes can be the insert's own. Where a dropped last word leaves the hole as the last
+node, the operation ends there. A parity failure counts only in a word that a state uses: the parent in UP_STEP, a
+child within the size in DOWN_STEP, the last word in TAKE_LAST and REMOVE_TAKE, node k in REBUILD_TAKE and the word
+at the slot in SLOT_CHECK. Other words that a step reads and drops are not checked. These rules assume upsets that a
+rewrite clears. A bit stuck in one word fails every word written there, and each removal of it then loses the entry
+written over it.
 
 The cycle counts run from the cycle in which IDLE starts the operation to the cycle in which the next one can
 start, where m is the number of levels that an entry moves up and d the number it moves down.
@@ -358,18 +390,26 @@ start, where m is the number of levels that an entry moves up and d the number i
    * - delete with a search
      - 5 (3 after a position parity error or a slot beyond the size), plus 2 for each pair searched, plus the
        removal
+   * - an upset last word dropped
+     - plus 2
+   * - a sift that meets an upset word
+     - the sift up to that step, plus 4 for the removal, plus the rebuild
+   * - rebuild of n entries
+     - 1, plus 5 + 2h for each node with children, at most, where h is the node's height (4,575 at most, for 1,021
+       entries)
 
 A moved entry that stays in its hole counts as going up (m = 0) at a leaf, and as going down (d = 0) elsewhere.
 The pairs of a search run from pair 0, which holds the root, to the pair where the timer is found, or to the last
 pair within the size. The removal then adds the table's count for that removal less 5, and a search that removes
 nothing adds 1.
 
-A search of a full heap visits 512 pairs, so the longest operation, a delete whose search finds the timer in the
-last pair, takes at most 5 + 1,024 + 30 = 1,059 cycles.
+A search of a full heap visits 512 pairs, so the longest operation without an upset word, a delete whose search
+finds the timer in the last pair, takes at most 5 + 1,024 + 30 = 1,059 cycles. One upset word met by its removal
+adds at most 4 + 4,575, so 5,638 cycles, and every further upset word met in the same operation adds at most as
+much again.
 
-In DOWN_STEP the odd child is not checked against the size. Beyond the size it can only be the node from which the
-moving entry was taken, which still holds that entry, and it can win the child compare only where the moving entry
-stops anyway.
+In DOWN_STEP the odd child takes part in the compare only where it is within the size. Beyond the size it holds the
+entry that the operation took as the last, or, during a rebuild, a stale copy or a dropped upset word.
 
 Timebase
 --------
@@ -391,7 +431,9 @@ advances in the first cycle after the hold ends.
 
 The hold rule keeps every deadline in the heap, and the timebase, within a span of less than 2^19 ticks, so that
 serial comparison gives the true order even when ``evt_ready`` stays low indefinitely. The span is derived as
-follows, with ``TICK_DIV`` at 0, where a tick is a cycle and the margins are least.
+follows, with ``TICK_DIV`` at 0, where a tick is a cycle and the margins are least, for one upset word. Each further
+upset word met adds at most 4,579 ticks to both overdue bounds, so the margin holds for up to 27 upset words met
+while a timer waits.
 
 .. list-table::
    :header-rows: 1
@@ -401,15 +443,17 @@ follows, with ``TICK_DIV`` at 0, where a tick is a cycle and the margins are lea
      - Ticks
    * - latest deadline after the timebase: the largest class
      - 2^18 - 1 = 262,143
-   * - root overdue: the hold threshold, plus the longest operation, during which the judgement is kept
-     - 2^17 + 1,059 = 132,131
-   * - insert overdue when it lands: 7 operations ahead of it at 1,059 cycles, plus 1,022 pops at 23 cycles
-       each, since expiries are taken first
-     - 30,919
+   * - root overdue: the hold threshold, plus the longest operation with one upset word, during which the
+       judgement is kept
+     - 2^17 + 5,638 = 136,710
+   * - insert overdue when it lands: 7 operations queued ahead of it and one running, at 1,059 cycles each, one
+       upset word met among them (4,579 more), 1,022 pops at 23 cycles each, since expiries are taken first, and
+       its own sift of 23 cycles
+     - 36,580
    * - span: the larger of the two overdue bounds, plus the latest deadline
-     - 394,274
+     - 398,853
    * - margin to 2^19 = 524,288
-     - 130,014
+     - 125,435
 
 A class register holds 1 to 2^18 - 1 ticks. A new deadline of a timer therefore lies 1 to 2^18 - 1 ticks after
 the timebase, while an event of that timer that waits on the link has a deadline at most 2^17 ticks before it. The
@@ -466,9 +510,14 @@ into the flags, and whether the flags also have a reset of their own cannot be s
 Heap and position words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Heap words in the SRAM levels carry two parity bits, checked on every read. A parity error in a sift read is counted
-in ``ERR_COUNT[23:16]`` and logged with the slot, and the entry is used as read. The register levels carry no
-parity.
+Heap words in the SRAM levels carry two parity bits, checked on every read. The register levels carry no parity. A
+word that fails its check is an upset word. When a sift, the take of the last entry or a rebuild reads one, it is
+counted in ``ERR_COUNT[23:16]``, logged with its slot and removed from the heap (see Timer heap). Its timer cannot
+be restored, since the word's ID and deadline are unknown, so that timer is lost without an event, and the count
+and the slot in the log are all that the host learns of it. Its position half-word is left as it was. A later
+delete of that timer finds another timer's word at the slot, or a slot beyond the size, searches and removes
+nothing. An upset word that no read meets stays where it is, and it never reaches the root, since an entry rises
+only through a sift that reads it.
 
 A delete checks its position half-word for parity, for the armed bit and for a slot below the size, and then checks
 that the word at that slot holds its timer ID with good parity. A half-word with good parity and the armed bit clear
@@ -476,9 +525,11 @@ means that the timer is not armed, and the delete ends. Any other failure makes 
 timer ID, pair by pair from the root, before any later operation or expiry. These failures are a parity error in the
 half-word, a slot beyond the size, and a word at the slot that holds another timer or fails its parity.
 
-* When the search finds the timer, that entry is removed as in a normal delete.
-* When it does not, and the half-word had good parity, the entry at the slot that it names is removed, because a
-  good position is taken to be right and the word there was upset.
+* When the search finds the timer in a word with good parity, that entry is removed as in a normal delete. The
+  search passes over upset words.
+* When it does not, and the half-word had good parity and names a slot whose word failed its parity check, that
+  word is removed, because a good position is taken to be right and the word there is the timer's own, upset. A
+  good word of another timer in that slot stays.
 * In every case the half-word is written as unarmed with good parity.
 
 The error is logged and counted once, when the search ends. A parity error is counted in ``ERR_COUNT[23:16]`` and a
@@ -784,7 +835,9 @@ Verification
 The testbench checks every result and event against the reference model and the rules of the Interface document.
 Besides its general runs, it covers the cases below, which come from the model counterexamples and from the rules
 for damaged positions, the timebase hold, event deadlines, equal deadlines, the early enables of a sift step and
-the initialization sweep. Each case uses ``TICK_DIV`` of 0 unless it says otherwise.
+the initialization sweep. Cases U1 to U3, for upset heap words, run on a bench of their own
+(``make upset``), which checks every event against the timers armed at the ports. Each case uses ``TICK_DIV`` of 0
+unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -855,6 +908,23 @@ the initialization sweep. Each case uses ``TICK_DIV`` of 0 unless it says otherw
      - An open of X with timer 0 at class 1, with ``res_ready`` held low for 2^17 + 600 cycles, so that X.0 is due
        but waits for the open's result. Two reads of ``TIMEBASE`` 300 cycles apart give the same value, which is
        exactly 2^17 ticks after the deadline of the event of X.0 that follows the result.
+   * - U1
+     - Classes 0 to 5 of 240,000 to 245,000 ticks, class 6 of 30,000 and class 7 of 262,000. Exchanges 0 to 299
+       open with both timers at classes 0 to 5, then 477.0 at class 6. ``INJ_HEAP`` inverts timer ID bit 1 of the
+       insert of 476.0 at class 7, which stays in the last node (slot 601) and reads as 477.0. A close of 86 moves
+       the last word: ``ERR_COUNT`` reads 0x00010000 and ``HEAP_ERR_LOG`` 0x80000259. A close of 476 passes with no
+       event flag, and ``ERR_COUNT`` reads 0x01010000. 477.0 leaves once, at its own deadline, no event follows the
+       close of 476 under any ID, and every other timer leaves once, in order. A second run closes 477 before its
+       deadline, and no event of 477.0 follows that close (the upset bench, ``upset_a`` and ``upset_a_close``).
+   * - U2
+     - As U1 with 358.0 upset to read as 359.0, then a close of 0, whose delete moves the last word, an open of 464
+       with both timers at class 7 and a close of 358 (``ERR_COUNT`` 0x01010000). 464.1 stays in the heap and
+       leaves at its deadline, and no event follows the close of 358 (``upset_b``).
+   * - U3
+     - 0.0 at 12,000 ticks, then 1.0 to 127.0 at 14,000, each insert ended before the next, and 128.0 at 14,000
+       with deadline bit 19 inverted by ``INJ_HEAP``, in node 129 beside 127.0 in node 128. Then 129.0 to 256.0 at
+       60,000. The pop of 0.0 meets the upset word in its sift-down, and 127.0 leaves before every timer of the
+       later group, within 3 cycles of its deadline (``upset_c``).
    * - S1
      - Exchanges opened in order with both timers at the largest class, which fills nodes 1 to 200 in insertion
        order. Closes of the exchanges whose timers sit in nodes 65 to 80 delete entries of level 6, and the last

@@ -43,7 +43,11 @@ module xcm_timer_heap (
         TAKE_LAST,
         UP_STEP,
         DOWN_STEP,
-        FINISH
+        FINISH,
+        REMOVE_UPSET,
+        REMOVE_TAKE,
+        REBUILD,
+        REBUILD_TAKE
     } state_t;
 
     typedef enum logic [1:0] {
@@ -97,6 +101,12 @@ module xcm_timer_heap (
     logic [9:0]  delete_timer_next;
     logic [8:0]  search_pair;
     logic [8:0]  search_pair_next;
+    logic        rebuilding;
+    logic        rebuilding_next;
+    logic [9:0]  upset_node;
+    logic [9:0]  upset_node_next;
+    logic [8:0]  rebuild_node;
+    logic [8:0]  rebuild_node_next;
 
     logic        error_position;
     logic        error_mismatch;
@@ -220,6 +230,11 @@ module xcm_timer_heap (
     logic        hole_has_children;
     logic        search_even_found;
     logic        search_odd_found;
+    logic        last_upset;
+    logic        parent_upset;
+    logic        child_upset;
+    logic        rebuild_upset;
+    logic        take_upset;
 
     // storage
     xcm_heap_registers u_registers (
@@ -425,14 +440,23 @@ module xcm_timer_heap (
     assign parent_node = hole >> 1;
     assign last_node = size[9:0] + 10'd1;
     assign odd_present = {hole, 1'b1} <= size;
-    // no size check on the odd child: beyond size it still holds the moving entry as read, which wins only where the sift stops
-    assign odd_first = odd_before_even;
+    // beyond the size the odd child may hold a stale copy during a rebuild, so it never wins there
+    assign odd_first = odd_before_even & odd_present;
     assign best_node = {hole[8:0], odd_first};
     assign hole_has_children = {hole, 1'b0} <= size;
     assign even_child_has_children = {hole[8:0], 2'b00} <= size;
     assign odd_child_has_children = {hole[8:0], 2'b10} <= size;
-    assign search_even_found = (search_pair != 9'd0) & ({1'b0, search_pair, 1'b0} <= size) & (even_entry[29:20] == delete_timer);
-    assign search_odd_found = ({1'b0, search_pair, 1'b1} <= size) & (odd_entry[29:20] == delete_timer);
+    assign search_even_found = (search_pair != 9'd0) & ({1'b0, search_pair, 1'b0} <= size) & ~even_parity_error
+        & (even_entry[29:20] == delete_timer);
+    assign search_odd_found = ({1'b0, search_pair, 1'b1} <= size) & ~odd_parity_error
+        & (odd_entry[29:20] == delete_timer);
+
+    // upset words, by the node that each state reads
+    assign last_upset = last_node[0] ? odd_parity_error : even_parity_error;
+    assign parent_upset = parent_node[0] ? odd_parity_error : even_parity_error;
+    assign child_upset = even_parity_error | (odd_present & odd_parity_error);
+    assign take_upset = size[0] ? odd_parity_error : even_parity_error;
+    assign rebuild_upset = rebuild_node[0] ? odd_parity_error : even_parity_error;
 
     always_comb begin
         state_next = state;
@@ -443,6 +467,9 @@ module xcm_timer_heap (
         first_compare_next = first_compare;
         delete_timer_next = delete_timer;
         search_pair_next = search_pair;
+        rebuilding_next = rebuilding;
+        upset_node_next = upset_node;
+        rebuild_node_next = rebuild_node;
         error_position_next = error_position;
         error_mismatch_next = error_mismatch;
         error_named_slot_next = error_named_slot;
@@ -610,9 +637,9 @@ module xcm_timer_heap (
                         log_info = {1'b0, error_mismatch, error_position, error_index};
                         unarm = 1'b1;
                         state_next = IDLE;
-                        // A good position names the slot of its timer even when the word there was upset, so
-                        // that word goes when no other copy of the timer is found.
-                        if (error_named_slot) begin
+                        // A good position names the slot of its timer, so a word there that failed its parity
+                        // check is that timer's and goes. A good word of another timer stays.
+                        if (error_named_slot && !error_mismatch) begin
                             size_next = size - 11'd1;
                             if ({1'b0, hole} != size) begin
                                 issue = 1'b1;
@@ -635,12 +662,25 @@ module xcm_timer_heap (
 
                 TAKE_LAST: begin
                     moving_next = last_node[0] ? odd_entry : even_entry;
-                    if ((last_node[0] ? odd_parity_error : even_parity_error)) begin
+                    if (last_upset) begin
                         log_valid = 1'b1;
                         log_parity = 1'b1;
                         log_info = {3'b000, size[9:0]};
                     end
-                    if (hole == 10'd1) begin
+                    // an upset last word is dropped, and the node before it is taken instead
+                    if (last_upset) begin
+                        moving_next = moving;
+                        size_next = size - 11'd1;
+                        if ({1'b0, hole} == size) begin
+                            state_next = IDLE;
+                        end else begin
+                            issue = 1'b1;
+                            issue_pair = size[9:1];
+                            issue_even = ~size[0];
+                            issue_odd = size[0];
+                            loading_next = 1'b1;
+                        end
+                    end else if (hole == 10'd1) begin
                         if (size >= 11'd2) begin
                             issue = 1'b1;
                             issue_pair = 9'd1;
@@ -666,13 +706,20 @@ module xcm_timer_heap (
                 end
 
                 UP_STEP: begin
-                    if ((parent_node[0] ? odd_parity_error : even_parity_error)) begin
+                    if (parent_upset) begin
                         log_valid = 1'b1;
                         log_parity = 1'b1;
                         log_info = {3'b000, parent_node - 10'd1};
                     end
                     first_compare_next = 1'b0;
-                    if (!(parent_node[0] ? odd_before_moving : even_before_moving)) begin
+                    // An upset parent is never compared or moved. The moving entry stays in the hole, the parent is
+                    // replaced by the last entry and the heap is rebuilt.
+                    if (parent_upset) begin
+                        heap_write = 1'b1;
+                        upset_node_next = parent_node;
+                        rebuilding_next = 1'b1;
+                        state_next = REMOVE_UPSET;
+                    end else if (!(parent_node[0] ? odd_before_moving : even_before_moving)) begin
                         heap_write = 1'b1;
                         heap_write_entry_next = parent_node[0] ? odd_entry : even_entry;
                         hole_next = parent_node;
@@ -704,7 +751,13 @@ module xcm_timer_heap (
                         log_parity = 1'b1;
                         log_info = {3'b000, even_parity_error ? {hole[8:0], 1'b0} - 10'd1 : {hole[8:0], 1'b0}};
                     end
-                    if (odd_first ? odd_before_moving : even_before_moving) begin
+                    // an upset child is handled as an upset parent is
+                    if (child_upset) begin
+                        heap_write = 1'b1;
+                        upset_node_next = even_parity_error ? {hole[8:0], 1'b0} : {hole[8:0], 1'b1};
+                        rebuilding_next = 1'b1;
+                        state_next = REMOVE_UPSET;
+                    end else if (odd_first ? odd_before_moving : even_before_moving) begin
                         heap_write = 1'b1;
                         heap_write_entry_next = odd_first ? odd_entry : even_entry;
                         hole_next = best_node;
@@ -719,13 +772,88 @@ module xcm_timer_heap (
                         end
                     end else begin
                         heap_write = 1'b1;
-                        state_next = IDLE;
+                        state_next = rebuilding ? REBUILD : IDLE;
+                        if (rebuilding) begin
+                            rebuild_node_next = rebuild_node - 9'd1;
+                        end
                     end
                 end
 
                 FINISH: begin
                     heap_write = 1'b1;
-                    state_next = IDLE;
+                    state_next = rebuilding ? REBUILD : IDLE;
+                    if (rebuilding) begin
+                        rebuild_node_next = rebuild_node - 9'd1;
+                    end
+                end
+
+                // The upset node takes the last entry, or goes with the last node. Reads wait for the write
+                // register, since port 0 of a macro writes and reads.
+                REMOVE_UPSET: begin
+                    if (!heap_write_valid) begin
+                        if ({1'b0, upset_node} == size) begin
+                            size_next = size - 11'd1;
+                            rebuild_node_next = size_next[9:1];
+                            state_next = REBUILD;
+                        end else begin
+                            issue = 1'b1;
+                            issue_pair = size[9:1];
+                            issue_even = ~size[0];
+                            issue_odd = size[0];
+                            loading_next = 1'b1;
+                            state_next = REMOVE_TAKE;
+                        end
+                    end
+                end
+
+                REMOVE_TAKE: begin
+                    size_next = size - 11'd1;
+                    if (take_upset) begin
+                        log_valid = 1'b1;
+                        log_parity = 1'b1;
+                        log_info = {3'b000, size[9:0] - 10'd1};
+                        state_next = REMOVE_UPSET;
+                    end else begin
+                        heap_write = 1'b1;
+                        heap_write_node_next = upset_node;
+                        heap_write_entry_next = size[0] ? odd_entry : even_entry;
+                        rebuild_node_next = size_next[9:1];
+                        state_next = REBUILD;
+                    end
+                end
+
+                // every node with children, from the last one up, sifts its entry down
+                REBUILD: begin
+                    if (rebuild_node == 9'd0) begin
+                        rebuilding_next = 1'b0;
+                        state_next = IDLE;
+                    end else if (!heap_write_valid) begin
+                        issue = 1'b1;
+                        issue_pair = {1'b0, rebuild_node[8:1]};
+                        issue_even = ~rebuild_node[0];
+                        issue_odd = rebuild_node[0];
+                        loading_next = 1'b1;
+                        state_next = REBUILD_TAKE;
+                    end
+                end
+
+                REBUILD_TAKE: begin
+                    if (rebuild_upset) begin
+                        log_valid = 1'b1;
+                        log_parity = 1'b1;
+                        log_info = {3'b000, {1'b0, rebuild_node} - 10'd1};
+                        upset_node_next = {1'b0, rebuild_node};
+                        state_next = REMOVE_UPSET;
+                    end else begin
+                        moving_next = rebuild_node[0] ? odd_entry : even_entry;
+                        hole_next = {1'b0, rebuild_node};
+                        issue = 1'b1;
+                        issue_pair = rebuild_node;
+                        issue_even = 1'b1;
+                        issue_odd = 1'b1;
+                        loading_next = 1'b1;
+                        state_next = DOWN_STEP;
+                    end
                 end
 
                 default: begin
@@ -747,6 +875,9 @@ module xcm_timer_heap (
             first_compare <= 1'b0;
             delete_timer <= '0;
             search_pair <= '0;
+            rebuilding <= 1'b0;
+            upset_node <= '0;
+            rebuild_node <= '0;
             error_position <= 1'b0;
             error_mismatch <= 1'b0;
             error_named_slot <= 1'b0;
@@ -780,6 +911,9 @@ module xcm_timer_heap (
             first_compare <= first_compare_next;
             delete_timer <= delete_timer_next;
             search_pair <= search_pair_next;
+            rebuilding <= rebuilding_next;
+            upset_node <= upset_node_next;
+            rebuild_node <= rebuild_node_next;
             error_position <= error_position_next;
             error_mismatch <= error_mismatch_next;
             error_named_slot <= error_named_slot_next;

@@ -1,6 +1,6 @@
 diff -ru a/rtl/xcm.sv b/rtl/xcm.sv
---- a/rtl/xcm.sv	2026-12-26 15:36:18.074483394 +0000
-+++ b/rtl/xcm.sv	2026-12-26 15:36:18.236323083 +0000
+--- a/rtl/xcm.sv	2026-12-27 07:08:06.035871803 +0000
++++ b/rtl/xcm.sv	2026-12-27 07:08:06.041784551 +0000
 @@ -107,6 +107,7 @@
      logic              heap_error_parity;
      logic              heap_error_mismatch;
@@ -28,8 +28,8 @@ diff -ru a/rtl/xcm.sv b/rtl/xcm.sv
  
      // chains are stitched after placement
 diff -ru a/rtl/xcm_registers.sv b/rtl/xcm_registers.sv
---- a/rtl/xcm_registers.sv	2026-12-26 15:36:18.074912918 +0000
-+++ b/rtl/xcm_registers.sv	2026-12-26 15:42:25.062426829 +0000
+--- a/rtl/xcm_registers.sv	2026-12-27 07:08:06.036595539 +0000
++++ b/rtl/xcm_registers.sv	2026-12-27 07:08:06.042072000 +0000
 @@ -31,7 +31,8 @@
      input  logic            heap_error_valid,
      input  logic            heap_error_parity,
@@ -96,8 +96,8 @@ diff -ru a/rtl/xcm_registers.sv b/rtl/xcm_registers.sv
      end
  
 diff -ru a/rtl/xcm_timer_heap.sv b/rtl/xcm_timer_heap.sv
---- a/rtl/xcm_timer_heap.sv	2026-12-26 15:36:18.075301105 +0000
-+++ b/rtl/xcm_timer_heap.sv	2026-12-26 15:36:18.236038691 +0000
+--- a/rtl/xcm_timer_heap.sv	2026-12-27 07:08:06.036928059 +0000
++++ b/rtl/xcm_timer_heap.sv	2026-12-27 07:08:09.853348200 +0000
 @@ -30,6 +30,7 @@
      output logic             heap_error_parity,
      output logic             heap_error_mismatch,
@@ -106,7 +106,7 @@ diff -ru a/rtl/xcm_timer_heap.sv b/rtl/xcm_timer_heap.sv
      output logic [10:0]      armed_count,
      output logic             init_done
  );
-@@ -111,6 +112,7 @@
+@@ -121,6 +122,7 @@
      logic        log_parity;
      logic        log_mismatch;
      logic [12:0] log_info;
@@ -114,7 +114,7 @@ diff -ru a/rtl/xcm_timer_heap.sv b/rtl/xcm_timer_heap.sv
  
      // read issue
      logic        issue;
-@@ -463,6 +465,7 @@
+@@ -490,6 +492,7 @@
          log_parity = 1'b0;
          log_mismatch = 1'b0;
          log_info = '0;
@@ -122,16 +122,16 @@ diff -ru a/rtl/xcm_timer_heap.sv b/rtl/xcm_timer_heap.sv
  
          if (!loading) begin
              case (state)
-@@ -703,6 +706,8 @@
+@@ -750,6 +753,8 @@
                          log_valid = 1'b1;
                          log_parity = 1'b1;
                          log_info = {3'b000, even_parity_error ? {hole[8:0], 1'b0} - 10'd1 : {hole[8:0], 1'b0}};
-+                        // with both children upset the odd child's report is lost
++                        // both children upset
 +                        log_lost = even_parity_error & odd_present & odd_parity_error;
                      end
-                     if (odd_first ? odd_before_moving : even_before_moving) begin
-                         heap_write = 1'b1;
-@@ -766,6 +771,7 @@
+                     // an upset child is handled as an upset parent is
+                     if (child_upset) begin
+@@ -897,6 +902,7 @@
              heap_error_parity <= 1'b0;
              heap_error_mismatch <= 1'b0;
              heap_error_info <= '0;
@@ -139,7 +139,7 @@ diff -ru a/rtl/xcm_timer_heap.sv b/rtl/xcm_timer_heap.sv
          end else begin
              state <= state_next;
              loading <= loading_next;
-@@ -805,6 +811,7 @@
+@@ -939,6 +945,7 @@
              heap_error_parity <= log_parity;
              heap_error_mismatch <= log_mismatch;
              heap_error_info <= log_info;
@@ -147,3 +147,4 @@ diff -ru a/rtl/xcm_timer_heap.sv b/rtl/xcm_timer_heap.sv
          end
      end
  
+Only in b/rtl: xcm_timer_heap.sv.orig

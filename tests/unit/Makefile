@@ -15,11 +15,13 @@ CELL_MODELS := $(MODELS)/sky130_fd_sc_hd__sdlclkp_1.v $(MODELS)/sky130_sram_2kby
 all: heap pipe frontend
 
 heap:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module heap_tb --Mdir $(BUILD)/heap $(HEAP_FILES) $(CELL_MODELS)
 	$(BUILD)/heap/Vheap_tb | tee $(BUILD)/heap.log | tail -5
 	grep -q "^BENCH PASS" $(BUILD)/heap.log
 
 pipe:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module xcm_context_pipe_tb --Mdir $(BUILD)/pipe $(PIPE_FILES) $(CELL_MODELS)
 	$(BUILD)/pipe/Vxcm_context_pipe_tb | tee $(BUILD)/pipe.log | tail -5
 	grep -q "^BENCH PASS" $(BUILD)/pipe.log

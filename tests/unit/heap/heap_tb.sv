@@ -64,6 +64,7 @@ module heap_tb;
     // reference model
     int          model_deadline [1024];
     int          model_size;
+    bit          stale_position [1024];
     int          pending_insert [$];
     int          pending_timer [$];
     int          pending_deadline [$];
@@ -175,7 +176,7 @@ module heap_tb;
                 if (half[10] != 1'b1 || int'(half[9:0]) != seen[t] - 1) begin
                     fail($sformatf("%s: position of timer %0d is %h, node %0d", where, t, half, seen[t]));
                 end
-            end else if (half != 16'h0000) begin
+            end else if (half != 16'h0000 && !stale_position[t]) begin
                 fail($sformatf("%s: position of unarmed timer %0d is %h", where, t, half));
             end
         end
@@ -320,6 +321,13 @@ module heap_tb;
         end
         @(negedge clk);
         op_push = '0;
+    endtask
+
+    // an upset word's timer is lost, and its position is left as it was
+    task automatic drop_upset(int t);
+        model_deadline[t] = -1;
+        model_size--;
+        stale_position[t] = 1;
     endtask
 
     task automatic settle();
@@ -549,7 +557,7 @@ module heap_tb;
         push(0, 600, 0);
         settle();
         check_structure("heap parity error");
-        if (logs_seen != 1 || last_log != {3'b100, 10'(node - 1)}) begin
+        if (logs_seen != 1 || last_log != {3'b000, 10'(node - 1)}) begin
             fail($sformatf("heap parity log %h, %0d logs, node %0d", last_log, logs_seen, node));
         end
 
@@ -591,6 +599,8 @@ module heap_tb;
         while (inject_heap_arm) begin
             @(negedge clk);
         end
+        settle();
+        drop_upset(127);
         for (int t = 128; t < 255; t++) begin
             push(1, t, int'(timebase) + 100300 + t);
         end
@@ -602,6 +612,60 @@ module heap_tb;
         if (logs_seen != 1 || last_log != {3'b000, 10'd127}) begin
             fail($sformatf("sift parity log %h, %0d logs", last_log, logs_seen));
         end
+
+        // a pop's sift-down meets an upset child beside the next timer to leave
+        while (dut.size != 0) begin
+            @(negedge clk);
+        end
+        settle();
+        push(1, 0, int'(timebase) + 6000);
+        for (int t = 1; t < 128; t++) begin
+            push(1, t, int'(timebase) + 8000 + t);
+        end
+        settle();
+        inject_heap_mask = 32'h0008_0000;
+        inject_heap_arm = 1'b1;
+        push(1, 128, int'(timebase) + 8128);
+        while (inject_heap_arm) begin
+            @(negedge clk);
+        end
+        settle();
+        drop_upset(128);
+        for (int t = 129; t < 257; t++) begin
+            push(1, t, int'(timebase) + 20000 + t);
+        end
+        settle();
+        logs_seen = 0;
+        while (model_deadline[0] >= 0) begin
+            @(negedge clk);
+        end
+        settle();
+        check_structure("upset child");
+        if (logs_seen != 1 || last_log != {3'b000, 10'd128}) begin
+            fail($sformatf("upset child log %h, %0d logs", last_log, logs_seen));
+        end
+
+        // a delete takes an upset last word, which is dropped
+        inject_heap_mask = 32'h0000_0001;
+        inject_heap_arm = 1'b1;
+        push(1, 300, int'(timebase) + 30000);
+        while (inject_heap_arm) begin
+            @(negedge clk);
+        end
+        settle();
+        drop_upset(300);
+        logs_seen = 0;
+        push(0, 200, 0);
+        settle();
+        check_structure("upset last word");
+        if (logs_seen != 1 || last_log != {3'b000, 10'd255}) begin
+            fail($sformatf("upset last word log %h, %0d logs", last_log, logs_seen));
+        end
+        while (dut.size != 0) begin
+            @(negedge clk);
+        end
+        settle();
+        check_structure("drained");
 
         $display("events %0d, cancelled %0d, cycles %0d", events_seen, cancels_seen, cycle);
         $display("cycles per operation, fewest and most: delete %0d %0d, insert %0d %0d, expiry %0d %0d, search %0d %0d",
