@@ -166,11 +166,56 @@ Timing models
 The models are written for the ``func`` mode from the block's constraints without their driving cells, one corner
 in each session. The clocks run through the routed trees, so every arc holds the block's insertion delay, and the
 models also carry it as a clock tree path. The delay arcs carry no derate, and the chip's own cell derates apply to
-them as to any other cell. The setup and hold arcs already hold the block's derates, 5% and 10% on the SRAMs. The
-SRAMs have a typical Liberty view only, which every corner uses, so every figure that rests on a path through a
-macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
+them as to any other cell. The setup and hold arcs already hold the block's derates: 5% on the cells, and on the
+SRAMs the factors of the next section. The SRAMs have a typical Liberty view only, so every figure that rests on a
+path through a macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
 corner, the models differ by 9 ps at most. The models' minimum periods were worked out for an earlier layout and
 not again since; release 2.0 meets 12.55 ns at ss_100C_1v60 on every endpoint with 0.409 ns to spare.
+
+SRAM timing at the slow and fast corners
+----------------------------------------
+
+The kit gives the SRAMs a Liberty view at TT, 1.8 V and 25 C alone. The constraints time them at every corner with
+that view, their clock-to-output arcs and setup checks scaled by a late factor for ss_100C_1v60 and their arcs by an
+early factor for ff_n40C_1v95. The factors come from the kit's other data, as ``make sram-margin`` reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Source
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - the kit's older characterized 32x256 1rw1r macro, process (its SS or FF view against TT)
+     - 1.100
+     - 0.899
+   * - the same macro, supply (per 0.1 V from its 1.7 V and 1.9 V views, carried to 1.60 V and 1.95 V)
+     - 1.124
+     - 0.920
+   * - the standard cells, temperature (tt_100C_1v80 against tt_025C_1v80, either way)
+     - 1.041
+     - 0.954
+   * - the three together
+     - 1.288
+     - 0.790
+   * - the standard cells, whole corner (buf_4, and dfxtp_1 clock to output, over the macros' range of slew and load)
+     - 1.743 to 2.089
+     - 0.619 to 0.703
+   * - taken: the more pessimistic, with 5% of on-chip variation, rounded outward
+     - 2.20
+     - 0.58
+
+The macro's own data and the cells' disagree, so the cells' whole-corner factor is taken. The macro's 100 C view is
+its 25 C view with every figure multiplied by 13.18, and its 0 C view gives 0.764 for 25 C cooler, while the cells
+change by 0.95 to 1.04 over 75 C. Both views are taken as faults of the characterization and are not used. At face
+value the 100 C view would give a clock-to-output of at least 6.56 ns in the 512-word macro, against the 6.275 ns
+from the falling edge, at which read data leaves, to the next rising edge.
+
+With these factors the clock-to-output at ss is 0.84 to 1.16 ns and the setup check 0.227 ns. The hold checks
+(-0.056 ns) would move to -0.032 ns under the early factor, which sign-off's constraint check reads as an easing,
+so the constraints hold that margin as 0.074 ns of hold uncertainty at the macros' clock pins in place of 0.05 ns.
+``make macro-paths`` reports the paths that start or end at a macro apart from the rest, in both modes at each
+corner, and fails where one misses a target. The figures of release 3.0 are in its run record.
 
 Clocks
 ------
@@ -387,6 +432,7 @@ What was run
    * - rule report on the routed database
      - passes: no clock trunk net of 902 below met3, no padding missing, no block wire on a reserved met4 track
 
-Not checked: timing of the SRAMs at the slow and fast corners, for which the kit has no view; the kit's density
+Not checked: the SRAMs' own timing at the slow and fast corners, for which the kit has no view, so that the paths
+through them rest on the factors above and are estimates; the kit's density
 rules, which the sign-off DRC deck does not run; the abstract in a chip-level router; a timing model of the
 ``shift`` mode; and the antenna figures that the abstract carries for each pin, which come from the router.
