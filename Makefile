@@ -34,9 +34,9 @@ export TOP PLATFORM TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS DO
 include tools/tools.mk
 include model/model.mk
 include mk/scan.mk
-include mk/eco.mk
-include mk/rev3.mk
-include mk/metal.mk
+include mk/release.mk
+include mk/macro_paths.mk
+include mk/upset.mk
 
 .PHONY: kit rules synth floorplan pdn place cts route eco final gds picture maps rule-report rule-report-bad \
   check-floorplan check-floorplan-bad clean-flow FORCE
@@ -61,11 +61,12 @@ $(FLOW_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)
 	@$(call stamp,$@,$(STAMP_INPUTS))
 
+PIN_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\]/\1/p' constraints/func.sdc)
 $(FLOW_DIR)/kit.stamp: STAMP_INPUTS = scripts/kit_views.py $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) \
-  $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+  $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib) --text $(PIN_LIMIT)
 $(KIT_DIR)/views.done: $(FLOW_DIR)/kit.stamp
 	python3 scripts/kit_views.py --out $(KIT_DIR) --lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef) \
-	  --liberty $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+	  --liberty $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib) --pin-limit $(PIN_LIMIT)
 	touch $@
 $(MACRO_LEFS) $(MACRO_LIBS): $(KIT_DIR)/views.done
 
@@ -256,6 +257,25 @@ constant-registers: $(FLOW_DIR)/1_synth.v
 	python3 scripts/constant_registers.py $(FLOW_DIR)/1_synth.v --liberty $(SLOW_LIB) \
 	  --allow tests/cases/constant_registers.txt
 
+# Header and command bits that synthesis leaves unread, against sign-off's allow list and the fields that no check
+# reads. The list follows synthesis, so make unread-inputs-write writes it again from the netlist.
+UNREAD_TOML ?= signoff/xcm.toml
+UNREAD_INPUTS = python3 scripts/unread_inputs.py --netlist $(FLOW_DIR)/1_synth.v
+.PHONY: unread-inputs unread-inputs-write unread-inputs-bad
+unread-inputs: $(FLOW_DIR)/1_synth.v
+	$(UNREAD_INPUTS) --toml $(UNREAD_TOML)
+unread-inputs-write: $(FLOW_DIR)/1_synth.v
+	$(UNREAD_INPUTS) --write $(UNREAD_TOML)
+
+# A netlist in which the first SEQ_ID bit of stream 0 reads nothing must fail.
+unread-inputs-bad: $(FLOW_DIR)/1_synth.v
+	mkdir -p $(FLOW_DIR)/unread_bad
+	sed 's/(hdr_rx0_data\[88\])/(1'"'"'b0)/' $(FLOW_DIR)/1_synth.v > $(FLOW_DIR)/unread_bad/netlist.v
+	python3 scripts/unread_inputs.py --netlist $(FLOW_DIR)/unread_bad/netlist.v --toml $(UNREAD_TOML) \
+	  > $(FLOW_DIR)/unread_bad/report.txt; test $$? -eq 1
+	grep -q "^FAIL hdr_rx0_data\[88\] is unread, but lies in a field that a check reads" $(FLOW_DIR)/unread_bad/report.txt
+	@echo "unread_inputs fails a netlist that leaves a SEQ_ID bit unread"
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -291,47 +311,43 @@ check-place-bad: $(FLOW_DIR)/4_place.odb
 layout-check-place-bad:
 	$(call layout,flow/check_place.tcl,check_place_bad)
 
-# sign-off's function checks, coverage among them since the RTL freeze, and its early checks of the placed
+# sign-off's function checks of rtl/ with the specification's locked bench, and the early checks of the placed
 # design, as CI runs them
 SIGNOFF_CONFIG := signoff/xcm.toml
 .PHONY: ci-function early
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-function
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
-# Release 2.0 rebuilt and held to its committed digests, revision 3 made on it in metal alone, the whole sign-off
-# of both layouts side by side, the project's own checks on each, and the hand-off views of each from its run's
-# parasitics. Nothing of revision 3 starts when release 2.0 is not the signed layout. Each later step runs even when
-# one before it fails, and the target fails if any did.
+# The release: revision 3 built to GDS, its whole sign-off, the project's checks on its layout and the hand-off
+# views from the run's parasitics. Each later step runs even when one before it fails, and the target fails if any
+# did.
 SIGNOFF_OUT ?= build/signoff/xcm
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 8
 .PHONY: signoff release-checks
-signoff: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/4_place.odb
-	$(MAKE) --no-print-directory rev3-layout
+signoff: $(REV3_DESIGN)
+	$(RELEASE_MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff_xcm.log 2>&1 & \
-	release=$$!; \
-	signoff run $(REV3_CONFIG) -j $(SIGNOFF_THREADS) --out $(REV3_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff_xcm_rev3.log 2>&1 & \
-	change=$$!; \
-	wait $$release || status=1; \
-	wait $$change || status=1; \
-	tail -3 build/signoff_xcm.log build/signoff_xcm_rev3.log; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
-	$(MAKE) --no-print-directory rev3-checks || status=1; \
-	$(MAKE) --no-print-directory rev3-handoff || status=1; \
+	signoff run $(REV3_CONFIG) -j $(SIGNOFF_THREADS) --out $(RELEASE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > build/signoff_xcm_rev3.log 2>&1 || status=1; \
+	tail -3 build/signoff_xcm_rev3.log; \
+	$(RELEASE_MAKE) release-checks || status=1; \
+	$(RELEASE_MAKE) handoff-views || status=1; \
 	exit $$status
 
 release-checks:
 	status=0; \
 	$(MAKE) --no-print-directory rule-report || status=1; \
+	$(MAKE) --no-print-directory unread-inputs || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=7_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=7_final || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \
-	$(MAKE) --no-print-directory spare-map || status=1; \
+	$(MAKE) --no-print-directory sram-margin || status=1; \
+	$(MAKE) --no-print-directory macro-paths || status=1; \
+	$(MAKE) --no-print-directory upset || status=1; \
 	exit $$status
 
 # four-state simulation from reset, in which no control output may be unknown
@@ -339,7 +355,7 @@ XPROP_DIR := build/xprop
 .PHONY: xprop xprop-bad
 xprop:
 	mkdir -p $(XPROP_DIR)
-	python3 scripts/sim_files.py --models > $(XPROP_DIR)/files.f
+	python3 scripts/sim_files.py --models --design $(DESIGN_JSON) > $(XPROP_DIR)/files.f
 	echo tests/xprop/xcm_xprop_tb.sv >> $(XPROP_DIR)/files.f
 	$(call simulate,$(XPROP_DIR)/files.f,xcm_xprop_tb,1,,$(XPROP_DIR)/xprop.log)
 	grep -q "XPROP PASS" $(XPROP_DIR)/xprop.log

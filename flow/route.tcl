@@ -1,13 +1,22 @@
 set from_db $::env(FLOW_DIR)/5_cts.odb
 source flow/setup.tcl
 
-# clock nets that drive a cell of the tree
+# Clock nets that drive a cell of the tree. The tree builder's dummy loads match the pattern too, but drive
+# nothing, so a net into one of them alone is a leaf net.
 proc trunk_nets {} {
     set nets {}
     foreach net [$::block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp $::clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp $::clock_cell_pattern [[$inst getMaster] getName]]} continue
+            set drives 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set drives 1
+                }
+            }
+            if {$drives} {
                 lappend nets $net
                 break
             }
@@ -16,7 +25,7 @@ proc trunk_nets {} {
     return $nets
 }
 
-# trunks with wire below the clock layers farther than 2 um from every cell that they connect
+# trunks with wire below the clock layers farther than 2 um from every cell and port that they connect
 proc stray_trunks {} {
     set bottom [[[ord::get_db_tech] findLayer [lindex [split $::clock_layer_range -] 0]] getRoutingLevel]
     set margin [dbu 2.0]
@@ -24,7 +33,8 @@ proc stray_trunks {} {
     foreach net [trunk_nets] {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set zones [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+        set zones [concat [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }] \
+            [lmap bterm [$net getBTerms] { $bterm getBBox }]]
         set shapes [odb::dbWireShapeItr]
         set shape [odb::dbShape]
         $shapes begin $wire

@@ -12,12 +12,14 @@ OBSTRUCTION_INSET = 2.0
 OBSTRUCTED_LAYERS = ("met3", "met4")
 
 
-def liberty_copy(text, name):
-    # the 0.04 ns limit on address and mask pins stops the repair of every net into them; the pins are held to
-    # the constraints' limit instead
-    result, count = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+def liberty_copy(text, name, pin_limit):
+    # The 0.04 ns limit on address and mask pins stops the repair of every net into them, so the pins take the
+    # constraints' limit, as sign-off holds them. Without a limit of their own they would take the library's
+    # default of 0.5 ns, and the repairs would buffer the sift's address paths against it.
+    result, count = re.subn(r"^(\s*)max_transition\s*:\s*0\.04\s*;", rf"\g<1>max_transition : {pin_limit} ;", text,
+                            flags=re.M)
     if not count:
-        sys.exit(f"kit_views: {name} has no 0.04 ns pin limit to remove")
+        sys.exit(f"kit_views: {name} has no 0.04 ns pin limit to replace")
     return result
 
 
@@ -54,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--pin-limit", required=True, help="transition limit of the constraints, in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -62,7 +65,7 @@ def main():
     for path in map(Path, args.lef):
         (out / path.name).write_text(lef_copy(path.read_text(), path.name))
     for path in map(Path, args.liberty):
-        (out / path.name).write_text(liberty_copy(path.read_text(), path.name))
+        (out / path.name).write_text(liberty_copy(path.read_text(), path.name, args.pin_limit))
 
 
 if __name__ == "__main__":

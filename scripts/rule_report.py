@@ -199,14 +199,16 @@ def main():
 
     failures = []
 
-    # clock trunks: the clock nets that drive the tree's own cells, from the port to the last buffer stage
+    # Clock trunks: the clock nets that drive the tree's own cells, from the port to the last buffer stage. The tree
+    # builder's dummy loads match the cell names too, but drive nothing, so a net into one alone is a leaf net.
     clock_layers = set(rules["clock_layers"])
+    drivers = {inst for _, connections, _, _ in nets for inst, pin in connections if pin in ("X", "Y", "GCLK")}
     trunks, trunk_faults = 0, set()
     for name, connections, use, rects in nets:
         if use != "CLOCK":
             continue
-        loads = [components[inst][0] for inst, pin in connections if inst != "PIN" and pin not in ("X", "Y", "GCLK")]
-        if not any(CLOCK_CELL.search(master) for master in loads):
+        loads = [inst for inst, pin in connections if inst != "PIN" and pin not in ("X", "Y", "GCLK")]
+        if not any(CLOCK_CELL.search(components[inst][0]) and inst in drivers for inst in loads):
             continue
         trunks += 1
         zones = [components[inst][1] if inst != "PIN" else pins.get(pin, (math.inf,) * 4)
