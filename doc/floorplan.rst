@@ -26,24 +26,30 @@ buffer or repair. At 45% the core is the macros, the keep-out and those cells:
      - 2,088,656
    * - keep-out, 400 by 300 um
      - 120,000
-   * - cells entering placement (24,360 synthesized cells with 8,585 scan flip-flops, 338,318 um2), over 0.45
-     - 751,818
+   * - cells entering placement (revision 3: 24,735 synthesized cells with 8,609 scan flip-flops, 341,553 um2),
+       over 0.45
+     - 759,007
    * - core at 45%
-     - 2,960,474
+     - 2,967,663
 
 The die is 1.6 times as wide as tall and adds a margin of 12 sites (5.52 um) east and west and two rows (5.44 um)
-north and south. At 45% it would be 2,190.52 by 1,368.16 um, the 3.0 mm2 of the goal. No arrangement fits the band
-budget on that outline (see the run record of the arrangements), so the core is grown by the smallest step of 0.01
-of its area at which the chosen arrangement fits, 1.16, with the aspect ratio, the keep-out and the pin sides kept.
-The die is then 2,358.42 by 1,474.24 um (3,476,877 um2) and the core 2,347.38 by 1,463.36 um. The cells entering
-placement take 27.6% of the free core, and sign-off's reading, which counts the macros and taps, is about 73%.
-The floorplan check (``make check-floorplan``) prints both readings and derives the expected outline the same way.
+north and south. At 45% it would be 2,193.28 by 1,370.88 um, about the 3.0 mm2 of the goal. No arrangement fits the
+band budget on that outline (see the run record of the arrangements), so the core is grown with the aspect ratio,
+the keep-out and the pin sides kept. On release 1.2's cells (338,318 um2) arrangement F first fitted at a growth of
+1.16 in steps of 0.01. The die is 2,358.42 by 1,474.24 um (3,476,877 um2) and the core 2,347.38 by 1,463.36 um. The
+cells entering placement take 27.8% of the free core, and sign-off's reading, which counts the macros and taps, is
+about 74%. The floorplan check (``make check-floorplan``) prints both readings and derives the expected outline the
+same way.
 
-The outline is sized from the cell area that entered release 1.2's placement (338,318 um2, ``outline_cell_area``
-in the settings) and holds for later releases of this floorplan. Revision 2's netlist enters with 335,967 um2, and
-an outline sized from it would be 2.3 um narrower and 2.7 um lower, which moves every pin and macro and takes
-seven tracks from the stretch's worst cut, where the band budget then fails by two nets. The check fails if the
-cells entering placement take more than the outline was sized for.
+The outline is sized from the largest cell area that has entered placement (``outline_cell_area`` in the
+settings), so that a smaller netlist keeps the pins and macros where they stand. Revision 2's netlist entered with
+335,967 um2, under release 1.2's, and kept its outline. Revision 3 with the heap's rebuild enters with 341,553 um2,
+on which release 1.2's die is a growth of 1.1572 (``outline_growth``), and the band budget still fits there, with
+its worst cut at 69%. Sized again in steps of 0.01, the outline misses the budget at 1.15 (twelve cuts over 70%) and
+at 1.16 (a channel of 27 um at 136%), and at 1.17 it fits, but its layout kept 3 tracks of global-route overflow, an
+ECO round that could not close its route and setup -0.088 ns in the flow's timing (run record "Release 3.0"). Release
+3.0 therefore keeps release 1.2's die, macros and pins. The check fails if the cells entering placement take more
+than the outline was sized for.
 
 Band budget
 -----------

@@ -13,15 +13,18 @@ set layout_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__buf_1 sky130_fd_sc
 # the keep-out and the cells at this utilization.
 set utilization 0.45
 # The core's area over the one that the utilization gives. The band budget admits no arrangement at 1, and
-# arrangement F first fits at 1.16, so the outline grows by that step.
-set outline_growth 1.16
+# arrangement F first fitted at 1.16 on release 1.2's 338,318 um2 of cells. On the cell area below that outline is
+# 1.1572, where the budget still fits (worst cut 69%), so the die, the macros and the pins stay as released. Steps
+# of 0.01 from it miss or lose: 1.15 leaves twelve cuts over 70%, 1.16 one channel of 27 um at 136%, and 1.17 fits
+# but its layout kept 3 tracks of overflow, an ECO round that could not close its route and setup -0.088 ns.
+set outline_growth 1.1572
 if {[info exists ::env(OUTLINE_GROWTH)]} {
     set outline_growth $::env(OUTLINE_GROWTH)
 }
-# The outline is sized from the standard-cell area that entered release 1.2's placement, and holds for later
-# releases of the same floorplan: revision 2's netlist enters with 335,967 um2, and an outline sized from it would
-# move the pins and macros by a few microns.
-set outline_cell_area 338318.0
+# The outline is sized from the largest standard-cell area that has entered placement, so that a smaller netlist
+# keeps the pins and macros where they stand: revision 3 with the heap's rebuild enters with 341,553 um2 (release
+# 3.0), over the 338,318 um2 of release 1.2 that sized releases 1.2 to 2.1, and revision 2's took 335,967 um2.
+set outline_cell_area 341553.0
 if {[info exists ::env(OUTLINE_CELL_AREA)]} {
     set outline_cell_area $::env(OUTLINE_CELL_AREA)
 }
