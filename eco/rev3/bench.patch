@@ -108,13 +108,16 @@
      reg_read(REG_ERR_COUNT, value);
  
      // a close or rearm racing its own due timer, with the event link ready and held
-@@ -2989,6 +2990,433 @@
+@@ -2989,6 +2990,560 @@
      calibrate_read();
    endtask
  
 +  // heap error log
 +  localparam logic [31:0] HEAP_OVERRUN = 32'h4000_0000;
 +  localparam int HEAP_BASE = 200;
++
++  // a rebuild of 255 entries takes at most 1,130 cycles
++  localparam int HEAP_QUIET = 1200;
 +
 +  localparam int HEAP_RESTART = 0;
 +  localparam int HEAP_UPSET_POSITION = 1;
@@ -131,6 +134,10 @@
 +  localparam int HEAP_READ_RACE = 12;
 +  localparam int HEAP_SWEEP_END = 13;
 +  localparam int HEAP_RESETS = 14;
++  localparam int HEAP_OPEN = 15;
++  localparam int HEAP_UPSET_REARM = 16;
++  localparam int HEAP_REARM_BOTH = 17;
++  localparam int HEAP_LOSE = 18;
 +
 +  typedef struct {
 +    int action;
@@ -152,9 +159,14 @@
 +    return 32'h8000_1400 | 32'(x);
 +  endfunction
 +
-+  // a parity error in a sift read of the node after slot
++  // a parity error in the heap word at slot
 +  function automatic logic [31:0] slot_entry(int slot);
 +    return 32'h8000_0000 | 32'(slot);
++  endfunction
++
++  // a delete whose position names slot and whose timer is not found
++  function automatic logic [31:0] mismatch_entry(int slot);
++    return 32'h8000_0800 | 32'(slot);
 +  endfunction
 +
 +  function automatic void heap_step(int action, int x = 0, bit timer = 1'b0);
@@ -166,13 +178,17 @@
 +    heap_steps.push_back(s);
 +  endfunction
 +
-+  function automatic void heap_report_step(logic [31:0] entry, bit both_children);
++  function automatic void heap_entry_step(int action, int x, logic [31:0] entry);
 +    heap_step_t s;
 +    s = '{default: 0};
-+    s.action = HEAP_REPORT;
++    s.action = action;
++    s.x = x;
 +    s.entry = entry;
-+    s.both_children = both_children;
 +    heap_steps.push_back(s);
++  endfunction
++
++  function automatic void heap_report_step(logic [31:0] entry);
++    heap_entry_step(HEAP_REPORT, 0, entry);
 +    heap_step(HEAP_CHECK);
 +  endfunction
 +
@@ -180,7 +196,7 @@
 +  function automatic void position_error(int x, bit timer);
 +    heap_step(HEAP_UPSET_POSITION, x, timer);
 +    heap_step(HEAP_CLOSE, x);
-+    heap_report_step(position_entry(x), 1'b0);
++    heap_report_step(position_entry(x));
 +  endfunction
 +
 +  // Exchanges from HEAP_BASE + first on, both timers at the largest class and opened in order, so that node n holds
@@ -196,6 +212,11 @@
 +    s.upset_even = upset_even;
 +    s.upset_odd = upset_odd;
 +    heap_steps.push_back(s);
++  endfunction
++
++  // an upset timer, lost when its word is first used
++  function automatic void lost_timer(int x, bit timer);
++    heap_step(HEAP_LOSE, x, timer);
 +  endfunction
 +
 +  // A clearing write or a log read against a report from command x (close, or rearm of timer 0).
@@ -217,7 +238,7 @@
 +    heap_step(HEAP_CHECK);
 +    position_error(10, 1'b0);
 +    heap_step(HEAP_NOT_FOUND, 10);
-+    heap_report_step(32'h8000_0400 | 32'd10, 1'b0);
++    heap_report_step(32'h8000_0400 | 32'd10);
 +    position_error(10, 1'b1);
 +    position_error(11, 1'b0);
 +    position_error(10, 1'b0);
@@ -230,54 +251,78 @@
 +    heap_step(HEAP_READ);
 +    heap_step(HEAP_UPSET_POSITION, 14, 1'b0);
 +    heap_step(HEAP_CLOSE, 14);
-+    begin
-+      heap_step_t s;
-+      s = '{default: 0};
-+      s.action = HEAP_REPORT;
-+      s.entry = position_entry(14);
-+      heap_steps.push_back(s);
-+    end
++    heap_entry_step(HEAP_REPORT, 0, position_entry(14));
 +    heap_step(HEAP_CLEAR);
 +    heap_step(HEAP_CHECK);
 +
-+    // The inserts into nodes 256 and 257 read node 128 as their parent, the rearms of node 257 read it again, and a
-+    // step with both children upset follows with the even one held. Node 257's exchange is opened on its own, so
-+    // that each of the first two reports is checked alone.
-+    build_step(128, 1'b0, 1'b1, 1'b1);
-+    heap_report_step(slot_entry(127), 1'b0);
-+    build_step(1, 1'b1, 1'b0, 1'b0, 128);
-+    heap_report_step(slot_entry(127), 1'b0);
-+    heap_step(HEAP_REARM, HEAP_BASE + 128);
-+    heap_report_step(slot_entry(127), 1'b0);
-+    heap_step(HEAP_REARM, HEAP_BASE + 128);
-+    heap_report_step(slot_entry(127), 1'b0);
-+    heap_step(HEAP_REARM, HEAP_BASE);
-+    heap_report_step(slot_entry(127), 1'b1);
++    // Slot 127 held and repeated. An upset word is removed when it is first used, so each repeat is a new upset of
++    // node 128, which the last entry fills with the mask when a rearm leaves its hole there.
++
++    // first report, from the insert into node 256
++    build_step(127, 1'b0, 1'b1, 1'b0);
++    heap_step(HEAP_OPEN, HEAP_BASE + 127, 1'b1);
++    lost_timer(HEAP_BASE + 63, 1'b1);
++    heap_report_step(slot_entry(127));
++
++    // repeat from the slot check of the upset timer's own delete
++    heap_step(HEAP_UPSET_REARM, HEAP_BASE + 127, 1'b1);
++    heap_step(HEAP_CLOSE, HEAP_BASE + 127);
++    heap_report_step(slot_entry(127));
++
++    // repeat from the insert into node 256
++    heap_step(HEAP_UPSET_REARM, HEAP_BASE + 126, 1'b1);
++    build_step(1, 1'b0, 1'b0, 1'b0, 128);
++    heap_step(HEAP_OPEN, HEAP_BASE + 129, 1'b0);
++    lost_timer(HEAP_BASE + 126, 1'b0);
++    heap_report_step(slot_entry(127));
++
++    // repeat as a mismatch, since the lost timer's position still names slot 127
++    heap_step(HEAP_CLOSE, HEAP_BASE + 126);
++    heap_report_step(mismatch_entry(127));
++
++    // both children upset, the even one repeating the held error
++    heap_step(HEAP_UPSET_REARM, HEAP_BASE + 129, 1'b0);
++    heap_step(HEAP_UPSET_REARM, HEAP_BASE + 64, 1'b0);
++    heap_entry_step(HEAP_REARM_BOTH, HEAP_BASE, slot_entry(127));
++    lost_timer(HEAP_BASE + 128, 1'b0);
++    lost_timer(HEAP_BASE + 129, 1'b0);
++    heap_step(HEAP_CHECK);
 +    heap_step(HEAP_CLEAR);
 +    heap_step(HEAP_CHECK);
 +
 +    // both children into an empty log
 +    heap_step(HEAP_RESTART);
-+    build_step(70, 1'b0, 1'b1, 1'b1);
-+    heap_step(HEAP_REARM, HEAP_BASE);
-+    heap_report_step(slot_entry(127), 1'b1);
++    build_step(100, 1'b0, 1'b1, 1'b1);
++    heap_entry_step(HEAP_REARM_BOTH, HEAP_BASE, slot_entry(127));
++    lost_timer(HEAP_BASE + 63, 1'b1);
++    lost_timer(HEAP_BASE + 64, 1'b0);
++    heap_step(HEAP_CHECK);
 +
 +    // both children, and the odd child alone, while a position error is held
 +    for (int odd_only = 0; odd_only < 2; odd_only++) begin
 +      heap_step(HEAP_RESTART);
 +      position_error(20, 1'b0);
-+      build_step(70, 1'b0, !odd_only, 1'b1);
-+      heap_step(HEAP_REARM, HEAP_BASE);
-+      heap_report_step(slot_entry(odd_only ? 128 : 127), !odd_only);
++      build_step(100, 1'b0, !odd_only, 1'b1);
++      if (odd_only) begin
++        heap_step(HEAP_REARM, HEAP_BASE);
++        heap_entry_step(HEAP_REPORT, 0, slot_entry(128));
++      end else begin
++        heap_entry_step(HEAP_REARM_BOTH, HEAP_BASE, slot_entry(127));
++        lost_timer(HEAP_BASE + 63, 1'b1);
++      end
++      lost_timer(HEAP_BASE + 64, 1'b0);
++      heap_step(HEAP_CHECK);
 +    end
 +
-+    // the even child alone into an empty log, then a position error once the heap is empty again
++    // The even child alone into an empty log. Once the heap has shrunk below slot 127, the close of the lost timer's
++    // exchange reports a mismatch there, which repeats the held error, and a position error follows.
 +    heap_step(HEAP_RESTART);
-+    build_step(70, 1'b0, 1'b1, 1'b0);
++    build_step(100, 1'b0, 1'b1, 1'b0);
 +    heap_step(HEAP_REARM, HEAP_BASE);
-+    heap_report_step(slot_entry(127), 1'b0);
-+    heap_step(HEAP_CLOSE_RANGE, 70);
-+    heap_step(HEAP_CHECK);
++    lost_timer(HEAP_BASE + 63, 1'b1);
++    heap_report_step(slot_entry(127));
++    heap_step(HEAP_CLOSE_RANGE, 100);
++    heap_report_step(mismatch_entry(127));
 +    position_error(21, 1'b1);
 +
 +    // a clearing write against a position error, with another held
@@ -306,6 +351,8 @@
 +      position_error(22, 1'b0);
 +      build_step(70, 1'b0, 1'b1, 1'b1);
 +      race_step(HEAP_CLEAR_RACE, offset, RACE_LEAD + 12, HEAP_BASE, slot_entry(127), 1'b1);
++      lost_timer(HEAP_BASE + 63, 1'b1);
++      lost_timer(HEAP_BASE + 64, 1'b0);
 +      heap_step(HEAP_CHECK);
 +    end
 +    heap_step(HEAP_SWEEP_END, 2);
@@ -393,18 +440,85 @@
 +          settle_heap(model.armed_total);
 +        end
 +
++        // an exchange whose inserts may meet an upset parent, so the count is left to the check after the report
++        HEAP_OPEN: begin
++          open_exchange(s.x, 1'b0, 1'b0, 1'b0, 1'b1, 7, s.timer, 7);
++          wait_idle();
++        end
++
 +        // A rearm of the root deletes it, and the last entry sifts down the left path to node 64, whose children
-+        // are nodes 128 and 129. A rearm of the last node removes it without a sift, and its insert reads the
-+        // parent.
++        // are nodes 128 and 129.
 +        HEAP_REARM: begin
 +          send_command(plain_command(OP_REARM, s.x, 1'b0));
 +          wait_idle();
 +        end
-+        HEAP_REPORT: begin
++
++        // The last entry fills the hole that the rearm leaves at a leaf, which is the first write to the SRAM levels,
++        // so that word takes the mask. A rebuild can still run after the armed count settles, and its writes would
++        // take the mask, so it is waited out first.
++        HEAP_UPSET_REARM: begin
++          wait_idle();
++          settle_heap(model.armed_total);
++          wait_cycles(HEAP_QUIET);
++          reg_write(REG_INJ_HEAP, 32'h8000_0000);
++          reg_write(REG_INJ_ARM, 32'd2);
++          send_command(plain_command(OP_REARM, s.x, s.timer));
++          wait_idle();
++          settle_heap(model.armed_total);
++          inject_arm_value[1] = 1'b0;
++          reg_read(REG_INJ_ARM, value);
++        end
++
++        // A rearm of the root whose sift meets both children of node 64 upset. The odd child is reported later in
++        // the same operation, by the rebuild, and would set [30] on its own, so the log is read between the two
++        // reports, with reads of the counts on either side. The rebuild reaches node 64 only after every node with
++        // children above it, and 100 exchanges leave room for the three reads.
++        HEAP_REARM_BOTH: begin
++          int parity_before;
++          longint limit;
++          parity_before = model.heap_parity_count;
++          limit = edge_now + 2000;
++          send_command(plain_command(OP_REARM, s.x, 1'b0));
++          do begin
++            apb_access(1'b0, REG_ERR_COUNT, 32'd0);
++          end while (int'(apb_last_data[23:16]) == parity_before && edge_now < limit);
 +          model.heap_parity_count++;
-+          model.heap_report(s.entry, '1, s.both_children);
++          model.heap_report(s.entry, '1, 1'b1);
++          if (!model.counts_match(apb_last_data)) begin
++            bench_error($sformatf("both children: ERR_COUNT reads %08h, expected parity %0d after the even child",
++                                  apb_last_data, model.heap_parity_count));
++          end
++          reg_read(REG_HEAP_ERR_LOG, value);
++          apb_access(1'b0, REG_ERR_COUNT, 32'd0);
++          if (!model.counts_match(apb_last_data)) begin
++            bench_error($sformatf("both children: ERR_COUNT reads %08h after the log read, expected parity %0d, so the read did not fall between the two reports",
++                                  apb_last_data, model.heap_parity_count));
++          end
++
++          // the odd child is met when the rebuild reaches node 64
++          limit = edge_now + 5000;
++          while (int'(apb_last_data[23:16]) == parity_before + 1 && edge_now < limit) begin
++            apb_access(1'b0, REG_ERR_COUNT, 32'd0);
++          end
++          model.heap_parity_count++;
++          model.heap_report(s.entry + 32'd1, '1, 1'b0);
++          if (!model.counts_match(apb_last_data)) begin
++            bench_error($sformatf("both children: ERR_COUNT reads %08h, expected parity %0d after the odd child",
++                                  apb_last_data, model.heap_parity_count));
++          end
++          wait_idle();
++        end
++        HEAP_LOSE: model.remove_timer(2 * s.x + int'(s.timer));
++        HEAP_REPORT: begin
++          if (s.entry[11]) begin
++            model.heap_mismatch_count++;
++          end else begin
++            model.heap_parity_count++;
++          end
++          model.heap_report(s.entry, '1, 1'b0);
 +        end
 +        HEAP_CHECK: begin
++          settle_heap(model.armed_total);
 +          wait_cycles(200);
 +          reg_read(REG_HEAP_ERR_LOG, value);
 +          reg_read(REG_ERR_COUNT, value);
@@ -417,11 +531,16 @@
 +          settle_heap(0);
 +        end
 +
-+        // Either the report comes first and the clear leaves both registers 0, or the clear comes first, so the
-+        // report is counted alone and logged with the overrun bit of a step with both children.
++        // Either the report comes first and the clear removes it, or the clear comes first and the report is counted
++        // alone and logged, with the overrun bit for a step with both children. The odd child of such a step is
++        // reported later, in either order.
 +        HEAP_CLEAR_RACE: begin
 +          logic [31:0] count_value;
-+          logic [31:0] logged;
++          logic [31:0] odd_entry;
++          logic [31:0] early_count;
++          logic [31:0] early_log;
++          logic [31:0] late_count;
++          logic [31:0] late_log;
 +          race_access(1'b1, REG_ERR_COUNT, s.offset, 4,
 +                      {64'd0, plain_command((s.x == HEAP_BASE) ? OP_REARM : OP_CLOSE, s.x, 1'b0)}, s.lead);
 +          wait_cycles(200);
@@ -430,16 +549,24 @@
 +          apb_access(1'b0, REG_HEAP_ERR_LOG, 32'd0);
 +          value = apb_last_data;
 +          model.clear_counts();
-+          logged = s.entry | (s.both_children ? HEAP_OVERRUN : 32'd0);
-+          if (count_value === 32'd0 && value === 32'd0) begin
++          odd_entry = s.entry + 32'd1;
++          early_count = s.both_children ? 32'h0001_0000 : 32'd0;
++          early_log = s.both_children ? odd_entry : 32'd0;
++          late_count = s.both_children ? 32'h0002_0000 : 32'h0001_0000;
++          late_log = s.entry | (s.both_children ? HEAP_OVERRUN : 32'd0);
++          if (count_value === early_count && value === early_log) begin
 +            race_result(s.offset, 1'b0);
-+          end else if (count_value === 32'h0001_0000 && value === logged) begin
++          end else if (count_value === late_count && value === late_log) begin
 +            race_result(s.offset, 1'b1);
 +            model.heap_parity_count = 1;
 +            model.heap_report(s.entry, '1, s.both_children);
 +          end else begin
-+            bench_error($sformatf("clear and heap report at offset %0d: ERR_COUNT %08h and HEAP_ERR_LOG %08h, expected both 0, or 00010000 and %08h",
-+                                  s.offset, count_value, value, logged));
++            bench_error($sformatf("clear and heap report at offset %0d: ERR_COUNT %08h and HEAP_ERR_LOG %08h, expected %08h and %08h, or %08h and %08h",
++                                  s.offset, count_value, value, early_count, early_log, late_count, late_log));
++          end
++          if (s.both_children) begin
++            model.heap_parity_count++;
++            model.heap_report(odd_entry, '1, 1'b0);
 +          end
 +        end
 +
@@ -542,7 +669,7 @@
    // every exchange open with both timers, then the reserved exchange
    task automatic test_full();
      logic [31:0] value;
-@@ -3014,7 +3442,7 @@
+@@ -3014,7 +3569,7 @@
      wait_idle();
      settle_heap(1020);
      model.heap_parity_count++;
@@ -551,7 +678,7 @@
      open_exchange(510, 1'b0, 1'b0, 1'b0, 1'b1, 0, 1'b1, 0);
      wait_idle();
      settle_heap(1022);
-@@ -3742,6 +4170,7 @@
+@@ -3742,6 +4297,7 @@
        "ecc": test_ecc();
        "heap": test_heap();
        "full": test_full();
