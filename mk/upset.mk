@@ -2,7 +2,7 @@
 # one run for each case; the simulator's own closing lines begin with "- " and are not the run's last line
 UPSET_RTL ?= build/rev3/src/rtl
 UPSET_DIR := build/upset
-UPSET_TESTS := upset_a upset_a_close upset_b upset_c
+UPSET_TESTS := upset_a upset_a_close upset_b upset_c upset_d tick_divider
 UPSET_PERIOD := 12.55
 UPSET_BUILD = $(UPSET_DIR)/$(subst /,_,$(patsubst build/%,%,$(UPSET_RTL)))
 UPSET_SOURCES = $(addprefix $(UPSET_RTL)/,$(notdir $(RTL_FILES))) $(wildcard tb/models/*.v) tests/upset/xcm_upset_tb.sv

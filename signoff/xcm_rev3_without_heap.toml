@@ -22,4 +22,4 @@ lef = "build/release/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 [[extra_bench]]
 top = "xcm_upset_tb"
 files = ["tests/upset/xcm_upset_tb.sv"]
-plusargs = ["+test=upset_a", "+test=upset_a_close", "+test=upset_b", "+test=upset_c"]
+plusargs = ["+test=upset_a", "+test=upset_a_close", "+test=upset_b", "+test=upset_c", "+test=upset_d", "+test=tick_divider"]

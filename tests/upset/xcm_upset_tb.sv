@@ -3,6 +3,7 @@
 module xcm_upset_tb;
 
   localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_TICK_DIV = 12'h008;
   localparam logic [11:0] REG_TIMEBASE = 12'h00C;
   localparam logic [11:0] REG_CLASS0 = 12'h020;
   localparam logic [11:0] REG_ERR_COUNT = 12'h040;
@@ -30,6 +31,17 @@ module xcm_upset_tb;
   localparam int FILL_GAP = 8;
 
   localparam int FAIL_LINES = 25;
+
+  // case D
+  localparam int UPSET_NODE = 300;
+  localparam int HEAP_FILL = 310;
+  localparam int ROOT_TICKS = 24000;
+  localparam int FILL_TICKS = 30000;
+  localparam int PATH_TICKS = 29800;
+
+  // divider run
+  localparam int DIVIDER = 1500;
+  localparam int RATE_TICKS = 20;
 
   // ports
   logic clk;
@@ -95,6 +107,12 @@ module xcm_upset_tb;
   int class_ticks [8];
   longint heap_busy_until;
   longint last_event_edge;
+
+  // timebase model: one tick at every edge up to divider_edge, where it reads divider_base, then one every
+  // tick_period edges
+  longint divider_edge;
+  longint divider_base;
+  longint tick_period;
 
   // command link and results
   logic [127:0] command_queue [$];
@@ -190,7 +208,21 @@ module xcm_upset_tb;
 
   // the timebase first advances at edge 3, and then at every edge while TICK_DIV is 0
   function automatic longint timebase_after(longint count);
-    return (count < 2) ? 0 : count - 2;
+    if (count < 2) begin
+      return 0;
+    end
+    if (count < divider_edge) begin
+      return count - 2;
+    end
+    return divider_base + (count - divider_edge) / tick_period;
+  endfunction
+
+  // edge at which the timebase reaches a deadline
+  function automatic longint deadline_edge(longint deadline);
+    if (deadline <= divider_base) begin
+      return deadline + 2;
+    end
+    return divider_edge + (deadline - divider_base) * tick_period;
   endfunction
 
   function automatic string timer_name(int id);
@@ -244,6 +276,9 @@ module xcm_upset_tb;
     worst_idle_latency = 0;
     heap_busy_until = 0;
     last_event_edge = -1000;
+    divider_edge = 2;
+    divider_base = 0;
+    tick_period = 1;
     command_queue.delete();
     quiet_queue.delete();
     cmd_taken = 1'b0;
@@ -342,6 +377,34 @@ module xcm_upset_tb;
       model_up(node, model_deadline[last], model_id[last]);
     end else begin
       model_down(node, model_deadline[last], model_id[last]);
+    end
+  endfunction
+
+  // the hole of the pop's sift-down step whose children include node, or 0 where the sift ends first
+  function automatic int model_pop_meets(int node, output string path);
+    int hole;
+    int child;
+    int last;
+    last = model_size;
+    hole = 1;
+    path = "1";
+    forever begin
+      child = 2 * hole;
+      if (child >= last) begin
+        return 0;
+      end
+      if (child == node || (child + 1 == node && child + 1 < last)) begin
+        return hole;
+      end
+      if (child + 1 < last &&
+          earlier(model_deadline[child + 1], model_id[child + 1], model_deadline[child], model_id[child])) begin
+        child++;
+      end
+      if (!earlier(model_deadline[child], model_id[child], model_deadline[last], model_id[last])) begin
+        return 0;
+      end
+      hole = child;
+      path = {path, $sformatf(", %0d", hole)};
     end
   endfunction
 
@@ -560,7 +623,7 @@ module xcm_upset_tb;
     end
 
     // the timebase reaches the deadline at edge reach, so the event is loaded at reach + 1 at the earliest
-    reach = timer_deadline[id] + 2;
+    reach = deadline_edge(timer_deadline[id]);
     free_edge = (previous_edge + POP_CYCLES > heap_busy_until) ? previous_edge + POP_CYCLES : heap_busy_until;
     start = (reach > free_edge) ? reach : free_edge;
     if (now < reach + 2) begin
@@ -783,8 +846,8 @@ module xcm_upset_tb;
     longint end_edge;
     end_edge = 0;
     for (int i = 0; i < 1024; i++) begin
-      if (timer_state[i] != TIMER_FREE && timer_deadline[i] + 2 + margin > end_edge) begin
-        end_edge = timer_deadline[i] + 2 + margin;
+      if (timer_state[i] != TIMER_FREE && deadline_edge(timer_deadline[i]) + margin > end_edge) begin
+        end_edge = deadline_edge(timer_deadline[i]) + margin;
       end
     end
     $display("note running to edge %0d", end_edge);
@@ -979,19 +1042,153 @@ module xcm_upset_tb;
                     timer_event_edge[254] - timer_deadline[254] - 2));
   endtask
 
+  // case D: exchange x opens timer 0 into node x + 1, and the pop of 0.0 sifts down to the upset node's parent
+  task automatic test_upset_d();
+    int upset_id;
+    int class_number;
+    int meet;
+    string path;
+    longint pop_edge;
+    set_class(0, FILL_TICKS);
+    set_class(1, ROOT_TICKS);
+    set_class(2, PATH_TICKS);
+    upset_id = 2 * (UPSET_NODE - 1);
+
+    // an odd node on the path takes the shorter class, so that it is earlier than its even sibling
+    $display("assume an insert into the bottom ends 12 edges after its command is accepted, and that one open %s %0d",
+             "with its wait takes more than a fifth and less than all of", FILL_TICKS - PATH_TICKS);
+    open_exchange(0, 1'b1, 1, 1'b0, 0, ORDER_GAP);
+    for (int x = 1; x < HEAP_FILL; x++) begin
+      class_number = 0;
+      for (int node = UPSET_NODE / 2; node > 1; node /= 2) begin
+        if (node == x + 1 && node[0]) begin
+          class_number = 2;
+        end
+      end
+      if (x + 1 == UPSET_NODE) begin
+        arm_heap_upset(32'h0000_0400);
+        timer_upset[upset_id] = 1'b1;
+      end
+      open_exchange(x, 1'b1, class_number, 1'b0, 0, ORDER_GAP);
+    end
+    check(core_edge() < deadline_edge(timer_deadline[0]),
+          $sformatf("every open done at edge %0d, before 0.0 is due at %0d", core_edge(),
+                    deadline_edge(timer_deadline[0])));
+
+    show_node(0, "");
+    show_node(upset_id, ", stored with deadline bit 10 inverted");
+    show_node(2 * (HEAP_FILL - 1), ", the last node");
+    meet = model_pop_meets(UPSET_NODE, path);
+    $display("assume the pop of 0.0 sifts down through nodes %s, and its step at node %0d reads nodes %0d and %0d",
+             path, meet, 2 * meet, 2 * meet + 1);
+    check(meet == UPSET_NODE / 2, $sformatf("the pop of 0.0 meets node %0d in its step at node %0d (expected %0d)",
+                                            UPSET_NODE, meet, UPSET_NODE / 2));
+
+    // the rebuild ends long before 1.0 is due
+    while (timer_state[0] != TIMER_EXPIRED) begin
+      @(negedge clk);
+    end
+    pop_edge = core_edge();
+    wait_cycles(3000);
+    check(events_seen == 1, $sformatf("no other event between the pop of 0.0 at edge %0d and edge %0d",
+                                      pop_edge, core_edge()));
+    reg_expect(REG_ERR_COUNT, 32'h0001_0000, "ERR_COUNT", "after the pop of 0.0");
+    reg_expect(REG_HEAP_ERR_LOG, 32'h8000_0000 | 32'(UPSET_NODE - 1), "HEAP_ERR_LOG", "after the pop of 0.0");
+    apb_access(1'b0, REG_STATUS, 32'd0);
+    check(int'(apb_data[26:16]) == HEAP_FILL - 2,
+          $sformatf("STATUS counts %0d armed timers after the pop of 0.0 (expected %0d)", apb_data[26:16],
+                    HEAP_FILL - 2));
+
+    run_out(3000);
+    final_checks();
+    check(timer_events[upset_id] == 0, $sformatf("no event of %s (%0d seen)", timer_name(upset_id),
+                                                 timer_events[upset_id]));
+  endtask
+
+  // divider run
+  task automatic test_tick_divider();
+    longint write_start;
+    longint write_end;
+    longint first_value;
+    longint first_start;
+    longint first_end;
+    longint low;
+    longint high;
+    longint next_tick;
+    int exchange;
+    int offsets [3];
+    offsets = '{30, 760, 1485};
+    set_class(1, 1);
+    set_class(2, 2);
+    set_class(3, 5);
+    reg_write(REG_TICK_DIV, 32'(DIVIDER));
+    write_start = apb_start_edge;
+    write_end = apb_end_edge;
+    reg_expect(REG_TICK_DIV, 32'(DIVIDER), "TICK_DIV", "after its write");
+
+    // a read well inside the first long interval gives the last one-cycle tick
+    wait_cycles(600);
+    apb_access(1'b0, REG_TIMEBASE, 32'd0);
+    divider_base = longint'(apb_data[19:0]);
+    divider_edge = divider_base + 2;
+    tick_period = DIVIDER + 1;
+    $display("assume the timebase reads %0d from edge %0d, and then advances every %0d edges", divider_base,
+             divider_edge, tick_period);
+    check(!apb_error && divider_edge >= write_start && divider_edge <= write_end + 1,
+          $sformatf("the last one-cycle tick, at edge %0d, falls within the write of TICK_DIV (edges %0d to %0d)",
+                    divider_edge, write_start, write_end + 1));
+
+    // rate
+    check_timebase("at the start of the rate span");
+    first_value = longint'(apb_data[19:0]);
+    first_start = apb_start_edge;
+    first_end = apb_end_edge;
+
+    // timers opened early, midway and late in a tick interval
+    exchange = 40;
+    foreach (offsets[k]) begin
+      next_tick = deadline_edge(timebase_after(core_edge()) + 1);
+      while (core_edge() < next_tick + offsets[k]) begin
+        @(negedge clk);
+      end
+      open_exchange(exchange, 1'b1, k + 1, 1'b1, 2 - k, FILL_GAP);
+      exchange++;
+    end
+
+    while (core_edge() < first_start + RATE_TICKS * tick_period) begin
+      @(negedge clk);
+    end
+    check_timebase("at the end of the rate span");
+    low = (apb_start_edge - first_end) / tick_period;
+    high = (apb_end_edge - first_start + tick_period - 1) / tick_period;
+    check(longint'(apb_data[19:0]) - first_value >= low && longint'(apb_data[19:0]) - first_value <= high,
+          $sformatf("TIMEBASE advances %0d in the %0d edges between two reads (expected %0d to %0d)",
+                    longint'(apb_data[19:0]) - first_value, apb_start_edge - first_start, low, high));
+
+    run_out(100);
+    final_checks();
+    check(events_seen == 6, $sformatf("6 events (%0d seen)", events_seen));
+  endtask
+
   initial begin
     clear_state();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "upset_a";
     end
     $display("test %s", test_name);
-    watchdog_edge = (test_name == "upset_c") ? 120000 : 320000;
+    case (test_name)
+      "upset_c", "upset_d": watchdog_edge = 120000;
+      "tick_divider": watchdog_edge = 60000;
+      default: watchdog_edge = 320000;
+    endcase
     start_up();
     case (test_name)
       "upset_a": test_upset_a(1'b0);
       "upset_a_close": test_upset_a(1'b1);
       "upset_b": test_upset_b();
       "upset_c": test_upset_c();
+      "upset_d": test_upset_d();
+      "tick_divider": test_tick_divider();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
