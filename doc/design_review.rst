@@ -123,7 +123,7 @@ Changed plan
        its slot. When a delete's search finds nothing, an upset word in the slot that a good position names is
        removed, and a good word of another timer there stays. An upset word never reaches the register levels,
        since an entry rises only through a sift that reads it
-     - E3 (``heap``), U1 to U3 (upset bench), the heap unit bench
+     - E3 (``heap``), U1 to U4 (upset bench), the heap unit bench
    * - C2
      - An open that arms fewer than two timers leaks heap credits until no command is granted
      - serious

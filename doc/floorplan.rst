@@ -330,12 +330,12 @@ Three figures size the spares:
   twelve stand within 140 um of them. Eight groups of twelve cells, with one NAND2, NOR2 and MUX2 each, held 80
   and failed, so a group has two of each.
 
-On release 2.0's placement the reach sets the count. The cover takes 41 places, where the budget gives 24 (bands 8
-for a share of 0, north-east 15 for 12, south-east 5 for 3, west 13 for 9), so no region needs more for its share.
-The second cover adds five groups, and the patch five more. The result is 51 groups, 765 spare cells and 51 ties,
-2.2% and 0.1% of the other placed cells, over the budget because the bands and the capture registers beside the
-macros are sparse and far apart. The farthest register after routing is 150.5 um from a group, and 13 groups
-within 150 um of revision 2's changed registers hold its patch on 102 spare cells. The floorplan check holds the
+On release 3.0's placement the reach sets the count. The cover takes 36 places, where the budget gives 24 (bands 8
+for a share of 0, north-east 16 for 12, south-east 2 for 3, west 10 for 9). The second cover adds two groups,
+and the patch six more. The result is 44 groups, 660 spare cells and 44 ties, 1.8% and 0.1% of the other placed
+cells, over the budget because the bands and the capture registers beside the macros are sparse and far apart.
+The farthest register after routing is 146.2 um from a group, and 15 groups within 150 um of revision 2's changed
+registers hold its patch on 102 spare cells. Release 2.0's placement took 51 groups (765 spare cells). The floorplan check holds the
 groups, their reach (failing above 165 um), their ties, their padding and their flip-flops' clock, reset, scan
 enable and chain.
 
@@ -346,12 +346,13 @@ The eight chains are stitched after the first global placement, by location, and
 the tree stands (``flow/scan_order.tcl``). A leaf's registers are consecutive, each the nearest of its leaf to the
 one before, and the leaves follow the tree depth first, with the latest subtree first among siblings, so that most
 links join two registers of one leaf and the others run to a leaf that the clock reaches no later. Each chain keeps
-its ports and the start and end registers that placement chose beside them. The 8,535 ``clk`` registers on 647
-leaves are cut into seven equal parts, and each part goes to the chain whose start and end registers lie nearest
+its ports and the start and end registers that placement chose beside them. The 8,596 ``clk`` registers on 612
+leaves (release 3.0) are cut into seven equal parts, and each part goes to the chain whose start and end registers lie nearest
 to the part's ends, over every assignment. Chain 7 keeps the 85 registers of ``apb_pclk`` alone, since a link
 between the two trees would need nanoseconds of hold delay in shift.
 
-The chains hold 1,221 or 1,222 registers each (87 in chain 7), spare flip-flops included, and 7,962 of the
-8,628 links join two registers of one leaf. The tree stage's hold repair inserts 168 buffers, 3 of them on links
-that end on a scan input, where the placement order of release 1.2 took 643, 473 of them on such links. ``reports/scan_chains.txt`` gives the order, which the scan shift
+The chains hold 1,230 registers each (87 in chain 7), spare flip-flops included, and 8,054 of the 8,689 links
+join two registers of one leaf. The hold repair of the tree stage and the ECO rounds inserts 257 buffers, 5 of them
+on links that end on a scan input (release 2.0: 168 and 3), where the placement order of release 1.2 took 643, 473
+of them on such links. ``reports/scan_chains.txt`` gives the order, which the scan shift
 simulation and the floorplan check read.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The ``xcm`` block is delivered to the adapter's chip as a hard macro. The views are those of release 2.0's layout.
+The ``xcm`` block is delivered to the adapter's chip as a hard macro. The views are those of release 3.0's layout.
 ``make handoff`` writes them into ``build/handoff`` from the routed database that ``make signoff`` signs, with the
 parasitics that the same run extracted (``HANDOFF_PARASITICS`` names their folder). The README gives the state of
 sign-off.
@@ -33,27 +33,21 @@ sign-off.
    * - ``xcm_rule_report.txt``
      - the rule report on the routed database
 
-Release 2.0
+Release 3.0
 -----------
 
-Release 2.0 is a new layout of release 1.2's floorplan, built from RTL that holds revision 2 of the design
-(``ID`` 0x58434D02). For the chip, revision 2 changes only the value of ``ID`` and the behaviour of
-``CTX_ERR_LOG`` (see the Interface document, Context error log). The outline, the keep-out, the reserved tracks,
-the pins and the supply straps are placed as in release 1.2, and the constraints of both modes are the same files.
-The layout adds groups of spare cells for later changes in metal alone, and its scan chains are ordered by clock
-leaf (see Spare cells and Scan).
-
-Release 2.1 is revision 3 of the design (``ID`` 0x58434D03), made in metal alone on release 2.0's layout: for
-the chip it changes only the value of ``ID`` and the behaviour of ``HEAP_ERR_LOG`` (see the Interface document,
-Heap error log). Its pins, outline and obstructions are release 2.0's, and only the masks from mcon to met4
-differ. Its views are built by ``make signoff`` from its layout (its abstract equals release 2.0's, and its models
-lie within 0.009 ns of flat timing), but its timing is not closed (run record "Release 2.1"): setup misses on the
-heap log's own registers at ss, which the views carry. The views below are release 2.0's.
+Release 3.0 is a new layout of revision 3 of the design (``ID`` 0x58434D03), with the heap's handling of upset
+words (see the Interface document, Timers). For the chip, revision 3 changes the value of ``ID`` and the behaviour
+of ``HEAP_ERR_LOG`` (Heap error log) against revision 2, and an upset heap word now costs only its own timer,
+counted and logged, with a rebuild of the heap that holds expiries and heap operations for up to 4,579 cycles. The
+die, the keep-out, the reserved tracks, the macros, the pins and the supply straps are placed as in releases 1.2 to
+2.1, by the same scripts on the same die, and the constraints of both modes are the same files, but for the SRAMs'
+factors (see SRAM timing at the slow and fast corners). Release 2.1, revision 3 made in metal alone on release 2.0's
+layout, was not signed off (its timing stayed open), and release 3.0 replaces it.
 
 The figures in this document that depend on the layout (the reserved tracks' pieces, the models' accuracy, the
-clock latencies, the static drop and the results under What was run) are those of the release 2.0 run (layout of
-commit 125d92f, views built by ``make signoff`` with that run's parasitics), which the run record "Hand-off views"
-gives.
+clock latencies, the static drop and the results under What was run) are those of the release 3.0 run, which the
+run record "Release 3.0" names.
 
 Outline and obstructions
 ------------------------
@@ -168,9 +162,9 @@ in each session. The clocks run through the routed trees, so every arc holds the
 models also carry it as a clock tree path. The delay arcs carry no derate, and the chip's own cell derates apply to
 them as to any other cell. The setup and hold arcs already hold the block's derates: 5% on the cells, and on the
 SRAMs the factors of the next section. The SRAMs have a typical Liberty view only, so every figure that rests on a
-path through a macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen ports at each
-corner, the models differ by 9 ps at most. The models' minimum periods were worked out for an earlier layout and
-not again since; release 2.0 meets 12.55 ns at ss_100C_1v60 on every endpoint with 0.409 ns to spare.
+path through a macro is an estimate. Compared with flat timing of the routed netlist and its parasitics on fourteen
+ports at each corner, the models differ by 8 ps at most. The models' minimum periods were worked out for an earlier
+layout and not again since; release 3.0 meets 12.55 ns at ss_100C_1v60 on every endpoint with 0.036 ns to spare.
 
 SRAM timing at the slow and fast corners
 ----------------------------------------
@@ -239,46 +233,46 @@ clock's registers.
      - Spread (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 2,269
-     - 3.257
-     - 3.665
-     - 3.948
-     - 0.331
+     - 2,323
+     - 3.273
+     - 3.695
+     - 3.977
+     - 0.342
    * - ``clk``
      - tt_025C_1v80
-     - 2,269
-     - 1.788
-     - 2.072
-     - 2.248
-     - 0.259
+     - 2,323
+     - 1.801
+     - 2.093
+     - 2.253
+     - 0.250
    * - ``clk``
      - ff_n40C_1v95
-     - 2,269
-     - 1.166
-     - 1.359
-     - 1.476
-     - 0.178
+     - 2,323
+     - 1.177
+     - 1.372
+     - 1.496
+     - 0.186
    * - ``apb_pclk``
      - ss_100C_1v60
      - 80
-     - 0.812
-     - 0.870
-     - 0.926
-     - 0.027
+     - 1.093
+     - 1.208
+     - 1.306
+     - 0.093
    * - ``apb_pclk``
      - tt_025C_1v80
      - 80
-     - 0.467
-     - 0.503
-     - 0.536
-     - 0.019
+     - 0.617
+     - 0.688
+     - 0.750
+     - 0.064
    * - ``apb_pclk``
      - ff_n40C_1v95
      - 80
-     - 0.310
-     - 0.335
-     - 0.358
-     - 0.014
+     - 0.398
+     - 0.446
+     - 0.486
+     - 0.044
 
 Power
 -----
@@ -291,8 +285,8 @@ met5 straps must run on the block's own, with the same width, pitch and offset, 
 nothing else.
 
 Static drop within the block is limited to 3% of the supply per rail, from its met5 pins to every cell, at
-ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The release 2.0 run measured 0.154% on the
-worse rail at 104.9 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
+ss_100C_1v60 with 5 mW added for each SRAM to its Liberty power. The release 3.0 run measured 0.154% on the
+worse rail at 105.0 mW. This is the block's share: the chip's own drop down to the straps adds to it, so the chip's
 grid must keep within what the chip's budget leaves.
 
 Resets
@@ -409,7 +403,7 @@ are left open. The spare flip-flops have ``D`` on the same net. They are clocked
 covers them and they hold 0 in the ``func`` mode. The flow writes each group's place and cells to
 ``reports/spares.txt``.
 
-Release 2.0 has 51 groups, 765 spare cells and 51 ties (2.2% and 0.1% of the design's 35,290 placed cells).
+Release 3.0 has 44 groups, 660 spare cells and 44 ties (1.8% and 0.1% of the design's 36,662 placed cells).
 
 A change in metal alone may use the spares. It cuts the tie wire of an input and routes the new connections on
 met1 to met4, with new mcon contacts where it reaches a pin. The placement, li1 and the layers below it, met5 and
@@ -428,11 +422,10 @@ What was run
      - pass (``make check-abstract``); a copy with one pin moved one met3 track fails with 4 failures
        (``make check-abstract-bad``)
    * - models against flat timing at each corner
-     - 9 ps at most, on the fourteen ports of the run record
+     - 8 ps at most (ss), 5 ps (tt), 2 ps (ff), on fourteen ports
    * - rule report on the routed database
-     - passes: no clock trunk net of 902 below met3, no padding missing, no block wire on a reserved met4 track
+     - passes: no clock trunk net of 874 below met3, no padding missing, no block wire on a reserved met4 track
 
 Not checked: the SRAMs' own timing at the slow and fast corners, for which the kit has no view, so that the paths
-through them rest on the factors above and are estimates; the kit's density
-rules, which the sign-off DRC deck does not run; the abstract in a chip-level router; a timing model of the
+through them rest on the factors above and are estimates; the kit's density rules, which the sign-off DRC deck does not run; the abstract in a chip-level router; a timing model of the
 ``shift`` mode; and the antenna figures that the abstract carries for each pin, which come from the router.

@@ -11,8 +11,8 @@ This document gives the design at the logic level. What is seen at the ports and
 and command formats, the checks, the result and event formats and the register map, is given in the Interface
 document and is not repeated here.
 
-The design is revision 2, which reads ``ID`` 0x58434D02. Revision 3, made in metal alone on release 2.0, changes
-only the heap error log and ``ID`` (see Logs and injection).
+This document gives revision 2, which reads ``ID`` 0x58434D02, and revision 3, which changes only the heap error
+log and ``ID`` (see Logs and injection). Revision 3 is the design that is laid out.
 
 Data flow
 ---------
@@ -555,8 +555,8 @@ Interface document's Heap error log gives. The hold is ``[31]`` of the log. A la
 ``[30]`` when its ``[10:0]`` differ from the held error's, which takes an 11-bit comparison, and so does a sift-down
 step that finds both children upset: the heap registers that case in a flag beside its reported error, and the
 report still names the even child. Bits ``[12:0]`` load only when the log is empty or cleared at the same edge,
-and ``[29:13]`` stay 0. The counts are unchanged. Revision 3 is made in metal alone on release 2.0's layout, so
-its RTL is a patch of this design (``eco/rev3/``) that make applies to a copy, and ``rtl/`` stays revision 2.
+and ``[29:13]`` stay 0. The counts are unchanged. The bench of ``rtl/`` is the locked one of revision 2, so
+revision 3's RTL and bench are patches (``eco/rev3/``) that make applies to a copy, and ``rtl/`` stays revision 2.
 
 The injection masks invert the chosen bits of the next write of their kind after ``INJ_ARM`` is written, and the
 arm bit clears when that write is made. A context mask acts on the four words sent to port 0, a heap mask
@@ -835,9 +835,11 @@ Verification
 The testbench checks every result and event against the reference model and the rules of the Interface document.
 Besides its general runs, it covers the cases below, which come from the model counterexamples and from the rules
 for damaged positions, the timebase hold, event deadlines, equal deadlines, the early enables of a sift step and
-the initialization sweep. Cases U1 to U3, for upset heap words, run on a bench of their own
-(``make upset``), which checks every event against the timers armed at the ports. Each case uses ``TICK_DIV`` of 0
-unless it says otherwise.
+the initialization sweep. Cases U1 to U4, for upset heap words, run on a bench of their own (``make upset``),
+which checks every event against the timers armed at the ports. That bench also runs the timebase with
+``TICK_DIV`` at 1,500 (``tick_divider``): two reads of ``TIMEBASE`` 30,020 cycles apart must differ by 20 ticks,
+give or take one, and six timers of 1 to 5 ticks, opened early, midway and late in a tick interval, must each leave
+within 3 cycles of the edge of their deadline tick. Each case uses ``TICK_DIV`` of 0 unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -925,6 +927,13 @@ unless it says otherwise.
        with deadline bit 19 inverted by ``INJ_HEAP``, in node 129 beside 127.0 in node 128. Then 129.0 to 256.0 at
        60,000. The pop of 0.0 meets the upset word in its sift-down, and 127.0 leaves before every timer of the
        later group, within 3 cycles of its deadline (``upset_c``).
+   * - U4
+     - 0.0 at 24,000 ticks, then 1.0 to 309.0 at 30,000, each insert ended before the next, so that x.0 sits in
+       node x + 1. 8.0, 36.0 and 74.0 take 29,800, which puts nodes 9, 37 and 75 ahead of their even siblings, and
+       299.0 has deadline bit 10 inverted by ``INJ_HEAP`` in node 300 of level 8. The pop of 0.0 sifts down through
+       nodes 2, 4, 9, 18, 37, 75 and 150 and meets the upset word as a child of node 150. ``ERR_COUNT`` then reads
+       0x00010000, ``HEAP_ERR_LOG`` 0x8000012B and ``STATUS`` 308 armed timers, and every other timer leaves
+       once, in order, at its own deadline (``upset_d``).
    * - S1
      - Exchanges opened in order with both timers at the largest class, which fills nodes 1 to 200 in insertion
        order. Closes of the exchanges whose timers sit in nodes 65 to 80 delete entries of level 6, and the last

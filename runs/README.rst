@@ -561,3 +561,31 @@ markers. Area is the placed standard-cell area without taps.
      - routed in five rounds, 19 short neighbours released
      - 0 markers
      - 442,381 (no cell changed)
+   * - `release 3.0, first layout of revision 3 with the heap's mend and the SRAM factors <release_3_0.rst>`_
+     - GDS, sign-off in the working tree: first slack and electrical alone (441 slew misses at ss), then, with the
+       SRAM pin limit mended, the whole run (FAIL: structure, bench, coverage, mutants, gatesim, record) and the
+       rule report (one net into a dummy load counted as a trunk); commit 2e147e5 with the constraints and make
+       changes uncommitted
+     - +0.036
+     - 0
+     - 0.114
+     - not recorded
+     - 0 markers
+     - 449,218
+   * - `release 3.0, outline sized from revision 3's cells at a growth of 1.17 (trial) <release_3_0.rst>`_
+     - GDS of the flow; not signed off (ECO round dropped on an unclosed route)
+     - -0.088 (flow)
+     - not recorded
+     - 0.096 (flow)
+     - 3 at placement
+     - not run
+     - not recorded
+   * - `release 3.0 run <release_3_0.rst>`_
+     - GDS, sign-off (OPEN: the locked heap run in bench and gatesim, coverage, mutants, die area), commit 9c93985
+       from a clean checkout, ``make signoff`` exits 0 and builds the views
+     - +0.04
+     - 0
+     - 0.114
+     - 0
+     - 0 markers
+     - 449,218 (441,891 without the spares)

@@ -1,0 +1,196 @@
+Release 3.0
+===========
+
+Release 3.0 is a new layout of revision 3 of the design (the held heap error log, ``ID`` 0x58434D03) with the
+heap's mend for upset words: a word of levels 7 to 9 that fails its parity check is never compared, moved or
+written again, but removed, and a sift that meets one ends with a rebuild of the heap. The constraints time the
+SRAMs at ss and ff with factors derived from the kit's data. The die, the macros and the pins are release 1.2's.
+Release 2.1 (revision 3 in metal alone on release 2.0, timing open) is replaced, and its flows are no longer built
+(they run at commit 15abc4f).
+
+Unless a line names another run, the figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 9c93985 (25 minutes on 8 threads: the flow to GDS, the whole sign-off, the project's checks and
+the hand-off views), which exits 0. Its layout's DEF is the same, byte for byte, as the working tree's.
+
+Sign-off, in short::
+
+    PASS  lock, design, size, structure, placement, crossings, grid, antenna, equiv, parasitics, electrical
+    PASS  corners, slack, routing, macros, power, lvs, constrained, exceptions, clocks, sdc, ir, rtl, drc
+    OPEN  bench        14 of 15 items passed (run/test=heap)
+    OPEN  coverage     not judged: run test=heap of xcm_tb does not pass
+    OPEN  mutants      not judged: with no mutant on, run test=heap does not pass
+    OPEN  gatesim      20 of 22 items passed (synth/test=heap, final/test=heap)
+    OPEN  goals        3 of 4 items passed (die_area_um2: 3.4769e+06, at most 3e+06)
+    SIGNOFF OPEN xcm_rev3 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+    figures: setup_slack_ns=0.036424 hold_slack_ns=0.11422 power_mw=104.98 synth_cells=24735
+    cell_area_um2=4.4922e+05 die_area_um2=3.4769e+06 wire_length_um=3.1149e+06
+
+``signoff run signoff/xcm_rev3.toml --release`` on the same layout gives SIGNOFF FAIL with 25 classes passing (the
+record among them, within 2% of the figures that the run wrote) and bench, coverage, mutants, gatesim and goals
+failing, since the release bars admit no open item.
+
+The project's checks on the layout in the same run all pass: the rule report (874 trunk nets, none below met3
+beyond pin access; 3,128 padded cells; no block wire on a reserved track), the unread inputs (306, all in reserved
+or unchecked fields), the floorplan, spare and scan check, the scan shift through all eight chains (1,294
+shifts), the four-state reset simulation, the spare reach (revision 2's patch on 102 spare cells of 15 groups), the
+SRAM margins, the paths through the SRAMs and the upset bench (U1 to U3; U4 and the divider run came later). The hand-off views are built from the
+layout and that run's parasitics: the abstract check passes (2,017 pieces of reserved track, none closed by the
+block's metal), and the models lie within 0.008 ns of flat timing at ss, 0.005 ns at tt and 0.002 ns at ff.
+
+The mend
+--------
+
+A sift read of an upset word used to count and log it and then use the entry as read. Three cases at the ports
+showed what one upset bit did (the upset bench, ``make upset``, on the design before the mend):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Case
+     - Before the mend
+     - After
+   * - U1
+     - a second event tagged 477.0, at 476.0's deadline 0x457d5, 261,595 cycles after the close of 476; with 477
+       closed first, 477.0 fired 25,981 cycles after the close's result
+     - 477.0 once, at its own deadline; nothing after either close
+   * - U2
+     - 464.1 removed by the close of 358 (a stale position named its slot), and 359.0 fired at 358.0's deadline
+     - 464.1 leaves at its deadline; nothing after the close of 358
+   * - U3
+     - 127.0 held behind 129.0 to 131.0, 46,147 ticks late
+     - 127.0 leaves first, within 3 cycles of its deadline
+
+The heap unit bench gained the upset child of a pop's sift-down and the upset last word of a delete; both fail on
+the design before the mend. A review of the changed plan (design review D1 to D8) found no case in which one upset
+word costs another timer, and seven faults of the text, all mended in the documents.
+
+A rebuild of 1,021 entries takes at most 4,575 cycles. The synthesized netlist grew from 24,084 cells of revision
+2 to 24,735 (revision 3 and the mend), and the cells entering placement from 335,967 to 341,553 um2.
+
+The locked heap run
+-------------------
+
+The specification's locked bench keeps its run ``+test=heap``, and that run now fails at its case "a heap word
+parity error at level 7, seen when the pop moves the last entry to the root". The case inverts parity bit 31 of
+163.0's word in node 128 and expects the pop that takes the last entry to keep the timer: ``STATUS`` is to read
+127 armed timers. The mended heap drops the upset word, so ``STATUS`` reads 126::
+
+    ERROR 167950.4 ns [heap] edge 13382: register 004 reads 007e0001 (pslverr 0), expected 007f0001 under mask 07ff0001
+
+The run's later cases are built on that count and node (the next upset must land in node 128), so four more checks
+follow from the first. The locked bench is kept as it is, and its rows stand in ``signoff/pending`` for bench and
+for gatesim on the synthesized and the routed netlist. Sign-off measures coverage and draws mutants only when every
+run passes, so neither is judged for this release. ``make rev3-coverage-without-heap`` runs both with that run left
+out, as a figure of the other runs, under a configuration that signs nothing off: lines 97.34% and branches 97.69%, and
+mutants 90% of 30 and 95% of 20 in control logic, at commit e602305, whose upset bench has the runs U4 and
+``tick_divider`` that were added after the release run for two survivors (the node of the upset word being
+removed with bit 8 stuck at 0, and the timebase divider's bit 10 stuck at 0; before them 83.3% of 30). The
+design's own bench alone gives 96.0% and 96.8%, and 83.3% and 90%. The survivors left are three registers whose
+reset the specification says cannot be seen at the ports (``u_pipe.d_corrected``, the request synchronizer's
+output and the heap's dequeue pulse) and, in control logic, the register levels' write enable with
+``heap_write_valid`` stuck at 1, which no run has shown.
+
+The project's own runs follow the mend: the revision 3 bench's ``heaplog`` run was rewritten to the new rule (a
+repeat of the held error is a new fault on the same slot, and the log is read between a both-children step's two
+reports) and passes, and fails on the design before the mend; the heap unit bench's cases of a word upset in
+memory expect the new outcome and gained two cases.
+
+SRAM timing
+-----------
+
+The SRAMs have a Liberty view at TT, 1.8 V and 25 C alone. The constraints now scale their arcs and setup checks by
+2.20 at ss and their arcs by 0.58 at ff, and hold their hold checks with 0.074 ns of uncertainty at their clock
+pins; the Integration notes derive the factors (``make sram-margin``). The paths that start or end at a macro,
+apart from the rest (``make macro-paths``, on the release's layout and its sign-off parasitics), in ns, with the
+failing endpoints in brackets::
+
+    mode   corner        check  from macros  to macros   other
+    func   ss_100C_1v60  setup  3.219 (0)    0.133 (0)   0.036 (0)
+    func   ss_100C_1v60  hold   5.988 (0)    0.557 (0)   0.414 (0)
+    func   tt_025C_1v80  hold   6.120 (0)    0.260 (0)   0.196 (0)
+    func   ff_n40C_1v95  hold   6.245 (0)    0.162 (0)   0.114 (0)
+    shift  ss_100C_1v60  setup  16.944 (0)   23.883 (0)  2.246 (0)
+    shift  ff_n40C_1v95  hold   19.970 (0)   0.162 (0)   0.114 (0)
+
+The worst path into a macro runs from ``evt_ready`` to an address pin of heap level 7 (0.133 ns), and the worst
+from one is a read of heap level 9 into its capture register (3.219 ns of the half cycle). These figures rest on
+the typical view and are estimates. On a layout of the design before the mend with the flow's parasitics the same
+report gave 0.521 ns into the macros at ss under the old constraints and 0.397 ns under the new.
+
+Layout
+------
+
+The first layouts of the release showed four faults, each mended before the release run:
+
+- Slew: 441 misses at ss on scan enable pins. The flow's ECO round repaired them but was dropped, since it also
+  buffered an address path into an SRAM and lost setup (-0.377 ns in the flow's timing). The flow's copies of the
+  SRAM views removed the kit's 0.04 ns limit on address and mask pins, which left the library's default of 0.5 ns
+  there, where sign-off holds those pins to the constraints' 1.0 ns. The copies now take the constraints' limit,
+  and both rounds are kept.
+- Structure: 11 header bits newly unread and 29 listed ones now read, since synthesis keeps or drops the queue
+  registers of unchecked header bits stream by stream. The allow list is now written from the netlist
+  (``make unread-inputs-write``) and held to it and to the unchecked fields (``make unread-inputs``).
+- Rule report: ``clknet_clk_leaf_2``, the last stage's net into an SRAM's clock pin and one of the tree builder's
+  dummy loads, counted as a trunk and dropped 2.7 um on met2 to its buffer's pin, 0.2 um beyond the pin-access
+  margin. Routing it again alone, and again with a met3 blockage on that track, gave the same. A dummy load drives
+  nothing and is no buffer stage, so the rule report and the route stage count as trunks only the nets into tree
+  cells that drive a net (874 trunk nets).
+- Outline: revision 3 with the rebuild enters placement with 341,553 um2 of cells, over the 338,318 um2 that
+  release 1.2's outline was sized for. Sized again in steps of 0.01, arrangement F missed the band budget at 1.15
+  (twelve cuts over 70%) and 1.16 (a channel of 27 um at 136%), and at 1.17 it fitted but its layout kept 3 tracks
+  of overflow at placement, its ECO round could not close the route and was dropped, and the flow's setup was
+  -0.088 ns with 180 slew misses. Release 1.2's die is a growth of 1.1572 on the new cells, where the budget fits
+  (worst cut 69%), so the release keeps it: no overflow at placement, behind the tree or at the route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - synthesized cells, registers
+     - 24,084, 8,534
+     - 24,735, 8,609
+   * - placed cells (sign-off); the design's own
+     - 36,106; 35,290
+     - 37,366; 36,662
+   * - cell area
+     - 442,381 um2
+     - 449,218 um2 (spares 7,327)
+   * - spare groups, cells, ties
+     - 51, 765, 51
+     - 44, 660, 44
+   * - hold-repair cells (on scan inputs)
+     - 168 (3)
+     - 257 (5)
+   * - setup at ss; hold at ff / tt / ss
+     - +0.409; +0.105 / +0.162 / +0.386 ns
+     - +0.036; +0.114 / +0.195 / +0.413 ns
+   * - power; leakage
+     - 104.91; 0.391 mW
+     - 104.98; 0.396 mW
+   * - clock latency at ss; skew; clock-pin slew
+     - 3.84 ns; 0.507 ns; 111 ps
+     - 3.90 ns; 0.406 ns; 109 ps
+   * - IR drop, worse rail
+     - 0.154%
+     - 0.154%
+
+The worst setup path at ss runs from ``evt_ready`` (6.3 ns of budget) through the expiry decision and the heap's
+read issue, which now also serves the removal and rebuild states, to ``u_heap.odd_from[1]``.
+
+Not run or not met
+------------------
+
+- Bench and gatesim: the locked heap run, as above (rows in ``signoff/pending``).
+- Coverage and mutants: not judged by sign-off for this release; the figures above leave the locked heap run out.
+- The die area: 3,476,877 um2 against 3,000,000, the miss of every release since 1.2.
+- The spares take 1.8% of the placed cells, where the plan gives about 1%, as in release 2.0.
+- Not covered by a test: a dropped last word that leaves the hole as the last node (review finding D5), and the
+  arbiter's grants during a rebuild (D1). The upset bench's three-cycle expiry check applies to events it judges
+  to come from an idle heap, by its own estimate of the heap's busy times.
+- The SRAMs' timing at ss and ff rests on factors over their typical view, not on a characterization.
+- Release 2.1's flows are not built at this commit; they run at commit 15abc4f.
+- CI (``bash .ci/run``) on a fresh clone of commit 9c93985 with an empty HOME passed 18 of 18 steps in 12.0 minutes
+  on 6 threads.
