@@ -702,7 +702,7 @@ close before and after the word is met), and the following faults in the text.
      - After a dropped last word, "the node before it" can be the delete's own hole
      - minor
      - Stated: where the hole is then the last node, the operation ends with one shrink
-     - not covered by a test of its own
+     - heap unit bench (the delete of node 511 beside an upset word in node 512)
    * - D6
      - The Interface gave a mismatch for the upset timer's own delete, which counts a parity error where the delete
        comes before any sift meets the word

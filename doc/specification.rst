@@ -728,7 +728,9 @@ layout had 41,990 placed cells, 6,188 of them hold buffers, with the same 1,405 
 has 24,084 cells by sign-off's count, with 8,534 registers. In the release 2.0 run (layout of commit 125d92f) the
 design has 35,290 placed cells, 168 of them hold buffers and 1,428 tree cells (878 clock buffers, 535 delay cells
 and 15 copies of clock gates), and the spare cells that the Integration notes describe come on top: 765 spares and
-51 ties, 36,106 placed cells in all.
+51 ties, 36,106 placed cells in all. Revision 3 with the heap's rebuild has 24,735 cells by sign-off's count, with
+8,609 registers. In the release 3.0 run (layout of commit 9c93985) the design has 36,662 placed cells, 257 of them
+hold buffers, and 660 spares and 44 ties come on top, 37,366 placed cells in all.
 
 The floorplan, the band budget, the power grid and the clock tree are given in the Floorplan document.
 

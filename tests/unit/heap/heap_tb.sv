@@ -351,6 +351,10 @@ module heap_tb;
     int worst_latency;
     logic [19:0] reached;
     logic [19:0] held_at;
+    int upset_node;
+    int first_deadline;
+    logic [31:0] upset_word;
+    logic [31:0] kept_words [1024];
 
     initial begin
         foreach (model_deadline[t]) begin
@@ -666,6 +670,59 @@ module heap_tb;
         end
         settle();
         check_structure("drained");
+
+        // a delete just before an upset last word leaves its hole as the last node
+        upset_node = 512;
+        first_deadline = int'(timebase) + 12000;
+        for (int t = 0; t < upset_node - 1; t++) begin
+            push(1, t, first_deadline + t);
+        end
+        settle();
+        inject_heap_mask = 32'h0000_0001;
+        inject_heap_arm = 1'b1;
+        push(1, upset_node - 1, first_deadline + upset_node - 1);
+        while (inject_heap_arm) begin
+            @(negedge clk);
+        end
+        settle();
+        drop_upset(upset_node - 1);
+
+        // rising deadlines into an empty heap leave the insert of order k in node k
+        victim = upset_node - 2;
+        node = find_node(victim);
+        upset_word = node_word(upset_node);
+        $display("hole before an upset last word: timer %0d in node %0d, upset word in node %0d of %0d",
+                 victim, node, upset_node, dut.size);
+        if (node != upset_node - 1 || int'(dut.size) != upset_node) begin
+            fail($sformatf("timer %0d in node %0d of %0d", victim, node, dut.size));
+        end
+        if (upset_word[30] == ^upset_word[14:0]) begin
+            fail($sformatf("node %0d not upset", upset_node));
+        end
+        for (int n = 1; n < upset_node - 1; n++) begin
+            kept_words[n] = node_word(n);
+        end
+
+        logs_seen = 0;
+        push(0, victim, 0);
+        settle();
+        check_structure("hole left as the last node");
+        if (int'(dut.size) != upset_node - 2) begin
+            fail($sformatf("size %0d after the drop, expected %0d", dut.size, upset_node - 2));
+        end
+        for (int n = 1; n < upset_node - 1; n++) begin
+            if (node_word(n) != kept_words[n]) begin
+                fail($sformatf("node %0d moved to %h from %h", n, node_word(n), kept_words[n]));
+            end
+        end
+        if (logs_seen != 1 || last_log != {3'b000, 10'(upset_node - 1)}) begin
+            fail($sformatf("hole before upset word log %h, %0d logs", last_log, logs_seen));
+        end
+        while (dut.size != 0) begin
+            @(negedge clk);
+        end
+        settle();
+        check_structure("drained after the hole case");
 
         $display("events %0d, cancelled %0d, cycles %0d", events_seen, cancels_seen, cycle);
         $display("cycles per operation, fewest and most: delete %0d %0d, insert %0d %0d, expiry %0d %0d, search %0d %0d",
