@@ -187,9 +187,10 @@ Not run or not met
 - Coverage and mutants: not judged by sign-off for this release; the figures above leave the locked heap run out.
 - The die area: 3,476,877 um2 against 3,000,000, the miss of every release since 1.2.
 - The spares take 1.8% of the placed cells, where the plan gives about 1%, as in release 2.0.
-- Not covered by a test: a dropped last word that leaves the hole as the last node (review finding D5), and the
-  arbiter's grants during a rebuild (D1). The upset bench's three-cycle expiry check applies to events it judges
-  to come from an idle heap, by its own estimate of the heap's busy times.
+- Not covered by a test: the arbiter's grants during a rebuild (review finding D1). The upset bench's three-cycle
+  expiry check applies to events it judges to come from an idle heap, by its own estimate of the heap's busy
+  times. A dropped last word that leaves the hole as the last node (D5) has a case in the heap unit bench since
+  commit a2dd045, after the release run.
 - The SRAMs' timing at ss and ff rests on factors over their typical view, not on a characterization.
 - Release 2.1's flows are not built at this commit; they run at commit 15abc4f.
 - CI (``bash .ci/run``) on a fresh clone of commit 9c93985 with an empty HOME passed 18 of 18 steps in 12.0 minutes
