@@ -193,5 +193,5 @@ Not run or not met
   commit a2dd045, after the release run.
 - The SRAMs' timing at ss and ff rests on factors over their typical view, not on a characterization.
 - Release 2.1's flows are not built at this commit; they run at commit 15abc4f.
-- CI (``bash .ci/run``) on a fresh clone of commit 9c93985 with an empty HOME passed 18 of 18 steps in 12.0 minutes
-  on 6 threads.
+- CI (``bash .ci/run``) on fresh clones with an empty HOME passed 18 of 18 steps on 6 threads: 12.0 minutes at
+  commit 9c93985, 10.0 minutes at 22bacd9.

@@ -139,7 +139,7 @@ check and its bad case, the release's flow through the clock tree with the band 
 check and its bad case, the placement checks, the floorplan, spare and chain checks behind the tree and the scan
 shift simulation through the chains on their leaf order, the floorplan and spare reach checks on bad inputs, the
 equivalence proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of
-commit 9c93985 with an empty HOME it passed in 12.0 minutes on 6 threads (18 of 18 steps). Other targets:
+commit 22bacd9 with an empty HOME it passed in 10.0 minutes on 6 threads (18 of 18 steps). Other targets:
 
 | Target | Does |
 |---|---|
