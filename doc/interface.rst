@@ -435,9 +435,9 @@ The registers are reached over APB3 at byte addresses and are 32 bits wide. They
 access completes 6 to 8 cycles of ``apb_pclk`` after its setup cycle begins (``apb_pready`` is low meanwhile), and up
 to 3 cycles later where it follows the completion of the access before it at once, since the core's acknowledge of
 that access must first fall. It acts at one edge of ``clk``, the third or the fourth after the ``apb_pclk`` edge at which
-the bridge takes it (the edge that ends the setup cycle when the bridge is idle), and either may be the one. These
-bounds hold at the nominal periods of both clocks and at any phase between them. The access completes as follows
-while the core is out of reset.
+the bridge takes it (the edge that ends the setup cycle, but not before the third ``apb_pclk`` edge after the
+completion of the access before it), and either may be the one. These bounds hold at the nominal periods of both
+clocks and at any phase between them. The access completes as follows while the core is out of reset.
 
 .. list-table::
    :header-rows: 1
