@@ -81,16 +81,25 @@
      reg_read(REG_ERR_COUNT, value);
      expect_armed(24);
      wait_cycles(3200);
-@@ -2772,7 +2773,7 @@
+@@ -2773,7 +2774,7 @@
      wait_event_count(events_before + 1, 3000);
      wait_cycles(200);
      model.heap_parity_count++;
 -    expect_heap_log(32'h8000_0000 | 32'd127, 32'h8000_1FFF);
 +    expect_heap_report(32'h8000_0000 | 32'd127, 32'h8000_1FFF);
      reg_read(REG_ERR_COUNT, value);
-     expect_armed(127);
- 
-@@ -2792,7 +2793,7 @@
+     model.remove_timer(2 * 163);
+     expect_armed(126);
+@@ -2784,7 +2785,7 @@
+     wait_cycles(300);
+     settle_heap(126);
+     model.heap_mismatch_count++;
+-    expect_heap_log(32'h8000_0800 | 32'd127, 32'h8000_1FFF);
++    expect_heap_report(32'h8000_0800 | 32'd127, 32'h8000_1FFF);
+     reg_read(REG_ERR_COUNT, value);
+     open_exchange(163, 1'b0, 1'b0, 1'b0, 1'b1, 3, 1'b0, 0);
+     wait_idle();
+@@ -2806,7 +2807,7 @@
        model.heap_mismatch_count++;
      end
      reg_read(REG_ERR_COUNT, value);
@@ -99,7 +108,7 @@
  
      // back-to-back closes and opens while the heap searches for a timer behind an upset position
      reg_write(REG_INJ_POS, 32'h0008_0000);
-@@ -2822,7 +2823,7 @@
+@@ -2836,7 +2837,7 @@
      wait_cycles(900);
      expect_armed(model.armed_total);
      model.heap_parity_count++;
@@ -108,7 +117,7 @@
      reg_read(REG_ERR_COUNT, value);
  
      // a close or rearm racing its own due timer, with the event link ready and held
-@@ -2989,6 +2990,560 @@
+@@ -3003,6 +3004,560 @@
      calibrate_read();
    endtask
  
@@ -669,7 +678,7 @@
    // every exchange open with both timers, then the reserved exchange
    task automatic test_full();
      logic [31:0] value;
-@@ -3014,7 +3569,7 @@
+@@ -3028,7 +3583,7 @@
      wait_idle();
      settle_heap(1020);
      model.heap_parity_count++;
@@ -678,7 +687,7 @@
      open_exchange(510, 1'b0, 1'b0, 1'b0, 1'b1, 0, 1'b1, 0);
      wait_idle();
      settle_heap(1022);
-@@ -3742,6 +4297,7 @@
+@@ -3756,6 +4311,7 @@
        "ecc": test_ecc();
        "heap": test_heap();
        "full": test_full();
