@@ -37,15 +37,3 @@ rev3-%: $(REV3_DESIGN) FORCE
 rev3-ci-function: $(REV3_DESIGN)
 	signoff run $(REV3_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/rev3-ci-function
-
-# Sign-off's coverage and mutant checks need every run to pass, and the locked heap run fails by the heap's rule for
-# upset words, so neither judges the release. This runs both with that run left out, as a figure of the other runs
-# only; it signs nothing off.
-REV3_PARTIAL_DESIGN := $(REV3_DIR)/design_without_heap.json
-.PHONY: rev3-coverage-without-heap
-$(REV3_PARTIAL_DESIGN): $(REV3_DESIGN)
-	python3 scripts/patched_design.py --design $(DESIGN_JSON) --src $(REV3_SRC) $(REV3_PLUSARGS:%=--plusargs %) \
-	  --leave-out "+test=heap" --out $@
-rev3-coverage-without-heap: $(REV3_PARTIAL_DESIGN)
-	signoff run signoff/xcm_rev3_without_heap.toml --only coverage,mutants -j $(THREADS) \
-	  --out build/signoff/xcm_rev3_without_heap

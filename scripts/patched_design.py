@@ -22,8 +22,6 @@ def main():
     parser.add_argument("--design", required=True, help="design.json of the project")
     parser.add_argument("--src", required=True, help="folder of the patched copy, relative to the project's root")
     parser.add_argument("--plusargs", help="file of bench runs to add, one a line, such as '+test=name +seed=1'")
-    parser.add_argument("--leave-out", action="append", default=[],
-                        help="bench run to leave out, as its plusargs stand in the list")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -37,10 +35,6 @@ def main():
     if arguments.plusargs:
         lines = Path(arguments.plusargs).read_text().splitlines()
         bench["plusargs"] += [line.strip() for line in lines if line.strip() and not line.startswith("#")]
-    for run in arguments.leave_out:
-        if run not in bench["plusargs"]:
-            sys.exit(f"patched_design.py: no bench run '{run}' to leave out")
-        bench["plusargs"].remove(run)
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
 
 

@@ -151,7 +151,6 @@ commit 22bacd9 with an empty HOME it passed in 10.0 minutes on 6 threads (18 of 
 | `make sram-margin`, `sram-margin-bad` | the SRAM factors of the constraints against the kit's views; the old factor of 1.10 (must fail) |
 | `make macro-paths`, `macro-paths-bad` | the slack of paths from and to the SRAMs apart from the rest, in both modes at each corner, on a routed layout and a sign-off run's parasitics; the SRAMs at their 100 C view's face value (must fail) |
 | `make upset` | the upset bench, cases U1 to U4 and the timebase at a `TICK_DIV` of 1,500 (`UPSET_RTL` names the RTL folder) |
-| `make rev3-coverage-without-heap` | sign-off's coverage and mutants on revision 3 with the locked heap run left out, as a figure of the other runs; it signs nothing off |
 | `make spare-reach`, `spare-reach-bad` | revision 2's placed patch mapped onto the spares near its registers; the same on a layout without spares, which must fail |
 | `make hold-cells`, `spare-share`, `constant-registers` | the hold-repair cells and their chains on scan inputs; the spares' share of cells, area and power; the registers whose next state is a constant, against their list |
 | `make model` | both Murphi models (outside CI) |
