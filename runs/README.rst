@@ -580,9 +580,18 @@ markers. Area is the placed standard-cell area without taps.
      - 3 at placement
      - not run
      - not recorded
-   * - `release 3.0 run <release_3_0.rst>`_
+   * - `release 3.0, first run <release_3_0.rst>`_
      - GDS, sign-off (OPEN: the locked heap run in bench and gatesim, coverage, mutants, die area), commit 9c93985
        from a clean checkout, ``make signoff`` exits 0 and builds the views
+     - +0.04
+     - 0
+     - 0.114
+     - 0
+     - 0 markers
+     - 449,218 (441,891 without the spares)
+   * - `release 3.0 run, with the locked bench's updated heap run <release_3_0.rst>`_
+     - GDS, sign-off (OPEN: die area), commit a658a5d from a clean checkout, ``make signoff`` exits 0 and builds
+       the views; the same RTL, constraints and flow as the run at 9c93985, and the same figures
      - +0.04
      - 0
      - 0.114

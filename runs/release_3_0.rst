@@ -8,32 +8,35 @@ SRAMs at ss and ff with factors derived from the kit's data. The die, the macros
 Release 2.1 (revision 3 in metal alone on release 2.0, timing open) is replaced, and its flows are no longer built
 (they run at commit 15abc4f).
 
-Unless a line names another run, the figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 9c93985 (25 minutes on 8 threads: the flow to GDS, the whole sign-off, the project's checks and
-the hand-off views), which exits 0. Its layout's DEF is the same, byte for byte, as the working tree's.
+Unless a line names another run, the figures come from the release run: ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout of commit a658a5d (27 minutes on 8 threads: the flow to GDS, the whole sign-off, the project's
+checks and the hand-off views), which exits 0. Its RTL, constraints and flow are those of commit 9c93985, whose
+run laid the release out first, and every figure that both runs wrote is the same to its last digit (the run left
+``runs/signoff.csv`` unchanged). The bench is the specification's locked copy whose heap run expects an upset last
+word to be dropped (below, The locked heap run).
 
 Sign-off, in short::
 
-    PASS  lock, design, size, structure, placement, crossings, grid, antenna, equiv, parasitics, electrical
-    PASS  corners, slack, routing, macros, power, lvs, constrained, exceptions, clocks, sdc, ir, rtl, drc
-    OPEN  bench        14 of 15 items passed (run/test=heap)
-    OPEN  coverage     not judged: run test=heap of xcm_tb does not pass
-    OPEN  mutants      not judged: with no mutant on, run test=heap does not pass
-    OPEN  gatesim      20 of 22 items passed (synth/test=heap, final/test=heap)
+    PASS  lock, size, design, structure, grid, crossings, equiv, placement, antenna, macros, routing
+    PASS  parasitics, electrical, corners, slack, power, lvs, bench, coverage, rtl, constrained, exceptions
+    PASS  clocks, sdc, ir, drc, mutants, gatesim
     OPEN  goals        3 of 4 items passed (die_area_um2: 3.4769e+06, at most 3e+06)
-    SIGNOFF OPEN xcm_rev3 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+    SIGNOFF OPEN xcm_rev3 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
     figures: setup_slack_ns=0.036424 hold_slack_ns=0.11422 power_mw=104.98 synth_cells=24735
     cell_area_um2=4.4922e+05 die_area_um2=3.4769e+06 wire_length_um=3.1149e+06
 
-``signoff run signoff/xcm_rev3.toml --release`` on the same layout gives SIGNOFF FAIL with 25 classes passing (the
-record among them, within 2% of the figures that the run wrote) and bench, coverage, mutants, gatesim and goals
-failing, since the release bars admit no open item.
+Bench 15 of 15 items (the locked bench's ten runs, revision 3's heaplog run and the bench's checks of the design,
+clocks and reset), gatesim 22 of 22 (the eleven runs on each netlist), coverage 98.06% of lines and 98.27% of
+branches (98.1% and 98.3% by the design's own bench alone), and mutants 27 of 30 (90%; 86.7% by the design's own
+bench alone) and 20 of 20 in control logic. ``signoff run signoff/xcm_rev3.toml --release`` on the same layout gives
+SIGNOFF FAIL with 29 classes passing (the record among them, 18 of 18 items within 2% of ``runs/signoff.csv``) and goals
+failing on the die area alone, since the release bars admit no open item.
 
-The project's checks on the layout in the same run all pass: the rule report (874 trunk nets, none below met3
-beyond pin access; 3,128 padded cells; no block wire on a reserved track), the unread inputs (306, all in reserved
-or unchecked fields), the floorplan, spare and scan check, the scan shift through all eight chains (1,294
-shifts), the four-state reset simulation, the spare reach (revision 2's patch on 102 spare cells of 15 groups), the
-SRAM margins, the paths through the SRAMs and the upset bench (U1 to U3; U4 and the divider run came later). The hand-off views are built from the
+The project's checks on the layout in the same run all pass: the rule report (874 trunk nets, none below met3 beyond
+pin access; 3,128 padded cells; no block wire on a reserved track), the unread inputs (306, all in reserved or
+unchecked fields), the floorplan, spare and scan check, the scan shift through all eight chains (1,294 shifts), the
+four-state reset simulation, the spare reach (revision 2's patch on 102 spare cells of 15 groups), the SRAM margins,
+the paths through the SRAMs and the upset bench (U1 to U4 and the divider run). The hand-off views are built from the
 layout and that run's parasitics: the abstract check passes (2,017 pieces of reserved track, none closed by the
 block's metal), and the models lie within 0.008 ns of flat timing at ss, 0.005 ns at tt and 0.002 ns at ff.
 
@@ -71,25 +74,31 @@ A rebuild of 1,021 entries takes at most 4,575 cycles. The synthesized netlist g
 The locked heap run
 -------------------
 
-The specification's locked bench keeps its run ``+test=heap``, and that run now fails at its case "a heap word
-parity error at level 7, seen when the pop moves the last entry to the root". The case inverts parity bit 31 of
-163.0's word in node 128 and expects the pop that takes the last entry to keep the timer: ``STATUS`` is to read
-127 armed timers. The mended heap drops the upset word, so ``STATUS`` reads 126::
+The specification's locked bench has a run ``+test=heap`` whose case "a heap word parity error at level 7" inverts
+parity bit 31 of 163.0's word in node 128. The copy of that bench that the first release run (commit 9c93985) used
+expected the pop that takes the last entry to keep the timer, ``STATUS`` reading 127 armed timers. The mended heap
+drops the upset word, so there the run failed at::
 
     ERROR 167950.4 ns [heap] edge 13382: register 004 reads 007e0001 (pslverr 0), expected 007f0001 under mask 07ff0001
 
-The run's later cases are built on that count and node (the next upset must land in node 128), so four more checks
-follow from the first. The locked bench is kept as it is, and its rows stand in ``signoff/pending`` for bench and
-for gatesim on the synthesized and the routed netlist. Sign-off measures coverage and draws mutants only when every
-run passes, so neither is judged for this release. ``make rev3-coverage-without-heap`` runs both with that run left
-out, as a figure of the other runs, under a configuration that signs nothing off: lines 97.34% and branches 97.69%, and
-mutants 90% of 30 and 95% of 20 in control logic, at commit e602305, whose upset bench has the runs U4 and
-``tick_divider`` that were added after the release run for two survivors (the node of the upset word being
-removed with bit 8 stuck at 0, and the timebase divider's bit 10 stuck at 0; before them 83.3% of 30). The
-design's own bench alone gives 96.0% and 96.8%, and 83.3% and 90%. The survivors left are three registers whose
-reset the specification says cannot be seen at the ports (``u_pipe.d_corrected``, the request synchronizer's
-output and the heap's dequeue pulse) and, in control logic, the register levels' write enable with
-``heap_write_valid`` stuck at 1, which no run has shown.
+and four more checks that build on that count and node followed; bench and gatesim on both netlists stood open, and
+sign-off judged neither coverage nor mutants, since it does so only when every run passes.
+
+The specification's locked copy now expects the drop: ``STATUS`` reads 126, the close of the lost timer's exchange
+meets a slot beyond the size, logs a mismatch at slot 127 and removes nothing, and the reopened timer brings the
+heap back to 127 entries, so the later cases start from node 128 as before. ``tb/`` holds that copy, and revision
+3's bench patch is regenerated on it; under the held log the mismatch at slot 127 is a repeat of the held parity
+error, which leaves ``[30]`` clear. In the release run the heap run passes in bench and in gatesim on both
+netlists, and coverage and mutants are judged (figures above). The survivors are three registers whose reset the
+specification says cannot be seen at the ports (``u_pipe.d_corrected``, the request synchronizer's output and the
+heap's dequeue pulse).
+
+``rtl/`` with the locked bench, ``signoff run signoff/xcm.toml --only lock,design,bench,coverage,mutants`` on the
+same clean checkout: all five pass, with the bench 14 of 14 items, coverage 91.09% of lines and 90.09% of
+branches, and mutants 26 of 30 (86.7%) and 20 of 20 in control logic. Its margins are thin because this
+configuration has neither the upset bench nor the ``heaplog`` run, which reach the heap's removal and rebuild;
+``u_heap.upset_node[8]`` stuck at 0 survives here and is caught by the upset bench's U4 in the release. ``rtl/``'s
+layout is not built in this release, so its gatesim and layout checks were not run.
 
 The project's own runs follow the mend: the revision 3 bench's ``heaplog`` run was rewritten to the new rule (a
 repeat of the held error is a new fault on the same slot, and the log is read between a both-children step's two
@@ -183,15 +192,15 @@ read issue, which now also serves the removal and rebuild states, to ``u_heap.od
 Not run or not met
 ------------------
 
-- Bench and gatesim: the locked heap run, as above (rows in ``signoff/pending``).
-- Coverage and mutants: not judged by sign-off for this release; the figures above leave the locked heap run out.
 - The die area: 3,476,877 um2 against 3,000,000, the miss of every release since 1.2.
 - The spares take 1.8% of the placed cells, where the plan gives about 1%, as in release 2.0.
 - Not covered by a test: the arbiter's grants during a rebuild (review finding D1). The upset bench's three-cycle
   expiry check applies to events it judges to come from an idle heap, by its own estimate of the heap's busy
-  times. A dropped last word that leaves the hole as the last node (D5) has a case in the heap unit bench since
-  commit a2dd045, after the release run.
+  times. A dropped last word that leaves the hole as the last node (D5) has a case in the heap unit bench, which
+  CI runs and ``make signoff`` does not.
 - The SRAMs' timing at ss and ff rests on factors over their typical view, not on a characterization.
+- ``rtl/`` (``signoff/xcm.toml``) is judged on its function checks alone, its layout not being built; its coverage
+  (91.09% and 90.09%) and mutants (86.7%) pass with little margin, since the upset bench runs on revision 3 only.
 - Release 2.1's flows are not built at this commit; they run at commit 15abc4f.
 - CI (``bash .ci/run``) on fresh clones with an empty HOME passed 18 of 18 steps on 6 threads: 12.0 minutes at
-  commit 9c93985, 10.0 minutes at 22bacd9.
+  commit 9c93985, 10.0 minutes at 22bacd9, and 14.5 minutes at a658a5d beside the release run.
