@@ -203,4 +203,5 @@ Not run or not met
   (91.09% and 90.09%) and mutants (86.7%) pass with little margin, since the upset bench runs on revision 3 only.
 - Release 2.1's flows are not built at this commit; they run at commit 15abc4f.
 - CI (``bash .ci/run``) on fresh clones with an empty HOME passed 18 of 18 steps on 6 threads: 12.0 minutes at
-  commit 9c93985, 10.0 minutes at 22bacd9, and 14.5 minutes at a658a5d beside the release run.
+  commit 9c93985, 10.0 minutes at 22bacd9, 14.5 minutes at a658a5d beside the release run, and 18.9 minutes at
+  87f3485 (the first two before coverage and mutants were judged in CI's release step).
