@@ -306,7 +306,8 @@ their own domains, so the chip needs no synchronizer of its own.
      - 16 cycles of ``clk`` and 8 of ``apb_pclk`` (200.8 ns and 160 ns)
      - every ``clk`` register; the APB side completes accesses with ``apb_pslverr`` until the core is out of reset
    * - ``apb_presetn``
-     - 8 cycles of ``apb_pclk`` (160 ns)
+     - 8 cycles of ``apb_pclk`` (160 ns), and no less than 3 cycles of ``clk`` and 3 of ``apb_pclk`` in all
+       (97.65 ns)
      - the APB side of the bridge only
    * - both
      - each its own minimum

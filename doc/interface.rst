@@ -748,8 +748,9 @@ first advances at edge 3, the first edge after the reset synchronizer releases. 
 initialization sweep, and with ``TICK_DIV`` left at 0 it reads 514 at edge 516, at which the ``ready`` outputs first
 rise.
 
-``apb_presetn`` must stay low for at least 8 cycles of ``apb_pclk``. It resets only the APB side of the bridge. A
-request that had reached the core is carried out there, and its APB transfer is lost.
+``apb_presetn`` must stay low for at least 8 cycles of ``apb_pclk``, and for no less than 3 cycles of ``clk`` and 3
+of ``apb_pclk`` in all. It resets only the APB side of the bridge. A request that had reached the core is carried
+out there, and its APB transfer is lost.
 
 While the core is in reset, an APB access completes in its first access cycle with ``apb_pslverr`` high and has
 no effect, and an access in flight is dropped.

@@ -627,8 +627,9 @@ therefore cannot be seen at the ports.
      - Both sides are cleared. After release the first access waits for both of the above, and an access
        that the APB side takes before the core-down flag clears completes with ``apb_pslverr`` high.
 
-The minimum lengths are 16 cycles of ``clk`` and 8 of ``apb_pclk`` for ``rst_n``, and 8 cycles of ``apb_pclk`` for
-``apb_presetn``. They are derived below from what each reset must clear, at the nominal clock periods.
+The minimum lengths are 16 cycles of ``clk`` and 8 of ``apb_pclk`` for ``rst_n``, and for ``apb_presetn`` 8 cycles of
+``apb_pclk`` and no less than 3 cycles of ``clk`` and 3 of ``apb_pclk`` in all. They are derived below from what each
+reset must clear, with times at the nominal clock periods.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +652,10 @@ The minimum lengths are 16 cycles of ``clk`` and 8 of ``apb_pclk`` for ``rst_n``
      - 97.65
 
 Sixteen ``clk`` cycles are 200.8 ns and eight ``apb_pclk`` cycles 160 ns, which leaves at least 62 ns over the
-longest need. With both resets asserted together, each is held for its own minimum.
+longest need. The needs of ``rst_n`` count cycles of one clock each, so its minimum meets them at any period. The need
+of ``apb_presetn`` counts both clocks: eight ``apb_pclk`` cycles cover it only while the ``apb_pclk`` period is at
+least 7.53 ns (three ``clk`` cycles over five), and at a faster ``apb_pclk`` the bound of 3 ``clk`` and 3
+``apb_pclk`` cycles in all holds it. With both resets asserted together, each is held for its own minimum.
 
 Size
 ----
