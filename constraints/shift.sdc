@@ -13,9 +13,12 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAMs have only a typical view (TT, 1.8 V, 25 C), and this file serves every corner. Their arcs and setup
 # checks take the ss_100C_1v60 factor when late, and their arcs the ff_n40C_1v95 factor when early, both derived
 # from the kit's views with the 5% above folded in (make sram-margin). Their hold checks are negative, so the fast
-# factor would move them toward zero; that margin is held as hold uncertainty at their clock pins instead.
+# factor would move them toward zero; that margin is held as hold uncertainty at their clock pins instead. The pins
+# are given the clocks' setup uncertainty as well, so that their setup checks take 0.38 ns whether a timer reads
+# the pins' value or the clocks'.
 set_timing_derate -early 0.58 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 2.20 -cell_delay -cell_check [get_lib_cells */sky130_sram_*]
+set_clock_uncertainty -setup 0.38 [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
 set_clock_uncertainty -hold 0.074 [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
 
 # shift mode: every register shifts, and test_mode hands the raw reset pins to the registers

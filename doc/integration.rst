@@ -208,6 +208,9 @@ from the falling edge, at which read data leaves, to the next rising edge.
 With these factors the clock-to-output at ss is 0.84 to 1.16 ns and the setup check 0.227 ns. The hold checks
 (-0.056 ns) would move to -0.032 ns under the early factor, which sign-off's constraint check reads as an easing,
 so the constraints hold that margin as 0.074 ns of hold uncertainty at the macros' clock pins in place of 0.05 ns.
+The same pins are given the clocks' 0.38 ns of setup uncertainty, so that their setup checks take the same margin
+whether a timer reads the pins' uncertainty or the clocks'; ``make sram-margin`` fails constraints whose uncertainty
+on those pins gives setup or hold alone, or less setup uncertainty than the clocks have.
 ``make macro-paths`` reports the paths that start or end at a macro apart from the rest, in both modes at each
 corner, and fails where one misses a target. The figures of release 3.0 are in its run record.
 

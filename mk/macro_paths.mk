@@ -12,8 +12,8 @@ sram-margin:
 	  || { cat $(MACRO_PATHS_DIR)/sram_margin.txt; exit 1; }
 	cat $(MACRO_PATHS_DIR)/sram_margin.txt
 
-# The same check on a copy of the functional constraints with the old late derate of 1.10 on the SRAMs must fail
-# on it.
+# The same check must fail on two copies of the functional constraints: one with the old late derate of 1.10 on
+# the SRAMs, and one whose uncertainty on the SRAMs' clock pins gives -hold alone.
 SRAM_MARGIN_BAD_DIR := $(MACRO_PATHS_DIR)/margin_bad
 sram-margin-bad:
 	rm -rf $(SRAM_MARGIN_BAD_DIR) && mkdir -p $(SRAM_MARGIN_BAD_DIR)
@@ -24,6 +24,13 @@ sram-margin-bad:
 	grep -q "^FAIL .* late cell_delay 1.10 below" $(SRAM_MARGIN_BAD_DIR)/sram_margin.txt
 	grep -q "^SRAM MARGIN FAIL" $(SRAM_MARGIN_BAD_DIR)/sram_margin.txt
 	@echo "sram_margin fails the short late derate: $$(grep -c '^FAIL' $(SRAM_MARGIN_BAD_DIR)/sram_margin.txt) failures"
+	grep -v '^set_clock_uncertainty -setup .*\[get_pins .*u_macro' constraints/func.sdc \
+	  > $(SRAM_MARGIN_BAD_DIR)/hold_alone.sdc
+	grep -q "^set_clock_uncertainty -hold [0-9.]* \[get_pins .*u_macro" $(SRAM_MARGIN_BAD_DIR)/hold_alone.sdc
+	$(SRAM_MARGIN) --sdc $(SRAM_MARGIN_BAD_DIR)/hold_alone.sdc > $(SRAM_MARGIN_BAD_DIR)/hold_alone.txt; test $$? -eq 1
+	grep -q "^FAIL .* gives -setup nowhere, only -hold" $(SRAM_MARGIN_BAD_DIR)/hold_alone.txt
+	grep -q "^SRAM MARGIN FAIL: 1 failures" $(SRAM_MARGIN_BAD_DIR)/hold_alone.txt
+	@echo "sram_margin fails the clock pins' hold uncertainty alone: $$(grep '^FAIL' $(SRAM_MARGIN_BAD_DIR)/hold_alone.txt)"
 
 # Slack of the paths from and to the SRAMs, apart from the rest, on a routed database with the parasitics of each
 # corner, one mode and one corner a session.

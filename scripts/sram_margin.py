@@ -243,22 +243,30 @@ def read_derates(path, macros):
     return {key: value for key, (_, value) in chosen.items()}
 
 
-def read_hold_uncertainty(path, macros):
-    """Hold uncertainty of the clocks, and the largest set on the macros' clock pins alone."""
+def read_uncertainty(path, macros):
+    """Setup and hold uncertainty of the clocks, and each set_clock_uncertainty on the macros' clock pins alone.
+
+    Returns the clocks' {"setup": value, "hold": value} and a list of (line, {"setup": value or None, "hold": value
+    or None}) for the pins, in the file's order. A command with neither -setup nor -hold sets both."""
     clock_pins = {pin for macro in macros for pin in macro["clocks"]}
     text = re.sub(r"\\\n", " ", Path(path).read_text())
-    clocks, pins = 0.0, None
+    clocks, pins = {"setup": 0.0, "hold": 0.0}, []
     for line in text.splitlines():
         words = line.split("#")[0].split()
-        if not words or words[0] != "set_clock_uncertainty" or "-hold" not in words:
+        if not words or words[0] != "set_clock_uncertainty":
             continue
-        value = float(words[words.index("-hold") + 1])
+        # -setup and -hold are flags; the value is the first word that is a number
+        value = next((word for word in words[1:] if re.fullmatch(r"\d+(\.\d*)?|\.\d+", word)), None)
+        if value is None:
+            fail(f"{path}: no value in: {line.strip()}")
+        roles = [role for role in ("setup", "hold") if f"-{role}" in words] or ["setup", "hold"]
+        given = {role: float(value) for role in roles}
         objects = re.search(r"\[\s*get_pins\s+\{?([^\]}]*)\}?\s*\]", line)
         if objects:
             if all(pattern.rpartition("/")[2] in clock_pins for pattern in objects.group(1).split()):
-                pins = max(value, pins or value)
+                pins.append((line.strip(), {role: given.get(role) for role in ("setup", "hold")}))
         elif re.search(r"\[\s*(all_clocks|get_clocks)\b", line):
-            clocks = value
+            clocks.update(given)
     return clocks, pins
 
 
@@ -373,8 +381,26 @@ def main():
     failures = 0
     for path in args.sdc:
         found = read_derates(path, macros)
-        clocks, pins = read_hold_uncertainty(path, macros)
-        extra = pins - clocks if pins is not None else 0.0
+        clocks, pins = read_uncertainty(path, macros)
+        holds = [given["hold"] for _, given in pins if given["hold"] is not None]
+        extra = max(holds) - clocks["hold"] if holds else 0.0
+
+        # Uncertainty on the macros' clock pins gives both setup and hold, the setup value at least the clocks',
+        # so that a timer that takes a pin's value in place of its clock's finds the same setup margin there.
+        if pins:
+            given = {role: [value[role] for _, value in pins if value[role] is not None] for role in ("setup", "hold")}
+            missing = [role for role in ("setup", "hold") if not given[role]]
+            if missing:
+                print(f"FAIL {path}: uncertainty on the macros' clock pins gives -{missing[0]} nowhere, only "
+                      f"-{'hold' if missing[0] == 'setup' else 'setup'}: give both: {pins[0][0]}")
+                failures += 1
+            elif max(given["setup"]) < clocks["setup"] - 1e-9:
+                print(f"FAIL {path}: setup uncertainty {max(given['setup']):.3f} ns on the macros' clock pins, below "
+                      f"the clocks' {clocks['setup']:.3f}")
+                failures += 1
+            else:
+                print(f"PASS {path}: uncertainty on the macros' clock pins: setup {max(given['setup']):.3f} ns "
+                      f"against the clocks' {clocks['setup']:.3f}, hold {max(given['hold']):.3f}")
         for macro in macros:
             for side, kind in (("late", "cell_delay"), ("late", "cell_check"), ("early", "cell_delay")):
                 value = found.get((macro["cell"], side, kind), 1.0)
@@ -401,7 +427,7 @@ def main():
                   f"{extra:.3f} ns more uncertainty on its clock pins, {held:.3f} {relation} {wanted:.3f}")
             failures += short
     if failures:
-        print(f"SRAM MARGIN FAIL: {failures} derates short of the kit's corners")
+        print(f"SRAM MARGIN FAIL: {failures} failures")
         return 1
     print("SRAM MARGIN PASS")
     return 0

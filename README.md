@@ -145,7 +145,7 @@ commit 22bacd9 with an empty HOME it passed in 10.0 minutes on 6 threads (18 of 
 | `make signoff` | builds release 3.0 to GDS, runs its whole sign-off, the project's checks on its layout and the hand-off views from the run's parasitics |
 | `make budget-bad` | the band budget on arrangement D at the goal outline, which must fail |
 | `make unread-inputs`, `unread-inputs-write`, `unread-inputs-bad` | the unread header and command bits of the synthesized netlist against sign-off's allow list and the fields that no check reads; the list written again; a netlist with a SEQ_ID bit left unread (must fail) |
-| `make sram-margin`, `sram-margin-bad` | the SRAM factors of the constraints against the kit's views; the old factor of 1.10 (must fail) |
+| `make sram-margin`, `sram-margin-bad` | the SRAM factors of the constraints against the kit's views, and the uncertainty on their clock pins, which must give setup and hold; the old factor of 1.10 and hold uncertainty alone on the clock pins (each must fail) |
 | `make macro-paths`, `macro-paths-bad` | the slack of paths from and to the SRAMs apart from the rest, in both modes at each corner, on a routed layout and a sign-off run's parasitics; the SRAMs at their 100 C view's face value (must fail) |
 | `make upset` | the upset bench, cases U1 to U4 and the timebase at a `TICK_DIV` of 1,500 (`UPSET_RTL` names the RTL folder) |
 | `make spare-reach`, `spare-reach-bad` | revision 2's placed patch mapped onto the spares near its registers; the same on a layout without spares, which must fail |
