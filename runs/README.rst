@@ -598,3 +598,12 @@ markers. Area is the placed standard-cell area without taps.
      - 0
      - 0 markers
      - 449,218 (441,891 without the spares)
+   * - `release 3.0 run, with setup uncertainty on the SRAMs' clock pins <release_3_0.rst>`_
+     - GDS, sign-off (OPEN: die area), commit d271018 from a clean checkout, ``make signoff`` exits 0 and builds
+       the views; the same RTL and flow, the same DEF and the same figures as the run at a658a5d
+     - +0.04
+     - 0
+     - 0.114
+     - 0
+     - 0 markers
+     - 449,218 (441,891 without the spares)

@@ -9,9 +9,11 @@ Release 2.1 (revision 3 in metal alone on release 2.0, timing open) is replaced,
 (they run at commit 15abc4f).
 
 Unless a line names another run, the figures come from the release run: ``make signoff SIGNOFF_FLAGS=--record``
-on a clean checkout of commit a658a5d (27 minutes on 8 threads: the flow to GDS, the whole sign-off, the project's
-checks and the hand-off views), which exits 0. Its RTL, constraints and flow are those of commit 9c93985, whose
-run laid the release out first, and every figure that both runs wrote is the same to its last digit (the run left
+on a clean checkout of commit d271018 (39 minutes on 8 threads, beside CI on 6: the flow to GDS, the whole
+sign-off, the project's checks and the hand-off views), which exits 0. Its RTL and flow are those of commit
+9c93985, whose run laid the release out first; its constraints give the SRAMs' clock pins setup uncertainty beside
+their hold uncertainty (below, Uncertainty on the SRAMs' clock pins), from which the flow builds the same layout.
+Every figure that the runs at 9c93985, a658a5d and d271018 wrote is the same to its last digit (each left
 ``runs/signoff.csv`` unchanged). The bench is the specification's locked copy whose heap run expects an upset last
 word to be dropped (below, The locked heap run).
 
@@ -28,9 +30,10 @@ Sign-off, in short::
 Bench 15 of 15 items (the locked bench's ten runs, revision 3's heaplog run and the bench's checks of the design,
 clocks and reset), gatesim 22 of 22 (the eleven runs on each netlist), coverage 98.06% of lines and 98.27% of
 branches (98.1% and 98.3% by the design's own bench alone), and mutants 27 of 30 (90%; 86.7% by the design's own
-bench alone) and 20 of 20 in control logic. ``signoff run signoff/xcm_rev3.toml --release`` on the same layout gives
-SIGNOFF FAIL with 29 classes passing (the record among them, 18 of 18 items within 2% of ``runs/signoff.csv``) and goals
-failing on the die area alone, since the release bars admit no open item.
+bench alone) and 20 of 20 in control logic. ``signoff run signoff/xcm_rev3.toml --release`` on the same layout (at
+a658a5d and again at d271018) gives SIGNOFF FAIL with 29 classes passing (the record among them, 18 of 18 items
+within 2% of ``runs/signoff.csv``) and goals failing on the die area alone, since the release bars admit no open
+item.
 
 The project's checks on the layout in the same run all pass: the rule report (874 trunk nets, none below met3 beyond
 pin access; 3,128 padded cells; no block wire on a reserved track), the unread inputs (306, all in reserved or
@@ -94,7 +97,7 @@ specification says cannot be seen at the ports (``u_pipe.d_corrected``, the requ
 heap's dequeue pulse).
 
 ``rtl/`` with the locked bench, ``signoff run signoff/xcm.toml --only lock,design,bench,coverage,mutants`` on the
-same clean checkout: all five pass, with the bench 14 of 14 items, coverage 91.09% of lines and 90.09% of
+same clean checkout (at a658a5d and again at d271018, with the same figures): all five pass, with the bench 14 of 14 items, coverage 91.09% of lines and 90.09% of
 branches, and mutants 26 of 30 (86.7%) and 20 of 20 in control logic. Its margins are thin because this
 configuration has neither the upset bench nor the ``heaplog`` run, which reach the heap's removal and rebuild;
 ``u_heap.upset_node[8]`` stuck at 0 survives here and is caught by the upset bench's U4 in the release. ``rtl/``'s
@@ -126,6 +129,27 @@ The worst path into a macro runs from ``evt_ready`` to an address pin of heap le
 from one is a read of heap level 9 into its capture register (3.219 ns of the half cycle). These figures rest on
 the typical view and are estimates. On a layout of the design before the mend with the flow's parasitics the same
 report gave 0.521 ns into the macros at ss under the old constraints and 0.397 ns under the new.
+
+Uncertainty on the SRAMs' clock pins
+------------------------------------
+
+Up to commit 4c1e7d2 both modes' constraints set uncertainty on the SRAMs' clock pins (``clk0`` and ``clk1`` of the
+eight macros, 16 pins) with ``-hold`` alone, 0.074 ns in place of the clocks' 0.05 ns. Uncertainty on a pin is to
+give both setup and hold, since a timer that takes a pin's value in place of its clock's would time the setup
+checks at those pins with none; sign-off's constraint check passed the constraints without reading this. From
+commit d271018 the pins take the clocks' 0.38 ns for setup as well, and ``make sram-margin`` fails constraints whose
+uncertainty on the macros' clock pins gives setup or hold alone, or less setup uncertainty than the clocks. Its bad
+case, a copy of the functional constraints without the pins' setup line, fails with one failure, and so does each
+mode's constraints at commit 4c1e7d2.
+
+The open timer of this flow and of sign-off had already taken the clocks' 0.38 ns for those setup checks. On the
+release's layout routed from commit 4c1e7d2, with the flow's own parasitics, func at ss, the worst path into a
+macro (``evt_ready`` to ``u_heap.u_level9.g_512.u_macro/addr0[1]``) shows 0.380 ns of clock uncertainty and
++0.063 ns of slack under either set of constraints, and the worst hold path into one (to
+``u_pipe.g_word[3].u_sram.g_512.u_macro/addr0[1]``) 0.074 ns and +0.610 ns. From the constraints of d271018 the flow
+builds the same netlist and the same placed, clock-tree, routed and final DEF, byte for byte, as from those of
+4c1e7d2, and the release run gives the figures above. The constraints as sign-off read them, and the hand-off
+constraints, list 0.38 ns of setup and 0.074 ns of hold uncertainty on each of the 16 pins.
 
 Layout
 ------
@@ -203,5 +227,6 @@ Not run or not met
   (91.09% and 90.09%) and mutants (86.7%) pass with little margin, since the upset bench runs on revision 3 only.
 - Release 2.1's flows are not built at this commit; they run at commit 15abc4f.
 - CI (``bash .ci/run``) on fresh clones with an empty HOME passed 18 of 18 steps on 6 threads: 12.0 minutes at
-  commit 9c93985, 10.0 minutes at 22bacd9, 14.5 minutes at a658a5d beside the release run, and 18.9 minutes at
-  87f3485 (the first two before coverage and mutants were judged in CI's release step).
+  commit 9c93985, 10.0 minutes at 22bacd9, 14.5 minutes at a658a5d beside the release run, 18.9 minutes at
+  87f3485, and 21.4 minutes at d271018 beside the release run (the first two before coverage and mutants were judged
+  in CI's release step).

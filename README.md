@@ -11,12 +11,12 @@ for the lower heap levels and one position table) at 12.55 ns (79.69 MHz). The d
 ![layout of release 3.0: the eight SRAM macros, the keep-out, cell density, clock cells and the spare cell groups](runs/layout.png)
 
 **Status: not signed off; the die area alone is open.** Release 3.0 (layout of commit 9c93985, built again from the
-same RTL, constraints and flow by the release run at commit a658a5d with the same figures; records in
-`runs/release_3_0.rst`) is a new layout of revision 3 with the heap's handling of upset words: a heap word that fails
+same RTL and flow by the release run at commit d271018, whose constraints give the SRAMs' clock pins setup
+uncertainty beside their hold uncertainty, with the same layout and figures; records in `runs/release_3_0.rst`) is a new layout of revision 3 with the heap's handling of upset words: a heap word that fails
 its parity check is removed without being compared, moved or written again, and a sift that meets one ends with a
 rebuild of the heap, so one upset costs only its own timer. The SRAMs are timed at ss and ff with factors derived
-from the kit's data. The release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a658a5d
-(27 minutes on 8 threads: the flow to GDS, the whole sign-off, the project's checks and the hand-off views), exits 0
+from the kit's data. The release run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d271018
+(39 minutes on 8 threads, beside CI on 6: the flow to GDS, the whole sign-off, the project's checks and the hand-off views), exits 0
 with `xcm_rev3`: SIGNOFF OPEN, 28 classes passing. The one open item, under its row of `signoff/pending`, is the die
 area, 3,476,877 um2 against 3,000,000, as in every release since 1.2: on the 3.0 mm2 outline no macro arrangement
 fits the band budget. The die, macros and pins are release 1.2's.
@@ -33,7 +33,7 @@ factors, so it is an estimate (Integration notes, SRAM timing at the slow and fa
 signoff/xcm_rev3.toml --release` on the same layout: SIGNOFF FAIL with 29 classes passing (the record among them);
 goals fails on the die area alone, since the release bars admit no open item. `rtl/` with the locked bench alone
 (`signoff/xcm.toml`, lock, design, bench, coverage and mutants on the same checkout) passes all five: coverage 91.09%
-and 90.09%, mutants 86.7% and 100%; its layout is not built. Commits after a658a5d change the documents and records
+and 90.09%, mutants 86.7% and 100%; its layout is not built. Commits after d271018 change the documents and records
 alone.
 
 Release 2.1 (revision 3 in metal alone on release 2.0's layout) was not signed off, since its setup and slew
@@ -73,7 +73,7 @@ least, with their setup checks at the slow corner's factor (0.227 ns where the v
 
 | Release | Layout | Records | Sign-off from a clean checkout | Release bars |
 |---|---|---|---|---|
-| 3.0 | revision 3 with the heap's rebuild, laid out anew on release 1.2's die, commit 9c93985; built again at commit a658a5d, same figures, with the locked bench's updated heap run | the commit that adds this line's figures | `xcm_rev3` at a658a5d: SIGNOFF OPEN, 28 pass, die area open; `make signoff` exits 0 and builds the views (at 9c93985: 24 pass, the locked heap run, coverage and mutants open too) | `xcm_rev3` at a658a5d: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the die area |
+| 3.0 | revision 3 with the heap's rebuild, laid out anew on release 1.2's die, commit 9c93985; built again at commit a658a5d, same figures, with the locked bench's updated heap run, and at commit d271018, same layout and figures, with setup uncertainty on the SRAMs' clock pins | the commit that adds this line's figures | `xcm_rev3` at d271018 and at a658a5d: SIGNOFF OPEN, 28 pass, die area open; `make signoff` exits 0 and builds the views (at 9c93985: 24 pass, the locked heap run, coverage and mutants open too) | `xcm_rev3` at d271018 and at a658a5d: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the die area |
 | 2.1 | revision 3 in metal alone on release 2.0, built by commit 7e10ba1 (not signed off, replaced by 3.0; its flows run at commit 15abc4f) | commit 15abc4f | `xcm`: SIGNOFF OPEN, die area only, digests equal release 2.0's; `xcm_rev3`: SIGNOFF OPEN, 27 pass, slack, electrical and die area open; `make signoff` exits 0 and builds both levels' views | `xcm_rev3`: SIGNOFF FAIL, 28 pass (the record among them); slack, electrical and goals fail |
 | 2.0 | commit 125d92f | the commit that adds this line's figures | SIGNOFF OPEN: die area only; `make signoff` exits 0 and builds the views from the layout | SIGNOFF FAIL: 29 pass (the record among them); goals fails on the die area |
 | 1.3 | release 1.2 (commit 44df8eb) and revision 2 (the ECO of commit fffd08e on it) | commit 20e93ee | `xcm`: SIGNOFF OPEN, die area only, same DEF as 1.2; `xcm_rev2`: SIGNOFF OPEN, 28 pass, die area and rerouted nets open; `make signoff` exits 0 | `xcm_rev2`: SIGNOFF FAIL, 29 pass (the record among them); goals fails on the two open items |
@@ -96,7 +96,7 @@ change in metal alone (`mk/metal.mk`) run at commit 15abc4f.
 | Outline | 1.6 : 1, 45% starting utilization, at most 3,000,000 um2 | 2,358.42 x 1,474.24 um, 3,476,877 um2 (open), release 1.2's die, which is a growth of 1.1572 over the 45% core of revision 3's 341,553 um2 of cells entering placement, 27.9% of the free core | release 3.0 run, `make check-floorplan` |
 | Band budget | no cut above 70% | worst cut 69%; none fits on the goal outline | `make budget`, release 3.0 run |
 | Global-route overflow | 0 | 0 at placement, behind the tree and at the route stage | release 3.0 flow |
-| Setup at ss_100C_1v60, 0.38 ns uncertainty | slack >= 0 | +0.036 ns (func), +2.246 ns (shift); paths through the SRAMs estimated with the kit's typical view at a factor of 2.20 | release 3.0 run |
+| Setup at ss_100C_1v60, 0.38 ns uncertainty (the SRAMs' clock pins too) | slack >= 0 | +0.036 ns (func), +2.246 ns (shift); paths through the SRAMs estimated with the kit's typical view at a factor of 2.20 | release 3.0 run |
 | Hold at ss, tt and ff, 0.05 ns uncertainty (0.074 ns at the SRAMs' clock pins) | slack >= 0 | +0.114 ns (ff), +0.195 ns (tt), +0.413 ns (ss), both modes | release 3.0 run |
 | Paths from and to the SRAMs, apart | slack >= 0 at the targets' corners | setup at ss: from the macros +3.219 ns, into them +0.133 ns; hold into them +0.162 ns (ff), +0.260 ns (tt), +0.557 ns (ss); estimates | `make macro-paths`, release 3.0 run |
 | Electrical (slew, capacitance, fanout, port buffers) | within the limits | no miss at any corner in either mode | release 3.0 run |
@@ -136,7 +136,8 @@ check and its bad case, the release's flow through the clock tree with the band 
 check and its bad case, the placement checks, the floorplan, spare and chain checks behind the tree and the scan
 shift simulation through the chains on their leaf order, the floorplan and spare reach checks on bad inputs, the
 equivalence proof of the placed netlist and sign-off's early checks of the placed design. On a fresh clone of
-commit 22bacd9 with an empty HOME it passed in 10.0 minutes on 6 threads (18 of 18 steps). Other targets:
+commit d271018 with an empty HOME it passed in 21.4 minutes on 6 threads, beside the release run on 8 (18 of 18
+steps). Other targets:
 
 | Target | Does |
 |---|---|
